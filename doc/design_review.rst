@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below held for the plan. The fix is in
+the specification, and the last column names the bench run (``+test=NAME``) or
+flow run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - Every clear wrote the old accumulator into the 8-entry result buffer, so
+       the first Gram matrix after reset filled it with unknown values, and
+       lower-triangle values of tiles 9 to 15 were never read. The final flush
+       then waited for credits for ever.
+     - high
+     - A clear discards or keeps as the operation says, a flush keeps, and a
+       Gram matrix keeps only columns at or above the tile number. Credits
+       count kept values only.
+     - ``after_reset_back_to_back``; result-buffer overflow assertions in the
+       tile
+   * - DR-2
+     - The second Gram phase issues a multiply every cycle, so the 100 values of
+       the first phase had no issue cycles for their readouts (about 571
+       cycles).
+     - high
+     - Every operation word carries a readout field, so readouts ride beside
+       multiplies.
+     - ``workload`` (``FIGURE gram_cycles``, at most 560)
+   * - DR-3
+     - Two-entry readouts of odd counts left beats half empty, and with tiles 0
+       to 7 on one spine the tail took 20 beats.
+     - medium
+     - A valid bit per result, packing four valid results a beat in the
+       collector, and tile numbers placed so each spine holds 18 of the last
+       36 values.
+     - every run checks beat contents and ``m_axis_tlast`` against the model
+   * - DR-4
+     - A tile's gated result register kept its value, so reading tile A and
+       then tile B of one row gave A OR B in the row register.
+     - high
+     - Result registers and every merge stage load on a result and on the cycle
+       after it, so they return to zero, and they are reset.
+     - ``alternating``; the four-state reset simulation
+   * - DR-5
+     - A reset while a result buffer held entries never reached its pointers,
+       because no valid opened their clock gate.
+     - high
+     - A register with a reset sits on an ungated clock, or its gate's enable
+       includes the reset.
+     - ``reset`` (mid-traffic, minimum length, results checked from the first
+       beat)
+   * - DR-6
+     - With output back-pressure, a third channel matrix overwrote a buffer in
+       use and a second configuration overwrote the shadow.
+     - high
+     - Loaded flags, packets that wait at their first beat, write-side
+       settings that apply at once and read-side settings at the end of the
+       running sequence.
+     - ``backpressure``
+   * - DR-7
+     - Three CMACs a tile need 24 bank entries and 12 result entries for
+       throughput in proportion, against the 16-entry bank.
+     - medium
+     - The schedule supports one and two CMACs. The trial synthesis records
+       both cell counts and the choice.
+     - trial synthesis record in runs
+   * - DR-8
+     - The SRAMs' typical view has 50 ps hold (55 ps derated), which an LVT
+       register next to it misses by about 12 ps at FF when SRAMs and
+       registers are balanced.
+     - high
+     - SRAM clock pins on an early tap of the register tree, with room for
+       hold buffers beside their inputs, and port registers within 30 ps of
+       the mean arrival.
+     - hold at FF and SS in sign-off at the top; the flat timing script
+   * - DR-9
+     - A scan flop at SS takes 97 ps clock-to-Q and 36 ps setup in RVT, and 25
+       gate levels took about 740 ps, so the first multiply stage missed.
+     - medium
+     - About 18 gate levels a stage, flop overhead per Vt from the Liberty, and
+       the multiply in three stages.
+     - placed timing at SS within 5% of the period at the trial netlist
+   * - DR-10
+     - Port budgets of 60% on each side of a tile boundary added to 120% of
+       the period, so both levels could close while the flat path failed.
+     - medium
+     - The two sides add to the period less uncertainty, 65% outside the tile
+       and 35% inside.
+     - the flat timing script at every corner
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-11
+     - Sample pairs had no loaded flag, so a new sample packet overwrote
+       samples that a matched filter was still reading, and a sequence that
+       started before its samples arrived read old ones.
+     - high
+     - Sample pairs are double-buffered with loaded flags like the channel
+       pairs. A matched filter waits for its sample pair, a release bit frees
+       it, and a sample packet waits while its pair is loaded.
+     - ``buffers``
+   * - DR-12
+     - A configuration packet that only changed the write target waited behind
+       an armed shadow, while the running sequence waited for the data behind
+       it, so the input stalled for ever.
+     - high
+     - A beat that writes only write-side registers never waits. The interface
+       specification states which packet orders are allowed while a sequence
+       runs.
+     - ``buffers``
+   * - DR-13
+     - A keeping operation that waited for result-buffer room stopped the
+       readouts that would free it, because readouts rode only on issued
+       operations.
+     - high
+     - The readout part of the operation word is issued independently. While
+       compute waits, readout-only operations drain the buffers.
+     - ``mf_small``
+   * - DR-14
+     - The plan did not say which read of a channel buffer is the last, so a
+       two-descriptor detection sequence either lost its matrix or never moved
+       to the next buffer.
+     - medium
+     - Release bits in each descriptor. Only the last read of a descriptor with
+       the bit set clears the flag and moves the read pointer.
+     - ``buffers``
+   * - DR-15
+     - ``scan_en`` was held constant in both modes, so its setup and hold to
+       scan flops and clock-gate test enables were never timed.
+     - high
+     - In mode ``shift`` ``scan_en`` is left free with its port budget, so its
+       paths are timed at 10 ns at SS and FF at both levels.
+     - ``shift`` mode in sign-off timing at both levels
