@@ -1,0 +1,248 @@
+// Readout walker with the result buffer counts and the output FIFO credits.
+module vdsp_readout
+  import vdsp_pkg::*;
+#(
+  parameter int KEPT_WIDTH = 2
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // compute side
+  input  logic [TILES-1:0][KEPT_WIDTH-1:0] cand_kept,
+  output logic                             room_ok,
+  input  logic                             keep_issue,
+  input  logic                             group_push,
+  input  logic                             group_gram,
+  input  logic [1:0]                       group_base,
+  input  logic                             group_last,
+
+  // output FIFO
+  input  logic                             credit_return,
+
+  // readout step
+  output logic                             ro_issue,
+  output logic [3:0]                       west_tile,
+  output logic [1:0]                       west_count,
+  output logic [3:0]                       east_tile,
+  output logic [1:0]                       east_count,
+  output logic                             block_last
+);
+
+  localparam int GROUP_VALUES = 4 * MACS_PER_TILE;
+  localparam int SPINE_TILES = TILES / 2;
+  localparam int QUEUE_DEPTH = 2;
+
+  // Tiles of each spine in walk order, west (0) and east (1).
+  localparam logic [SPINE_TILES-1:0][3:0] WEST_ORDER = {4'd14, 4'd13, 4'd11, 4'd8, 4'd6, 4'd5, 4'd3, 4'd0};
+  localparam logic [SPINE_TILES-1:0][3:0] EAST_ORDER = {4'd15, 4'd12, 4'd10, 4'd9, 4'd7, 4'd4, 4'd2, 4'd1};
+  localparam logic [1:0][SPINE_TILES-1:0][3:0] WALK_ORDER = {EAST_ORDER, WEST_ORDER};
+
+  typedef struct packed {
+    logic       gram;
+    logic [1:0] base;
+    logic       last;
+  } group_t;
+
+  // Values of one group in a tile's result buffer.
+  function automatic logic [3:0] group_count(input logic gram, input logic [1:0] base, input int tile);
+    int first_column;
+    first_column = GROUP_VALUES * int'(base);
+    if (!gram || tile <= first_column)
+      return 4'(GROUP_VALUES);
+    else if (tile >= first_column + GROUP_VALUES)
+      return 4'd0;
+    else
+      return 4'(first_column + GROUP_VALUES - tile);
+  endfunction
+
+  // RESULT BUFFER COUNTS
+  logic [TILES-1:0][3:0] occupancy;
+
+  always_comb begin
+    room_ok = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      if (5'(occupancy[t]) + 5'(cand_kept[t]) > 5'(RESULT_ENTRIES))
+        room_ok = 1'b0;
+    end
+  end
+
+  // GROUP QUEUE
+  group_t [QUEUE_DEPTH-1:0] queue;
+  logic [1:0]               queue_count;
+  group_t                   pushed;
+  logic                     load_group;
+  logic                     queue_clk;
+
+  assign pushed.gram = group_gram;
+  assign pushed.base = group_base;
+  assign pushed.last = group_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else
+      queue_count <= queue_count + 2'(group_push) - 2'(load_group);
+  end
+
+  vdsp_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (group_push || load_group),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (load_group)
+      queue[0] <= (group_push && queue_count == 2'd1) ? pushed : queue[1];
+    else if (group_push && queue_count == 2'd0)
+      queue[0] <= pushed;
+    if (group_push && queue_count == (load_group ? 2'd2 : 2'd1))
+      queue[1] <= pushed;
+  end
+
+  // WALKER
+  logic                             active;
+  group_t                           group;
+  logic [1:0][SPINE_TILES-1:0]      position;   // one-hot place in walk order
+  logic [1:0][3:0]                  remain;     // values left in the current tile
+  logic [1:0]                       done;
+
+  logic [1:0][1:0]                  chunk;
+  logic [1:0][3:0]                  tile;
+  logic [1:0]                       have;
+  logic [1:0][1:0]                  count;
+  logic [1:0][3:0]                  remain_after;
+  logic [1:0][3:0]                  next_count;
+  logic [1:0]                       spine_done_after;
+  logic [2:0]                       step_count;
+  logic                             credit_ok;
+  logic                             group_done;
+  logic [6:0]                       credits;
+  logic                             walker_clk;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      chunk[s] = remain[s] >= 4'd2 ? 2'd2 : 2'd1;
+      tile[s] = '0;
+      have[s] = 1'b0;
+      next_count[s] = '0;
+      for (int p = 0; p < SPINE_TILES; p++) begin
+        if (position[s][p]) begin
+          tile[s] = tile[s] | WALK_ORDER[s][p];
+          have[s] = have[s] || occupancy[WALK_ORDER[s][p]] >= 4'(chunk[s]);
+        end
+        if (position[s][p] && p < SPINE_TILES - 1)
+          next_count[s] = next_count[s] | group_count(group.gram, group.base, int'(WALK_ORDER[s][(p+1) % SPINE_TILES]));
+      end
+      count[s] = done[s] ? 2'd0 : chunk[s];
+      remain_after[s] = remain[s] - 4'(chunk[s]);
+      spine_done_after[s] = done[s] || (remain_after[s] == 4'd0 && next_count[s] == 4'd0);
+    end
+  end
+
+  assign step_count = 3'(count[0]) + 3'(count[1]);
+  assign credit_ok = credits >= 7'(step_count);
+  assign ro_issue = active && (done[0] || have[0]) && (done[1] || have[1]) && credit_ok;
+  assign group_done = spine_done_after[0] && spine_done_after[1];
+  assign load_group = (!active || (ro_issue && group_done)) && queue_count != 2'd0;
+  assign block_last = ro_issue && group.last && group_done;
+
+  assign west_tile = tile[0];
+  assign west_count = count[0];
+  assign east_tile = tile[1];
+  assign east_count = count[1];
+
+  vdsp_clock_gate u_walker_gate (
+    .clk         (clk),
+    .enable      (ro_issue || load_group || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (walker_clk)
+  );
+
+  always_ff @(posedge walker_clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      group <= '0;
+      position <= '0;
+      remain <= '0;
+      done <= '0;
+    end
+    else if (load_group) begin
+      active <= 1'b1;
+      group <= queue[0];
+      for (int s = 0; s < 2; s++) begin
+        position[s] <= SPINE_TILES'(1);
+        remain[s] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0]));
+        done[s] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0])) == 4'd0;
+      end
+    end
+    else begin
+      if (group_done)
+        active <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (!done[s]) begin
+          if (remain_after[s] != 4'd0)
+            remain[s] <= remain_after[s];
+          else if (next_count[s] == 4'd0)
+            done[s] <= 1'b1;
+          else begin
+            position[s] <= position[s] << 1;
+            remain[s] <= next_count[s];
+          end
+        end
+      end
+    end
+  end
+
+  // COUNT UPDATE
+  logic [TILES-1:0][1:0] read;
+  logic                  occupancy_clk;
+
+  always_comb begin
+    read = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < SPINE_TILES; p++) begin
+        if (ro_issue && position[s][p])
+          read[WALK_ORDER[s][p]] = count[s];
+      end
+    end
+  end
+
+  vdsp_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (keep_issue || ro_issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk) begin
+    if (!rst_n)
+      occupancy <= '0;
+    else begin
+      for (int t = 0; t < TILES; t++)
+        occupancy[t] <= occupancy[t] + (keep_issue ? 4'(cand_kept[t]) : 4'd0) - 4'(read[t]);
+    end
+  end
+
+  // OUTPUT FIFO CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= 7'(OUT_FIFO_RESULTS);
+    else
+      credits <= credits - (ro_issue ? 7'(step_count) : 7'd0) + (credit_return ? 7'd4 : 7'd0);
+  end
+
+  queue_bounded: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(group_push && !load_group && queue_count == 2'(QUEUE_DEPTH))
+  );
+
+  for (genvar t = 0; t < TILES; t++) begin : g_check
+    occupancy_bounded: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      occupancy[t] <= 4'(RESULT_ENTRIES)
+    );
+  end
+
+endmodule

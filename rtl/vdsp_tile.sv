@@ -1,0 +1,346 @@
+// Hardened tile of the cluster with its operand bank, complex MACs and result buffer.
+module vdsp_tile
+  import vdsp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [3:0]             tile_id,
+  input  logic                   bc_valid,
+  input  logic [BC_OP_WIDTH-1:0] bc_op,
+  input  logic [127:0]           bc_data,
+  output logic [1:0]             res_valid,
+  output logic [63:0]            res_data,
+  input  logic                   scan_en,
+  input  logic [1:0]             scan_in,
+  output logic [1:0]             scan_out
+);
+
+  localparam int M = MACS_PER_TILE;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // INPUT REGISTER (T)
+  logic                   op_valid;
+  bc_op_t                 op;
+  logic [LANES-1:0][31:0] lane;
+  logic                   input_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      op_valid <= 1'b0;
+    else
+      op_valid <= bc_valid;
+  end
+
+  vdsp_clock_gate input_gate (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    op <= bc_op;
+    lane <= bc_data;
+  end
+
+  // READOUT MATCH
+  logic       west_named;
+  logic       east_named;
+  logic [1:0] readout_request;
+  logic [1:0] readout_count [1:6];
+
+  assign west_named = op_valid && op.ro_west_tile == tile_id && op.ro_west_count != 2'd0;
+  assign east_named = op_valid && op.ro_east_tile == tile_id && op.ro_east_count != 2'd0;
+
+  always_comb begin
+    if (west_named)
+      readout_request = op.ro_west_count;
+    else if (east_named)
+      readout_request = op.ro_east_count;
+    else
+      readout_request = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 6; stage++)
+        readout_count[stage] <= 2'd0;
+    end
+    else begin
+      readout_count[1] <= readout_request;
+      for (int stage = 2; stage <= 6; stage++)
+        readout_count[stage] <= readout_count[stage-1];
+    end
+  end
+
+  one_spine_names_tile: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(west_named && east_named)
+  );
+
+  readout_count_defined: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    readout_request != 2'd3
+  );
+
+  // BANK WRITE (T+1)
+  logic [M-1:0][31:0] bank_read;
+
+  vdsp_regbank bank (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_enable (op_valid && op.wr_en),
+    .write_half   (op.wr_half),
+    .write_quad   (op.wr_quad),
+    .lane         (lane),
+    .read_half    (op.rd_half),
+    .read_column  (op.acc_sel),
+    .read_data    (bank_read)
+  );
+
+  // OWN VALUE (T+1)
+  logic [31:0] own_next;
+  logic [31:0] own_current;
+  logic        own_next_clk;
+  logic        own_current_clk;
+
+  vdsp_clock_gate own_next_gate (
+    .clk         (clk),
+    .enable      (op_valid && op.own_cap && op.own_grp == tile_id[3:2]),
+    .test_enable (scan_en),
+    .gated_clk   (own_next_clk)
+  );
+
+  always_ff @(posedge own_next_clk) begin
+    own_next <= lane[tile_id[1:0]];
+  end
+
+  vdsp_clock_gate own_current_gate (
+    .clk         (clk),
+    .enable      (op_valid && op.own_swap),
+    .test_enable (scan_en),
+    .gated_clk   (own_current_clk)
+  );
+
+  always_ff @(posedge own_current_clk) begin
+    own_current <= own_next;
+  end
+
+  // OPERANDS (T+1)
+  // The own operand is shared by the CMACs. Each CMAC registers its data
+  // operand as Booth digits. Operand signs go one bit per product in CMAC
+  // order: own.I x data.I and own.Q x data.Q (real), own.I x data.Q and
+  // own.Q x data.I (imaginary).
+  logic               multiply;
+  logic [31:0]        own_operand;
+  logic [M-1:0][31:0] data_swapped;
+  logic [3:0]         negate;
+  logic               operand_clk;
+
+  assign multiply = op_valid && op.mac_en;
+  assign negate[0] = op.neg;
+  assign negate[1] = ~(op.conj_own ^ op.conj_data) ^ op.neg;
+  assign negate[2] = op.conj_data ^ op.neg;
+  assign negate[3] = op.conj_own ^ op.neg;
+
+  for (genvar m = 0; m < M; m++) begin : swap
+    assign data_swapped[m] = op.swap_data ? {bank_read[m][15:0], bank_read[m][31:16]} : bank_read[m];
+  end
+
+  vdsp_clock_gate operand_gate (
+    .clk         (clk),
+    .enable      (multiply),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    own_operand <= op.own_swap ? own_next : own_current;
+  end
+
+  // CONTROL PIPELINE (T+1 to T+4)
+  // The step bits act as valid bits and are reset. Clear and shift follow
+  // on gated clocks.
+  typedef struct packed {
+    logic                    multiply;
+    logic [ACCS_PER_MAC-1:0] accumulate;
+    logic [M-1:0]            keep;
+  } step_t;
+
+  typedef struct packed {
+    logic       clear;
+    logic [4:0] shift;
+  } setting_t;
+
+  step_t    next_step;
+  setting_t next_setting;
+  step_t    operand_step;
+  step_t    partial_step;
+  step_t    compress_step;
+  step_t    product_step;
+  setting_t operand_setting;
+  setting_t partial_setting;
+  setting_t compress_setting;
+  setting_t product_setting;
+  logic     operand_setting_clk;
+  logic     partial_setting_clk;
+  logic     compress_setting_clk;
+  logic     product_setting_clk;
+
+  // Keep acts only together with clear. Under the upper rule a CMAC keeps
+  // its value only where the column is at or above the tile.
+  logic [M-1:0][4:0] column;
+
+  always_comb begin
+    next_step.multiply = multiply;
+    for (int c = 0; c < ACCS_PER_MAC; c++)
+      next_step.accumulate[c] = op_valid && (op.mac_en || op.clear) && op.acc_sel == 2'(c);
+    for (int m = 0; m < M; m++) begin
+      column[m] = 5'(4*M) * 5'(op.keep_base) + 5'(M) * 5'(op.acc_sel) + 5'(m);
+      next_step.keep[m] = op_valid && op.clear && op.keep && (!op.upper || column[m] >= 5'(tile_id));
+    end
+    next_setting.clear = op.clear;
+    next_setting.shift = op.shift;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_step <= '0;
+      partial_step <= '0;
+      compress_step <= '0;
+      product_step <= '0;
+    end
+    else begin
+      operand_step <= next_step;
+      partial_step <= operand_step;
+      compress_step <= partial_step;
+      product_step <= compress_step;
+    end
+  end
+
+  vdsp_clock_gate operand_setting_gate (
+    .clk         (clk),
+    .enable      (|next_step.accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (operand_setting_clk)
+  );
+
+  vdsp_clock_gate partial_setting_gate (
+    .clk         (clk),
+    .enable      (|operand_step.accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (partial_setting_clk)
+  );
+
+  vdsp_clock_gate compress_setting_gate (
+    .clk         (clk),
+    .enable      (|partial_step.accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (compress_setting_clk)
+  );
+
+  vdsp_clock_gate product_setting_gate (
+    .clk         (clk),
+    .enable      (|compress_step.accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (product_setting_clk)
+  );
+
+  always_ff @(posedge operand_setting_clk) begin
+    operand_setting <= next_setting;
+  end
+
+  always_ff @(posedge partial_setting_clk) begin
+    partial_setting <= operand_setting;
+  end
+
+  always_ff @(posedge compress_setting_clk) begin
+    compress_setting <= partial_setting;
+  end
+
+  always_ff @(posedge product_setting_clk) begin
+    product_setting <= compress_setting;
+  end
+
+  // COMPLEX MACS (T+2 to T+5)
+  logic [M-1:0][ACC_WIDTH-1:0] kept_real;
+  logic [M-1:0][ACC_WIDTH-1:0] kept_imag;
+
+  for (genvar m = 0; m < M; m++) begin : mac
+    vdsp_cmac cmac (
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .multiply       (multiply),
+      .data           (data_swapped[m]),
+      .negate         (negate),
+      .own            (own_operand),
+      .operand_valid  (operand_step.multiply),
+      .partial_valid  (partial_step.multiply),
+      .compress_valid (compress_step.multiply),
+      .product_valid  (product_step.multiply),
+      .accumulate     (product_step.accumulate),
+      .clear          (product_setting.clear),
+      .keep           (product_step.keep[m]),
+      .kept_real      (kept_real[m]),
+      .kept_imag      (kept_imag[m])
+    );
+  end
+
+  // KEPT AND SHIFTED VALID (T+5, T+6)
+  logic [M-1:0] kept_valid;
+  logic [M-1:0] shifted_valid;
+  logic [4:0]   kept_shift;
+  logic         kept_shift_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+      shifted_valid <= '0;
+    end
+    else begin
+      kept_valid <= product_step.keep;
+      shifted_valid <= kept_valid;
+    end
+  end
+
+  vdsp_clock_gate kept_shift_gate (
+    .clk         (clk),
+    .enable      (|product_step.keep),
+    .test_enable (scan_en),
+    .gated_clk   (kept_shift_clk)
+  );
+
+  always_ff @(posedge kept_shift_clk) begin
+    kept_shift <= product_setting.shift;
+  end
+
+  // ROUND AND SATURATE (T+6, T+7)
+  logic [M-1:0][31:0] result;
+
+  for (genvar m = 0; m < M; m++) begin : rounding
+    vdsp_round_saturate round (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .kept_valid (kept_valid[m]),
+      .shift      (kept_shift),
+      .kept_real  (kept_real[m]),
+      .kept_imag  (kept_imag[m]),
+      .result     (result[m])
+    );
+  end
+
+  // RESULT BUFFER (T+7)
+  vdsp_result_buffer buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push_valid (shifted_valid),
+    .push_data  (result),
+    .pop_count  (readout_count[6]),
+    .res_valid  (res_valid),
+    .res_data   (res_data)
+  );
+
+endmodule
