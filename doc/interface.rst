@@ -112,8 +112,10 @@ unlisted register number                             ignored
 packet of more than 256 beats                        addresses wrap modulo 256
 ``s_axis_tuser`` changing inside a packet            ignored after the first beat
 descriptor with K = 1 or P = 1                       allowed; the schedule is the same
-reset during a transfer                              the beat in flight is lost; both ready and valid
-                                                     are low from the first reset cycle
+reset during a transfer                              a beat that transfers in the first cycle with
+                                                     ``rst_n`` low is dropped; ``s_axis_tready`` and
+                                                     ``m_axis_tvalid`` are low from the second reset
+                                                     cycle until the cluster leaves reset
 ==================================================== ==============================================
 
 Allowed orders while a sequence runs. Data packets and ``WR_CTRL`` writes may

@@ -114,12 +114,12 @@ module vdsp_result_buffer
 
   // BUFFER BOUNDS
   pop_within_count: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (INDEX_WIDTH+1)'(pop) <= count
   );
 
   push_within_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     32'(count) + 32'(push_total) <= 32'(RESULT_ENTRIES) + 32'(pop)
   );
 

@@ -76,12 +76,12 @@ module vdsp_tile
   end
 
   one_spine_names_tile: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(west_named && east_named)
   );
 
   readout_count_defined: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     readout_request != 2'd3
   );
 

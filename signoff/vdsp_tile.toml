@@ -1,0 +1,2 @@
+include = "signoff/vdsp_tile.limits.toml"
+design = "designs/vdsp_tile.json"
