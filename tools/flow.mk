@@ -1,0 +1,33 @@
+# THREADS
+# Pinned, so that runs repeat exactly whatever else the machine runs
+PNR_THREADS = 8
+SYNTH_THREADS = 8
+
+# SYNTHESIS
+# tools/synth.tcl reads SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_LEFS,
+# SYNTH_DONT_USE, SYNTH_SDC, SYNTH_REPORTS and SYNTH_NETLIST from the
+# environment of the recipe.
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT = high
+SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# Runs one OpenROAD Tcl script in batch and exits; the script reads its
+# inputs from the environment of the recipe, and the options that only
+# laypnr has from PNR_SETTINGS.
+PNR_SETTINGS = tools/laypnr_settings.tcl
+PNR_RUN = env PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit -no_splash -threads $(PNR_THREADS)
+
+# TIMING, SIMULATION, EQUIVALENCE
+STA_RUN = sta -exit -no_splash -no_init -threads $(PNR_THREADS)
+SIM_RUN = poppy sim
+EQ_RUN = eqcheck --config
+
+# PICTURES
+# The router draws nothing: OpenROAD reads the DEF and saves the picture.
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+# CHECKS
+# FLOW_CHECK FIGURES.. -- LOGS.. fails on a check that is missing or not 0
+# in a stage's figures, and on a constraint that matched nothing in a log.
+FLOW_CHECK = tools/check_flow.sh
