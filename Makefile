@@ -1,0 +1,149 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Each step takes its own pinned count of threads: steps run one at a time.
+.NOTPARALLEL:
+
+include tools/flow.mk
+
+.PHONY: all ci-flow FORCE
+all: vdsp_tile
+
+# KIT
+# ASAP7 from the open flow's platform, read where it lies
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef
+KIT_SLOW_LIBS = $(foreach group,AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+  OA_$(1)VT_SS_nldm_211120.lib.gz SEQ_$(1)VT_SS_nldm_220123.lib SIMPLE_$(1)VT_SS_nldm_211120.lib.gz, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+export PLATFORM_DIR
+
+# SYNTHESIS SETTINGS
+# Slow corner, LVT and RVT; the first flavour named gives the flops. SLVT
+# waits for timing repair. DFFHQx4 has no scan twin, the x1p and xp cells
+# crowd the pins, and clock gates come from the RTL alone.
+SYNTH_VTS := L R
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call KIT_SLOW_LIBS,$(vt)))
+SYNTH_LEFS := $(KIT_LEF) $(foreach vt,$(SYNTH_VTS),$(call KIT_CELL_LEF,$(vt)))
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DH* DL* \
+  $(foreach vt,$(wordlist 2,9,$(SYNTH_VTS)),DFF*_ASAP7_75t_$(vt))
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or settings changes,
+# not their dates, since a checkout dates every file anew. Each stage's
+# target depends on a stamp that holds a hash of its inputs, and the stamp
+# is rewritten only when that hash changes.
+# $(call stamp,FILES,VARIABLES)
+stamp = mkdir -p $(@D) && { $(foreach variable,$(2),echo '$(variable)=$($(variable))';) sha256sum $(1); } \
+  | sha256sum > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+FORCE:
+
+# $(call timed,NAME) COMMAND runs the command and appends its wall time to
+# the level's logs/times.txt
+timed = bash -c 'SECONDS=0; "$$@"; status=$$?; echo "$(1) $$SECONDS s" >> $(@D)/logs/times.txt; exit $$status' timed
+
+# VDSP_TILE
+TILE := build/vdsp_tile
+TILE_RTL := rtl/vdsp_pkg.sv rtl/vdsp_clock_gate.sv rtl/vdsp_regbank.sv rtl/vdsp_cmac.sv \
+  rtl/vdsp_round_saturate.sv rtl/vdsp_result_buffer.sv rtl/vdsp_tile.sv
+TILE_FUNC_SDC := constraints/vdsp_tile_func.sdc
+TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
+TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
+TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/scan.tcl flow/common/reports.tcl \
+  $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
+TILE_STAGES := synth floorplan scan gpl stitch place clock
+TILE_CORNERS := slow fast
+
+.PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift views picture trial-m1 clean)
+vdsp_tile: vdsp_tile-place vdsp_tile-shift vdsp_tile-clock vdsp_tile-views vdsp_tile-picture
+
+vdsp_tile-clean:
+	rm -rf $(TILE)
+
+vdsp_tile-synth: $(TILE)/synth.v
+$(TILE)/stamps/synth.sum: $(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),SYNTH_RUN SYNTH_LIBS SYNTH_LEFS SYNTH_DONT_USE)
+$(TILE)/synth.v: $(TILE)/stamps/synth.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=vdsp_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
+	SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
+	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
+
+# Trial of one CMAC a tile, from a scratch copy of the package
+TILE_TRIAL := build/flow/vdsp_tile_m1
+vdsp_tile-trial-m1: $(TILE_TRIAL)/synth.v
+$(TILE_TRIAL)/synth.v: $(TILE)/stamps/synth.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	sed 's/\(MACS_PER_TILE *= *\)2;/\11;/' rtl/vdsp_pkg.sv > $(@D)/vdsp_pkg.sv
+	grep -q 'MACS_PER_TILE = 1;' $(@D)/vdsp_pkg.sv
+	SYNTH_TOP=vdsp_tile SYNTH_RTL="$(@D)/vdsp_pkg.sv $(filter-out rtl/vdsp_pkg.sv,$(TILE_RTL))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
+	$(call timed,synth-m1) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
+
+# Layout stages, each from the database of the one before: floorplan,
+# scan flop swap, first global placement, scan chains by place, detailed
+# placement with timing repair, and a first clock tree. Each writes
+# STAGE.odb with STAGE.def beside it, reports/STAGE_*.rpt,
+# reports/STAGE_figures.txt and logs/STAGE.log.
+# $(call tile_stage,STAGE,INPUT)
+define tile_stage
+vdsp_tile-$(1): $(TILE)/$(1).odb
+$(TILE)/stamps/$(1).sum: $(2) flow/vdsp_tile/$(1).tcl $(TILE_PNR_INPUTS) FORCE
+	@$$(call stamp,$$(filter-out FORCE,$$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
+$(TILE)/$(1).odb: $(TILE)/stamps/$(1).sum
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ REPORTS_DIR=$$(@D)/reports TILE_CORNERS="$(TILE_CORNERS)" \
+	TILE_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
+	$$(call timed,$(1)) $$(PNR_RUN) flow/vdsp_tile/$(1).tcl 2>&1 | tee $$(@D)/logs/$(1).log
+endef
+$(eval $(call tile_stage,floorplan,$(TILE)/synth.v))
+$(eval $(call tile_stage,scan,$(TILE)/floorplan.odb))
+$(eval $(call tile_stage,gpl,$(TILE)/scan.odb))
+$(eval $(call tile_stage,stitch,$(TILE)/gpl.odb))
+$(eval $(call tile_stage,place,$(TILE)/stitch.odb))
+$(eval $(call tile_stage,clock,$(TILE)/place.odb))
+
+# Shift mode timing of the placed tile
+vdsp_tile-shift: $(TILE)/reports/shift_figures.txt
+$(TILE)/stamps/shift.sum: $(TILE)/place.odb flow/vdsp_tile/shift.tcl $(TILE_PNR_INPUTS) $(TILE_SHIFT_SDC) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
+$(TILE)/reports/shift_figures.txt: $(TILE)/stamps/shift.sum
+	STAGE_INPUT=$(TILE)/place.odb REPORTS_DIR=$(@D) TILE_CORNERS="$(TILE_CORNERS)" \
+	TILE_SDC="$(TILE_SHIFT_SDC) $(TILE_DRIVERS_SDC)" \
+	$(PNR_RUN) flow/vdsp_tile/shift.tcl 2>&1 | tee $(TILE)/logs/shift.log
+
+# Abstract for the top: LEF and Liberty views of the placed tile behind
+# its first clock tree, one session a corner, without the driving cells
+TILE_VIEWS := $(TILE)/views/vdsp_tile.lef $(TILE)/views/vdsp_tile_ss.lib $(TILE)/views/vdsp_tile_ff.lib
+vdsp_tile-views: $(TILE_VIEWS)
+$(TILE)/stamps/views.sum: $(TILE)/clock.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
+$(TILE_VIEWS) &: $(TILE)/stamps/views.sum
+	@mkdir -p $(TILE)/views
+	for corner in $(TILE_CORNERS); do \
+	  STAGE_INPUT=$(TILE)/clock.odb VIEWS_DIR=$(TILE)/views TILE_CORNERS=$$corner TILE_SDC="$(TILE_FUNC_SDC)" \
+	  $(PNR_RUN) flow/vdsp_tile/views.tcl; \
+	done 2>&1 | tee $(TILE)/logs/views.log
+
+vdsp_tile-picture: $(TILE)/place.png
+$(TILE)/stamps/picture.sum: $(TILE)/place.odb flow/vdsp_tile/picture.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PICTURE_RUN PLATFORM_DIR)
+$(TILE)/place.png: $(TILE)/stamps/picture.sum
+	PICTURE_DEF=$(TILE)/place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture.log
+
+# CI
+# The tile through its first global placement; fails on an unconstrained
+# endpoint, a constraint that matches nothing, a macro or fixed cell out of
+# place, or a supply pin off the grid.
+ci-flow: $(TILE)/gpl.odb
+	$(FLOW_CHECK) $(foreach stage,floorplan scan gpl,$(TILE)/reports/$(stage)_figures.txt) \
+	  -- $(foreach stage,synth floorplan scan gpl,$(TILE)/logs/$(stage).log)
+
+# VDSP_CLUSTER
+-include flow/vdsp_cluster/cluster.mk

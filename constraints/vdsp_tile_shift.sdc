@@ -1,0 +1,39 @@
+# CLOCK
+set period 10000
+set setup_uncertainty 27
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# LOADS
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# scan_en stays free, so that its paths to every scan flop and clock gate
+# are timed at the shift period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.65 * ($period - $setup_uncertainty)}]
+
+# Scan ports
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Broadcast and tile inputs
+set inputs [get_ports {bc_valid bc_op[*] bc_data[*] rst_n tile_id[*]}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Result outputs
+set outputs [get_ports {res_valid[*] res_data[*]}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

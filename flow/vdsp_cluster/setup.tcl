@@ -1,0 +1,81 @@
+# CORNERS
+# Setup is repaired and judged at the slow corner, hold read at the fast one.
+set corners $::env(CLUSTER_CORNERS)
+define_corners {*}$corners
+set kit $::env(PLATFORM_DIR)
+set vts {L R SL}
+
+# LIBRARIES
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt $vts {
+    foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$issue
+    }
+  }
+}
+
+# MACROS
+# The SRAM has a typical view only, which every corner reads. Until the
+# tile's fast view exists, the fast corner times the tile by its slow one.
+set sram_master fakeram_256x64
+set tile_master vdsp_tile
+read_lef $kit/lef/$sram_master.lef
+read_lef $::env(TILE_LEF)
+foreach corner $corners {
+  read_liberty -corner $corner $kit/lib/NLDM/$sram_master.lib
+  set tile_lib $::env(TILE_LIB_SLOW)
+  if {$corner eq "fast" && [file exists $::env(TILE_LIB_FAST)]} {
+    set tile_lib $::env(TILE_LIB_FAST)
+  }
+  read_liberty -corner $corner $tile_lib
+}
+
+# DESIGN
+# A stage starts from the netlist or from the database of the stage before.
+set design_input $::env(STAGE_INPUT)
+if {[file extension $design_input] eq ".odb"} {
+  read_db $design_input
+} else {
+  read_verilog $design_input
+  link_design vdsp_cluster
+}
+foreach sdc $::env(CLUSTER_SDC) {
+  read_sdc $sdc
+}
+
+# CELLS
+# SLVT is kept for timing repair alone. DFFHQx4 has no scan twin, and the
+# x1p and xp cells crowd the pins.
+set slvt_cells *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set_dont_use $slvt_cells
+set primary_vt L
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+
+# LAYERS
+# The top routes on M1 to M7, with M7 over the tiles. The floorplan makes
+# the tracks and sets the layers once they stand.
+set signal_layers M1-M7
+set clock_layers M4-M7
+if {[file extension $design_input] eq ".odb"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ROUTER OPTIONS
+# Options that only this router has, such as clock_tree_options, come from
+# the tools' settings.
+source $::env(PNR_SETTINGS)
+
+# RC
+# The kit's clock wire estimate is an average over all layers; the tree
+# runs on M5. M8 and M9 carry only the supply mesh and get the extraction
+# rules' resistance, which the kit leaves out.
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
