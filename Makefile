@@ -120,13 +120,15 @@ $(TILE)/reports/shift_figures.txt: $(TILE)/stamps/shift.sum
 
 # Abstract for the top: LEF and Liberty views of the placed tile behind
 # its first clock tree, one session a corner, without the driving cells
-TILE_VIEWS := $(TILE)/views/vdsp_tile.lef $(TILE)/views/vdsp_tile_ss.lib $(TILE)/views/vdsp_tile_ff.lib
+TILE_VIEWS := $(TILE)/views/vdsp_tile.lef $(TILE)/views/vdsp_tile_ss.lib $(TILE)/views/vdsp_tile_tt.lib \
+  $(TILE)/views/vdsp_tile_ff.lib
 vdsp_tile-views: $(TILE_VIEWS)
+TILE_VIEW_CORNERS := slow typical fast
 $(TILE)/stamps/views.sum: $(TILE)/clock.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
+	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_VIEW_CORNERS)
 $(TILE_VIEWS) &: $(TILE)/stamps/views.sum
 	@mkdir -p $(TILE)/views
-	for corner in $(TILE_CORNERS); do \
+	for corner in $(TILE_VIEW_CORNERS); do \
 	  STAGE_INPUT=$(TILE)/clock.odb VIEWS_DIR=$(TILE)/views TILE_CORNERS=$$corner TILE_SDC="$(TILE_FUNC_SDC)" \
 	  $(PNR_RUN) flow/vdsp_tile/views.tcl; \
 	done 2>&1 | tee $(TILE)/logs/views.log
@@ -145,5 +147,63 @@ ci-flow: $(TILE)/gpl.odb
 	$(FLOW_CHECK) $(foreach stage,floorplan scan gpl,$(TILE)/reports/$(stage)_figures.txt) \
 	  -- $(foreach stage,synth floorplan scan gpl,$(TILE)/logs/$(stage).log)
 
+# NETLIST AND EQUIVALENCE
+# The stitched netlist is proved equal to the RTL with scan held off
+TILE_EQ_LIBS := $(call KIT_SLOW_LIBS,L) $(call KIT_SLOW_LIBS,R)
+.PHONY: vdsp_tile-equiv
+$(TILE)/stitch.v: $(TILE)/stitch.odb flow/common/netlist.tcl
+	STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/common/netlist.tcl > $(TILE)/logs/netlist.log 2>&1
+vdsp_tile-equiv: $(TILE)/stitch.v
+	tools/equiv.sh vdsp_tile $< $(TILE)/equiv $(TILE_EQ_LIBS) -- $(TILE_RTL)
+
+# FLOORPLAN AND SCAN TARGETS
+# The starting utilization is judged once the scan flops are in, since the
+# core was sized for them.
+FLOORPLAN_CHECK := python3 checks/floorplan_scan.py
+KIT_LEFS := --lef $(KIT_LEF) --lef $(call KIT_CELL_LEF,R) --lef $(call KIT_CELL_LEF,L) --lef $(call KIT_CELL_LEF,SL)
+.PHONY: vdsp_tile-check vdsp_cluster-check
+vdsp_tile-check: $(TILE)/scan.def $(TILE)/stitch.def
+	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/scan.def --utilization --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
+
+vdsp_cluster-check: $(CLUSTER)/place.def $(TILE)/stitch.def
+	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --setup flow/vdsp_cluster/setup.tcl \
+	  --tile-chains $$($(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl \
+	    $(KIT_LEFS) | sed -n 's/^chains //p' | tr ' ' ',') \
+	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF)
+
+# CONTINUOUS INTEGRATION
+# The bench, its mutants and the model run beside the tile's flow through
+# its first placement and scan stitching; then the floorplan check, the
+# equivalence proof and the early sign-off of both levels.
+SIGNOFF_OUT := build/signoff
+.PHONY: ci ci-model ci-function ci-early ci-selftest
+ci: ci-model
+	mkdir -p build; \
+	$(MAKE) ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	flow=0; $(MAKE) ci-flow vdsp_tile-check vdsp_tile-equiv ci-selftest ci-early || flow=$$?; \
+	function_status=0; wait $$function || function_status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures|        )' build/ci-function.log; \
+	echo "flow and checks: exit $$flow; bench and mutants: exit $$function_status"; \
+	test $$flow -eq 0 && test $$function_status -eq 0
+
+ci-model:
+	python3 -m pytest -q model
+	python3 tests/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_cluster
+	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile
+
+ci-early: $(TILE)/stitch.def $(TILE_VIEWS) $(CLUSTER)/synth.v
+	signoff run signoff/vdsp_tile.toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile_early
+	signoff run signoff/vdsp_cluster.toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster_early
+
+# The floorplan check must fail on a pin moved off its layer
+ci-selftest: $(TILE)/stitch.def
+	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
+	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)

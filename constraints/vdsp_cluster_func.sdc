@@ -52,8 +52,3 @@ set_input_delay {*}$outside -max 450 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# Each chain ends in its tile, up to 560 um from the scan outputs on the
-# west edge, and functional mode never reads scan_out: its setup is timed
-# in shift mode only. Hold stays timed here.
-set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -127,7 +127,7 @@ module vdsp_cluster_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // HELPERS
+  // TASKS
   function automatic void fail(input string reason);
     $display("BENCH FAIL: %s", reason);
     $fatal(1, "%s", reason);

@@ -12,7 +12,7 @@ foreach vt $vts {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vts {
     foreach {group suffix} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
       read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$suffix

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set corner [lindex $corners 0]
-set suffix [dict get {slow ss fast ff} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
 set views $::env(VIEWS_DIR)
 write_abstract_lef -bloat_occupied_layers $views/vdsp_tile.lef
 write_timing_model -scene $corner -library_name vdsp_tile_$suffix -cell_name vdsp_tile $views/vdsp_tile_$suffix.lib
