@@ -162,14 +162,14 @@ vdsp_tile-equiv: $(TILE)/stitch.v
 FLOORPLAN_CHECK := python3 checks/floorplan_scan.py
 KIT_LEFS := --lef $(KIT_LEF) --lef $(call KIT_CELL_LEF,R) --lef $(call KIT_CELL_LEF,L) --lef $(call KIT_CELL_LEF,SL)
 .PHONY: vdsp_tile-check vdsp_cluster-check
-vdsp_tile-check: $(TILE)/scan.def $(TILE)/stitch.def
+vdsp_tile-check: $(TILE)/scan.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/scan.def --utilization --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
 
-vdsp_cluster-check: $(CLUSTER)/place.def $(TILE)/stitch.def
+vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --setup flow/vdsp_cluster/setup.tcl \
 	  --tile-chains $$($(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl \
 	    $(KIT_LEFS) | sed -n 's/^chains //p' | tr ' ' ',') \
@@ -199,11 +199,11 @@ ci-function:
 	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_cluster
 	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile
 
-ci-early: $(TILE)/stitch.def $(TILE_VIEWS) $(CLUSTER)/synth.v
+ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_tile.toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/vdsp_cluster.toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster_early
 
 # The floorplan check must fail on a pin moved off its layer
-ci-selftest: $(TILE)/stitch.def
+ci-selftest: $(TILE)/stitch.odb
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
