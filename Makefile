@@ -205,5 +205,6 @@ ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 
 # The floorplan check must fail on a pin moved off its layer
 ci-selftest: $(TILE)/stitch.odb
+	mkdir -p build/flow
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)

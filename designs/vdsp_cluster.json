@@ -61,7 +61,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vdsp_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "vdsp_tile"
   ],
   "platform": "asap7",
   "flow": {
