@@ -25,7 +25,7 @@ port              dir   width use
 ``m_axis_tlast``  out   1     last beat of a result block
 ``scan_en``       in    1     scan shift enable, 0 in functional mode
 ``scan_in``       in    16    scan chain inputs
-``scan_out``      out   16    scan chain outputs
+``scan_out``      out   16    scan chain outputs, defined in mode ``shift`` only
 ================= ===== ===== ==================================================
 
 A lane holds I in bits 15 to 0 and Q in bits 31 to 16 of its 32 bits. Both

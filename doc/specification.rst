@@ -72,6 +72,8 @@ read), both 0 after reset.
   waits. It changes no flag or pointer. A direct write may meet a read of the
   same pair (see Bank conflicts).
 * Target ``discard``: the beats are accepted and dropped.
+* A direct write lands before every read of a sequence armed after it in the
+  stream. An SRAM word that was never written reads as an undefined value.
 * A descriptor waits before its first read until the pairs it reads are loaded:
   the channel pair at the channel read pointer, and for a matched filter also
   the sample pair at the sample read pointer. When the last read of a
@@ -105,8 +107,14 @@ read-side register waits while the shadow is armed. A beat that writes only
 write-side registers never waits, so data that a running sequence needs can
 always follow it.
 
+The start bit takes effect after all four lanes of its beat. The shadow keeps
+its values after it is copied, so a later packet changes only the registers
+it writes.
+
 A sequence runs descriptors 0 to D-1 in order, R times over. Descriptors of a
-sequence run back to back, each waiting only for its buffers.
+sequence run back to back, each waiting only for its buffers. A Gram matrix
+reads no samples, so it neither waits for a sample pair nor acts on
+``release_y``.
 
 Descriptor fields (24 bits):
 

@@ -1,0 +1,52 @@
+Runs
+====
+
+One line per run that decided something. Slack is worst setup slack at SS
+(5% derate, 27 ps uncertainty) and hold is worst hold slack at FF, both in
+ps in mode ``func``; placement runs use ideal clocks and estimated wires.
+Overflow is global-route overflow, DRC the router's count, area the cell area
+in um2 without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - tile
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2,007
+     - Trial synthesis
+   * - 2
+     - tile
+     - placement
+     - +13.1
+     - 0
+     - +2.4
+     - not run
+     - not run
+     - 2,309
+     - Tile placement
+   * - 3
+     - cluster
+     - placement
+     - +84.0
+     - 0
+     - -7.5
+     - not run
+     - not run
+     - 75,134
+     - Cluster placement
