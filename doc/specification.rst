@@ -116,6 +116,13 @@ sequence run back to back, each waiting only for its buffers. A Gram matrix
 reads no samples, so it neither waits for a sample pair nor acts on
 ``release_y``.
 
+Where several lanes of one beat write the same register, the highest lane
+wins. A beat waits for the shadow only if it writes register 0x10 to 0x12 or
+0x20 to 0x27. A sequence ends when its last flush operation has been
+produced; an armed shadow is then taken, and the next sequence issues about
+three cycles later. Only a descriptor's first operation waits for its
+buffers.
+
 Descriptor fields (24 bits):
 
 ======== ============ =========================================================
@@ -290,7 +297,9 @@ own_swap       1     the captured own value becomes current
 
 ``bc_valid`` qualifies the word. A word with ``mac_en``, ``clear``, ``wr_en``,
 ``own_cap`` and ``own_swap`` low and a readout count is a readout-only
-operation. A flush is ``clear`` and ``keep`` with ``mac_en`` low.
+operation; its other compute fields, and the tile field of a spine with count
+0, are don't-care. A flush is ``clear`` and ``keep`` with ``mac_en`` low.
+``keep`` acts only together with ``clear``.
 
 A readout names a tile by number. A tile pops the count named by the field
 that names it (only one can) from its result buffer and drives the values on
@@ -346,10 +355,17 @@ reset the registers hold their reset values, every loaded flag is clear, both
 pointers of each class are 0, no sequence is armed or running and the SRAM
 contents are unchanged.
 
-The minimum low time of ``rst_n`` is 16 cycles. The port register and the pipe
-to a tile take 5 cycles, the deepest valid pipeline from a tile's input
-register to the collector takes 11 more, so 16 cycles clear every operation
-and result in flight whatever the state was.
+The minimum low time of ``rst_n`` is 16 cycles. The tiles enter reset at the
+fifth edge after ``rst_n`` is first sampled low (the port register and four
+pipe stages), and every valid bit, result register and merge stage clears at
+its first reset edge. The merge stages and the collector, reset from the port
+register, must still be in reset when the last results that the tiles sent
+before their own reset arrive, so at least 5 cycles are needed; a run with 4
+cycles left stale results. The 16 cycles cover this with margin.
+
+After ``rst_n`` is first sampled high, ``s_axis_tready`` rises at the fifth
+edge, once every tile has left reset, so the first beat can transfer at the
+sixth.
 
 Gram cycle count
 ----------------

@@ -19,15 +19,27 @@ module vdsp_agu
   input  logic [7:0] smp_kstride,
   input  logic [7:0] smp_gstride,
 
-  // read side steps, start first, then pass, slot and read
+  // read side steps
   input  logic       start,
-  input  logic       pass_step,
-  input  logic       slot_step,
-  input  logic       ch_step,
-  input  logic       smp_step,
+  input  logic       step,
+  input  logic       at_load,
+  input  logic       slot_end,
+  input  logic       antenna_wrap,
+  input  logic       ch_read,
+  input  logic       smp_read,
   output logic [7:0] ch_addr,
   output logic [7:0] smp_addr
 );
+
+  // The enables carry the late issue decision; the values only depend on the
+  // walker position, which is known early in the cycle.
+  logic restart;
+  logic new_slot;
+  logic new_pass;
+
+  assign restart = !at_load;
+  assign new_slot = step && at_load && slot_end;
+  assign new_pass = new_slot && antenna_wrap;
 
   // WRITE ADDRESS
   logic [7:0] wr_next;
@@ -56,29 +68,29 @@ module vdsp_agu
 
   vdsp_clock_gate u_ch_antenna_gate (
     .clk         (clk),
-    .enable      (start || pass_step || slot_step),
+    .enable      (start || new_slot),
     .test_enable (scan_en),
     .gated_clk   (ch_antenna_clk)
   );
 
   vdsp_clock_gate u_ch_addr_gate (
     .clk         (clk),
-    .enable      (start || pass_step || slot_step || ch_step),
+    .enable      (start || new_slot || (step && at_load && ch_read)),
     .test_enable (scan_en),
     .gated_clk   (ch_addr_clk)
   );
 
   always_ff @(posedge ch_antenna_clk) begin
-    if (start || pass_step)
+    if (restart || antenna_wrap)
       ch_antenna <= ch_base;
     else
       ch_antenna <= ch_antenna_next;
   end
 
   always_ff @(posedge ch_addr_clk) begin
-    if (start || pass_step)
+    if (restart || (slot_end && antenna_wrap))
       ch_addr <= ch_base;
-    else if (slot_step)
+    else if (slot_end)
       ch_addr <= ch_antenna_next;
     else
       ch_addr <= ch_addr + 8'd1;
@@ -99,47 +111,47 @@ module vdsp_agu
 
   vdsp_clock_gate u_smp_pass_gate (
     .clk         (clk),
-    .enable      (start || pass_step),
+    .enable      (start || new_pass),
     .test_enable (scan_en),
     .gated_clk   (smp_pass_clk)
   );
 
   vdsp_clock_gate u_smp_antenna_gate (
     .clk         (clk),
-    .enable      (start || pass_step || slot_step),
+    .enable      (start || new_slot),
     .test_enable (scan_en),
     .gated_clk   (smp_antenna_clk)
   );
 
   vdsp_clock_gate u_smp_addr_gate (
     .clk         (clk),
-    .enable      (start || pass_step || slot_step || smp_step),
+    .enable      (start || new_slot || (step && at_load && smp_read)),
     .test_enable (scan_en),
     .gated_clk   (smp_addr_clk)
   );
 
   always_ff @(posedge smp_pass_clk) begin
-    if (start)
+    if (restart)
       smp_pass <= smp_base;
     else
       smp_pass <= smp_pass_next;
   end
 
   always_ff @(posedge smp_antenna_clk) begin
-    if (start)
+    if (restart)
       smp_antenna <= smp_base;
-    else if (pass_step)
+    else if (antenna_wrap)
       smp_antenna <= smp_pass_next;
     else
       smp_antenna <= smp_antenna_next;
   end
 
   always_ff @(posedge smp_addr_clk) begin
-    if (start)
+    if (restart)
       smp_addr <= smp_base;
-    else if (pass_step)
+    else if (slot_end && antenna_wrap)
       smp_addr <= smp_pass_next;
-    else if (slot_step)
+    else if (slot_end)
       smp_addr <= smp_antenna_next;
     else
       smp_addr <= smp_addr + smp_gstride;

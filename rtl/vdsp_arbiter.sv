@@ -81,9 +81,11 @@ module vdsp_arbiter (
     sram_wdata <= wr_data;
   end
 
+  // Each check reads the state 2 cycles after its start, so that a
+  // power-up state that reset has not yet reached is never judged.
   write_before_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (write_hit & read_hit) == 4'b0000
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 ((write_hit & read_hit) == 4'b0000)
   );
 
 endmodule

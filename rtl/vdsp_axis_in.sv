@@ -2,6 +2,7 @@
 module vdsp_axis_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         ready_enable,
 
@@ -69,9 +70,9 @@ module vdsp_axis_in (
     end
   end
 
-  // The port register is cleared one edge after reset; the gate holds ready
-  // low from the first cycle that the reset register is low.
-  assign s_axis_tready = ready && rst_n;
+  // The ready register clears one edge after the reset register; the gate
+  // holds ready low from the first cycle of reset.
+  assign s_axis_tready = ready && port_rst_n;
 
   vdsp_clock_gate u_head_gate (
     .clk         (clk),

@@ -1,4 +1,4 @@
-// Top level of the vector DSP cluster: streams, buffers, sequencer, broadcast and sixteen tiles.
+// Top level of the vector DSP cluster with its streams, buffers, sequencer and sixteen tiles.
 module vdsp_cluster
   import vdsp_pkg::*;
 (
@@ -25,14 +25,20 @@ module vdsp_cluster
   assign scan_out = '0;
 
   // RESET
-  // The port register resets the top. A copy of the tile reset pipe, four
-  // stages deep, keeps both streams closed until every tile has left reset.
+  // The port register resets the top. Two copies of it beside the stream
+  // ports close the handshakes from the first reset cycle, away from the
+  // reset tree. A copy of the tile reset pipe, four stages deep, keeps both
+  // streams closed until every tile has left reset.
   logic       rst_n_q;
+  logic       in_rst_n_q;
+  logic       out_rst_n_q;
   logic [3:0] rst_delay;
   logic       released;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
+    in_rst_n_q <= rst_n;
+    out_rst_n_q <= rst_n;
     rst_delay <= {rst_delay[2:0], rst_n_q};
   end
 
@@ -60,6 +66,7 @@ module vdsp_cluster
   vdsp_axis_in u_axis_in (
     .clk            (clk),
     .rst_n          (rst_n_q),
+    .port_rst_n     (in_rst_n_q),
     .scan_en        (scan_en),
     .ready_enable   (released),
     .s_axis_tdata   (s_axis_tdata),
@@ -120,33 +127,37 @@ module vdsp_cluster
 
   // ADDRESS GENERATORS
   logic       agu_start;
-  logic       agu_pass_step;
-  logic       agu_slot_step;
-  logic       agu_ch_step;
-  logic       agu_smp_step;
+  logic       agu_step;
+  logic       agu_at_load;
+  logic       agu_slot_end;
+  logic       agu_antenna_wrap;
+  logic       agu_ch_read;
+  logic       agu_smp_read;
   logic [7:0] ch_addr;
   logic [7:0] smp_addr;
 
   vdsp_agu u_agu (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .wr_first    (wr_first),
-    .wr_step     (wr_step),
-    .wr_base     (wr_base),
-    .wr_stride   (wr_stride),
-    .wr_addr     (wr_addr),
-    .ch_base     (ch_base),
-    .ch_stride   (ch_stride),
-    .smp_base    (smp_base),
-    .smp_kstride (smp_kstride),
-    .smp_gstride (smp_gstride),
-    .start       (agu_start),
-    .pass_step   (agu_pass_step),
-    .slot_step   (agu_slot_step),
-    .ch_step     (agu_ch_step),
-    .smp_step    (agu_smp_step),
-    .ch_addr     (ch_addr),
-    .smp_addr    (smp_addr)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .wr_first     (wr_first),
+    .wr_step      (wr_step),
+    .wr_base      (wr_base),
+    .wr_stride    (wr_stride),
+    .wr_addr      (wr_addr),
+    .ch_base      (ch_base),
+    .ch_stride    (ch_stride),
+    .smp_base     (smp_base),
+    .smp_kstride  (smp_kstride),
+    .smp_gstride  (smp_gstride),
+    .start        (agu_start),
+    .step         (agu_step),
+    .at_load      (agu_at_load),
+    .slot_end     (agu_slot_end),
+    .antenna_wrap (agu_antenna_wrap),
+    .ch_read      (agu_ch_read),
+    .smp_read     (agu_smp_read),
+    .ch_addr      (ch_addr),
+    .smp_addr     (smp_addr)
   );
 
   // SEQUENCER
@@ -163,37 +174,39 @@ module vdsp_cluster
   logic                   op_block_last;
 
   vdsp_sequencer u_sequencer (
-    .clk           (clk),
-    .rst_n         (rst_n_q),
-    .scan_en       (scan_en),
-    .armed         (armed),
-    .take          (take),
-    .desc_last     (desc_last),
-    .repeat_last   (repeat_last),
-    .descriptors   (descriptors),
-    .agu_start     (agu_start),
-    .agu_pass_step (agu_pass_step),
-    .agu_slot_step (agu_slot_step),
-    .agu_ch_step   (agu_ch_step),
-    .agu_smp_step  (agu_smp_step),
-    .ch_addr       (ch_addr),
-    .smp_addr      (smp_addr),
-    .fill_done     (fill_done),
-    .fill_class    (fill_class),
-    .loaded        (loaded),
-    .ch_wr_ptr     (ch_wr_ptr),
-    .smp_wr_ptr    (smp_wr_ptr),
-    .rd_request    (rd_request),
-    .rd_pair       (rd_pair),
-    .rd_addr       (rd_addr),
-    .rd_issue      (rd_issue),
-    .conflict      (conflict),
-    .credit_return (credit_return),
-    .op_valid      (op_valid),
-    .op            (op),
-    .op_read       (op_read),
-    .op_pair       (op_pair),
-    .op_block_last (op_block_last)
+    .clk              (clk),
+    .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
+    .armed            (armed),
+    .take             (take),
+    .desc_last        (desc_last),
+    .repeat_last      (repeat_last),
+    .descriptors      (descriptors),
+    .agu_start        (agu_start),
+    .agu_step         (agu_step),
+    .agu_at_load      (agu_at_load),
+    .agu_slot_end     (agu_slot_end),
+    .agu_antenna_wrap (agu_antenna_wrap),
+    .agu_ch_read      (agu_ch_read),
+    .agu_smp_read     (agu_smp_read),
+    .ch_addr          (ch_addr),
+    .smp_addr         (smp_addr),
+    .fill_done        (fill_done),
+    .fill_class       (fill_class),
+    .loaded           (loaded),
+    .ch_wr_ptr        (ch_wr_ptr),
+    .smp_wr_ptr       (smp_wr_ptr),
+    .rd_request       (rd_request),
+    .rd_pair          (rd_pair),
+    .rd_addr          (rd_addr),
+    .rd_issue         (rd_issue),
+    .conflict         (conflict),
+    .credit_return    (credit_return),
+    .op_valid         (op_valid),
+    .op               (op),
+    .op_read          (op_read),
+    .op_pair          (op_pair),
+    .op_block_last    (op_block_last)
   );
 
   // SRAM PORTS
@@ -553,6 +566,7 @@ module vdsp_cluster
   vdsp_collect u_collect (
     .clk             (clk),
     .rst_n           (rst_n_q),
+    .port_rst_n      (out_rst_n_q),
     .scan_en         (scan_en),
     .out_enable      (released),
     .spine_res_valid (spine_res_valid),

@@ -4,6 +4,7 @@ module vdsp_collect
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             out_enable,
 
@@ -45,36 +46,63 @@ module vdsp_collect
   assign block_last = last_delay[READOUT_LATENCY-1];
 
   // PACKING
-  // Results are taken west first, then second, then east, and land on
-  // consecutive lanes from the write pointer on.
-  logic [3:0]              in_valid;
-  logic [3:0][31:0]        in_data;
-  logic [PTR_BITS-1:0]     wr_ptr;
-  logic [2:0]              in_count;
-  logic [LANES-1:0]        lane_we;
-  logic [LANES-1:0][31:0]  lane_data;
-  logic [LANES-1:0][ROW_BITS-1:0] lane_row;
+  // A tile returns its first result alone or both, so each spine brings 0, 1
+  // or 2 results from its first slot on. Relative to the write pointer, lane
+  // offsets 0 to 3 take west first, west second, east first, east second,
+  // with the east pair moved down over the missing west results.
+  logic [1:0]                      west_valid;
+  logic [1:0]                      east_valid;
+  logic [31:0]                     west_first;
+  logic [31:0]                     west_second;
+  logic [31:0]                     east_first;
+  logic [31:0]                     east_second;
+  logic [PTR_BITS-1:0]             wr_ptr;
+  logic [2:0]                      in_count;
+  logic [3:0]                      offset_we;
+  logic [3:0][31:0]                offset_data;
+  logic [LANES-1:0]                lane_we;
+  logic [LANES-1:0][31:0]          lane_data;
+  logic [LANES-1:0][FIFO_ROWS-1:0] lane_rows;
 
-  assign in_valid = {spine_res_valid[1], spine_res_valid[0]};
-  assign in_data = {spine_res_data[1], spine_res_data[0]};
+  assign west_valid = spine_res_valid[0];
+  assign east_valid = spine_res_valid[1];
+  assign west_first = spine_res_data[0][31:0];
+  assign west_second = spine_res_data[0][63:32];
+  assign east_first = spine_res_data[1][31:0];
+  assign east_second = spine_res_data[1][63:32];
+  assign in_count = 3'(west_valid[0]) + 3'(west_valid[1]) + 3'(east_valid[0]) + 3'(east_valid[1]);
 
   always_comb begin
-    logic [1:0] lane;
-    in_count = '0;
-    lane_we = '0;
-    lane_data = '0;
-    for (int i = 0; i < 4; i++) begin
-      lane = wr_ptr[1:0] + in_count[1:0];
-      for (int l = 0; l < LANES; l++) begin
-        if (in_valid[i] && lane == 2'(l)) begin
-          lane_we[l] = 1'b1;
-          lane_data[l] = lane_data[l] | in_data[i];
-        end
-      end
-      in_count = in_count + 3'(in_valid[i]);
+    offset_we[0] = west_valid[0] || east_valid[0];
+    offset_we[1] = west_valid[1] || (west_valid[0] && east_valid[0]) || (!west_valid[0] && east_valid[1]);
+    offset_we[2] = (west_valid[1] && east_valid[0]) || (!west_valid[1] && west_valid[0] && east_valid[1]);
+    offset_we[3] = west_valid[1] && east_valid[1];
+    offset_data[0] = west_valid[0] ? west_first : east_first;
+    if (west_valid[1])
+      offset_data[1] = west_second;
+    else if (west_valid[0])
+      offset_data[1] = east_first;
+    else
+      offset_data[1] = east_second;
+    offset_data[2] = west_valid[1] ? east_first : east_second;
+    offset_data[3] = east_second;
+  end
+
+  // The write row is also kept one-hot, so the slot enables decode from
+  // registers. Lanes below the pointer's lane belong to the next row.
+  logic [FIFO_ROWS-1:0] row_hot;
+  logic [FIFO_ROWS-1:0] next_row_hot;
+  logic                 row_advance;
+
+  assign next_row_hot = {row_hot[FIFO_ROWS-2:0], row_hot[FIFO_ROWS-1]};
+  assign row_advance = 3'(wr_ptr[1:0]) + in_count >= 3'(LANES);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_we[l] = offset_we[2'(l) - wr_ptr[1:0]];
+      lane_data[l] = offset_data[2'(l) - wr_ptr[1:0]];
+      lane_rows[l] = (2'(l) < wr_ptr[1:0]) ? next_row_hot : row_hot;
     end
-    for (int l = 0; l < LANES; l++)
-      lane_row[l] = wr_ptr[ROW_BITS+1:2] + ROW_BITS'(2'(l) < wr_ptr[1:0]);
   end
 
   // FIFO
@@ -83,10 +111,15 @@ module vdsp_collect
   logic [FIFO_ROWS-1:0]               fifo_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       wr_ptr <= '0;
-    else
+      row_hot <= FIFO_ROWS'(1);
+    end
+    else begin
       wr_ptr <= wr_ptr + PTR_BITS'(in_count);
+      if (row_advance)
+        row_hot <= next_row_hot;
+    end
   end
 
   for (genvar r = 0; r < FIFO_ROWS; r++) begin : g_row
@@ -96,7 +129,7 @@ module vdsp_collect
 
       vdsp_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (lane_we[l] && lane_row[l] == ROW_BITS'(r)),
+        .enable      (lane_we[l] && lane_rows[l][r]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -122,14 +155,14 @@ module vdsp_collect
   end
 
   // OUTPUT REGISTER
-  logic [PTR_BITS-1:0] fill;
   logic                row_ready;
   logic                out_valid;
   logic                load_out;
   logic                out_clk;
 
-  assign fill = wr_ptr - {rd_row, 2'b00};
-  assign row_ready = fill >= PTR_BITS'(LANES);
+  // The FIFO holds at most 64 results, so a whole row is waiting exactly
+  // when the write pointer has left the read row.
+  assign row_ready = wr_ptr[PTR_BITS-1:2] != rd_row;
   assign load_out = row_ready && (!out_valid || m_axis_tready) && out_enable;
 
   always_ff @(posedge clk) begin
@@ -156,23 +189,46 @@ module vdsp_collect
     .gated_clk   (out_clk)
   );
 
+  logic out_last;
+
   always_ff @(posedge out_clk) begin
     m_axis_tdata <= fifo_data[rd_row[ROW_BITS-1:0]];
-    m_axis_tlast <= fifo_last[rd_row[ROW_BITS-1:0]];
+    out_last <= fifo_last[rd_row[ROW_BITS-1:0]];
   end
 
-  // The register is cleared one edge after reset; the gate drops valid from
-  // the first cycle that the reset register is low.
-  assign m_axis_tvalid = out_valid && rst_n;
+  // The valid register clears one edge after the reset register; the gate
+  // drops valid from the first cycle of reset.
+  assign m_axis_tvalid = out_valid && port_rst_n;
 
+  // The last flag sits on the gated data clock with no reset, so it is
+  // qualified by valid to be known from the second reset cycle on.
+  assign m_axis_tlast = out_last && m_axis_tvalid;
+
+  // CHECKS
+  logic [PTR_BITS-1:0] fill;
+
+  assign fill = wr_ptr - {rd_row, 2'b00};
+
+  // Each check reads the state 2 cycles after its start, so that a
+  // power-up state that reset has not yet reached is never judged.
   fifo_no_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    fill + PTR_BITS'(in_count) <= PTR_BITS'(OUT_FIFO_RESULTS)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 (fill + PTR_BITS'(in_count) <= PTR_BITS'(OUT_FIFO_RESULTS))
+  );
+
+  row_hot_follows_pointer: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 (row_hot == FIFO_ROWS'(1) << wr_ptr[ROW_BITS+1:2])
+  );
+
+  first_result_first: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 (west_valid != 2'b10 && east_valid != 2'b10)
   );
 
   block_ends_on_last_lane: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    block_last |-> (in_count != 3'd0 && 2'(wr_ptr[1:0] + in_count[1:0] - 2'd1) == 2'(LANES - 1))
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 (block_last == 1'b0 || (in_count != 3'd0 && 2'(wr_ptr[1:0] + in_count[1:0] - 2'd1) == 2'(LANES - 1)))
   );
 
 endmodule

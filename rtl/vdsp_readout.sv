@@ -10,6 +10,7 @@ module vdsp_readout
 
   // compute side
   input  logic [TILES-1:0][KEPT_WIDTH-1:0] cand_kept,
+  input  logic                             cand_keeps,
   output logic                             room_ok,
   input  logic                             keep_issue,
   input  logic                             group_push,
@@ -32,6 +33,7 @@ module vdsp_readout
   localparam int GROUP_VALUES = 4 * MACS_PER_TILE;
   localparam int SPINE_TILES = TILES / 2;
   localparam int QUEUE_DEPTH = 2;
+  localparam int KEPT_MAX = MACS_PER_TILE;
 
   // Tiles of each spine in walk order, west (0) and east (1).
   localparam logic [SPINE_TILES-1:0][3:0] WEST_ORDER = {4'd14, 4'd13, 4'd11, 4'd8, 4'd6, 4'd5, 4'd3, 4'd0};
@@ -57,13 +59,19 @@ module vdsp_readout
   endfunction
 
   // RESULT BUFFER COUNTS
-  logic [TILES-1:0][3:0] occupancy;
+  // Each count keeps registered flags for the checks of the next cycle, so
+  // the issue decisions only read flags.
+  logic [TILES-1:0][3:0]        occupancy;
+  logic [TILES-1:0][2:1]        has_values;   // at least 1 or 2 values
+  logic [TILES-1:0][KEPT_MAX:1] has_room;     // room for 1 to MACS_PER_TILE values
 
   always_comb begin
     room_ok = 1'b1;
     for (int t = 0; t < TILES; t++) begin
-      if (5'(occupancy[t]) + 5'(cand_kept[t]) > 5'(RESULT_ENTRIES))
-        room_ok = 1'b0;
+      for (int k = 1; k <= KEPT_MAX; k++) begin
+        if (int'(cand_kept[t]) == k && !has_room[t][k])
+          room_ok = 1'b0;
+      end
     end
   end
 
@@ -102,47 +110,61 @@ module vdsp_readout
   end
 
   // WALKER
+  // Each spine keeps its place one-hot with flags for the current chunk, so
+  // the step decision reads registers through one select.
   logic                             active;
   group_t                           group;
   logic [1:0][SPINE_TILES-1:0]      position;   // one-hot place in walk order
+  logic [1:0][SPINE_TILES-1:0]      present;    // tiles of the walk holding values of the group
   logic [1:0][3:0]                  remain;     // values left in the current tile
+  logic [1:0]                       two;        // the chunk holds two values
+  logic [1:0]                       tile_end;   // the chunk ends the tile
   logic [1:0]                       done;
 
   logic [1:0][1:0]                  chunk;
   logic [1:0][3:0]                  tile;
   logic [1:0]                       have;
+  logic [1:0]                       last_tile;
   logic [1:0][1:0]                  count;
-  logic [1:0][3:0]                  remain_after;
   logic [1:0][3:0]                  next_count;
   logic [1:0]                       spine_done_after;
   logic [2:0]                       step_count;
   logic                             credit_ok;
   logic                             group_done;
-  logic [6:0]                       credits;
+  logic [4:1]                       credit_flags;   // at least 1 to 4 credits
   logic                             walker_clk;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      chunk[s] = remain[s] >= 4'd2 ? 2'd2 : 2'd1;
+      chunk[s] = two[s] ? 2'd2 : 2'd1;
       tile[s] = '0;
       have[s] = 1'b0;
+      last_tile[s] = 1'b1;
       next_count[s] = '0;
       for (int p = 0; p < SPINE_TILES; p++) begin
         if (position[s][p]) begin
           tile[s] = tile[s] | WALK_ORDER[s][p];
-          have[s] = have[s] || occupancy[WALK_ORDER[s][p]] >= 4'(chunk[s]);
+          have[s] = have[s] || (two[s] ? has_values[WALK_ORDER[s][p]][2] : has_values[WALK_ORDER[s][p]][1]);
         end
-        if (position[s][p] && p < SPINE_TILES - 1)
+        if (position[s][p] && p < SPINE_TILES - 1) begin
+          last_tile[s] = !present[s][(p+1) % SPINE_TILES];
           next_count[s] = next_count[s] | group_count(group.gram, group.base, int'(WALK_ORDER[s][(p+1) % SPINE_TILES]));
+        end
       end
       count[s] = done[s] ? 2'd0 : chunk[s];
-      remain_after[s] = remain[s] - 4'(chunk[s]);
-      spine_done_after[s] = done[s] || (remain_after[s] == 4'd0 && next_count[s] == 4'd0);
+      spine_done_after[s] = done[s] || (tile_end[s] && last_tile[s]);
     end
   end
 
   assign step_count = 3'(count[0]) + 3'(count[1]);
-  assign credit_ok = credits >= 7'(step_count);
+  always_comb begin
+    credit_ok = 1'b1;
+    for (int k = 1; k <= 4; k++) begin
+      if (step_count == 3'(k))
+        credit_ok = credit_flags[k];
+    end
+  end
+
   assign ro_issue = active && (done[0] || have[0]) && (done[1] || have[1]) && credit_ok;
   assign group_done = spine_done_after[0] && spine_done_after[1];
   assign load_group = (!active || (ro_issue && group_done)) && queue_count != 2'd0;
@@ -165,16 +187,25 @@ module vdsp_readout
       active <= 1'b0;
       group <= '0;
       position <= '0;
+      present <= '0;
       remain <= '0;
+      two <= '0;
+      tile_end <= '0;
       done <= '0;
     end
     else if (load_group) begin
       active <= 1'b1;
       group <= queue[0];
       for (int s = 0; s < 2; s++) begin
+        logic [3:0] first_count;
+        first_count = group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0]));
         position[s] <= SPINE_TILES'(1);
-        remain[s] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0]));
-        done[s] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0])) == 4'd0;
+        for (int p = 0; p < SPINE_TILES; p++)
+          present[s][p] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][p])) != 4'd0;
+        remain[s] <= first_count;
+        two[s] <= first_count >= 4'd2;
+        tile_end[s] <= first_count <= 4'd2;
+        done[s] <= first_count == 4'd0;
       end
     end
     else begin
@@ -182,13 +213,18 @@ module vdsp_readout
         active <= 1'b0;
       for (int s = 0; s < 2; s++) begin
         if (!done[s]) begin
-          if (remain_after[s] != 4'd0)
-            remain[s] <= remain_after[s];
-          else if (next_count[s] == 4'd0)
+          if (!tile_end[s]) begin
+            remain[s] <= remain[s] - 4'd2;
+            two[s] <= remain[s] >= 4'd4;
+            tile_end[s] <= remain[s] <= 4'd4;
+          end
+          else if (last_tile[s])
             done[s] <= 1'b1;
           else begin
             position[s] <= position[s] << 1;
             remain[s] <= next_count[s];
+            two[s] <= next_count[s] >= 4'd2;
+            tile_end[s] <= next_count[s] <= 4'd2;
           end
         end
       end
@@ -196,52 +232,102 @@ module vdsp_readout
   end
 
   // COUNT UPDATE
-  logic [TILES-1:0][1:0] read;
-  logic                  occupancy_clk;
+  // All four outcomes are formed ahead and the two issue decisions choose
+  // among them last.
+  logic [TILES-1:0][1:0]        read;
+  logic [TILES-1:0]             read_match;
+  logic [TILES-1:0][3:0]        occupancy_next;
+  logic [TILES-1:0][2:1]        has_values_next;
+  logic [TILES-1:0][KEPT_MAX:1] has_room_next;
+  logic                         occupancy_clk;
 
   always_comb begin
     read = '0;
+    read_match = '0;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < SPINE_TILES; p++) begin
-        if (ro_issue && position[s][p])
-          read[WALK_ORDER[s][p]] = count[s];
+        if (position[s][p] && !done[s]) begin
+          read[WALK_ORDER[s][p]] = chunk[s];
+          read_match[WALK_ORDER[s][p]] = 1'b1;
+        end
       end
     end
   end
 
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      logic [3:0][3:0]        outcome;
+      logic [3:0][2:1]        outcome_values;
+      logic [3:0][KEPT_MAX:1] outcome_room;
+      logic [1:0]             choice;
+      outcome[0] = occupancy[t];
+      outcome[1] = occupancy[t] - 4'(read[t]);
+      outcome[2] = occupancy[t] + 4'(cand_kept[t]);
+      outcome[3] = occupancy[t] + 4'(cand_kept[t]) - 4'(read[t]);
+      for (int o = 0; o < 4; o++) begin
+        for (int k = 1; k <= 2; k++)
+          outcome_values[o][k] = outcome[o] >= 4'(k);
+        for (int k = 1; k <= KEPT_MAX; k++)
+          outcome_room[o][k] = outcome[o] <= 4'(RESULT_ENTRIES - k);
+      end
+      choice = {keep_issue, ro_issue && read_match[t]};
+      occupancy_next[t] = outcome[choice];
+      has_values_next[t] = outcome_values[choice];
+      has_room_next[t] = outcome_room[choice];
+    end
+  end
+
+  // The gate opens on a keeping candidate or an active walk, both known
+  // early; without an issue the choice holds the count.
   vdsp_clock_gate u_occupancy_gate (
     .clk         (clk),
-    .enable      (keep_issue || ro_issue || !rst_n),
+    .enable      (cand_keeps || active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (occupancy_clk)
   );
 
   always_ff @(posedge occupancy_clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       occupancy <= '0;
+      has_values <= '0;
+      has_room <= '1;
+    end
     else begin
-      for (int t = 0; t < TILES; t++)
-        occupancy[t] <= occupancy[t] + (keep_issue ? 4'(cand_kept[t]) : 4'd0) - 4'(read[t]);
+      occupancy <= occupancy_next;
+      has_values <= has_values_next;
+      has_room <= has_room_next;
     end
   end
 
   // OUTPUT FIFO CREDITS
+  logic [6:0] credits;
+  logic [6:0] credits_next;
+
+  assign credits_next = credits - (ro_issue ? 7'(step_count) : 7'd0) + (credit_return ? 7'd4 : 7'd0);
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       credits <= 7'(OUT_FIFO_RESULTS);
-    else
-      credits <= credits - (ro_issue ? 7'(step_count) : 7'd0) + (credit_return ? 7'd4 : 7'd0);
+      credit_flags <= '1;
+    end
+    else begin
+      credits <= credits_next;
+      for (int k = 1; k <= 4; k++)
+        credit_flags[k] <= credits_next >= 7'(k);
+    end
   end
 
+  // Each check reads the state 2 cycles after its start, so that a
+  // power-up state that reset has not yet reached is never judged.
   queue_bounded: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !(group_push && !load_group && queue_count == 2'(QUEUE_DEPTH))
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ##2 ((group_push && ~load_group && queue_count == 2'(QUEUE_DEPTH)) == 1'b0)
   );
 
   for (genvar t = 0; t < TILES; t++) begin : g_check
     occupancy_bounded: assert property (
-      @(posedge clk) disable iff (!rst_n)
-      occupancy[t] <= 4'(RESULT_ENTRIES)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      ##2 (occupancy[t] <= 4'(RESULT_ENTRIES))
     );
   end
 

@@ -113,14 +113,16 @@ module vdsp_result_buffer
   end
 
   // BUFFER BOUNDS
+  // Each check reads the state 8 cycles after its start, so that a
+  // power-up state that reset has not yet reached is never judged.
   pop_within_count: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    (INDEX_WIDTH+1)'(pop) <= count
+    ##8 ((INDEX_WIDTH+1)'(pop) <= count)
   );
 
   push_within_room: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    32'(count) + 32'(push_total) <= 32'(RESULT_ENTRIES) + 32'(pop)
+    ##8 (32'(count) + 32'(push_total) <= 32'(RESULT_ENTRIES) + 32'(pop))
   );
 
 endmodule

@@ -15,10 +15,12 @@ module vdsp_sequencer
 
   // address generators
   output logic                         agu_start,
-  output logic                         agu_pass_step,
-  output logic                         agu_slot_step,
-  output logic                         agu_ch_step,
-  output logic                         agu_smp_step,
+  output logic                         agu_step,
+  output logic                         agu_at_load,
+  output logic                         agu_slot_end,
+  output logic                         agu_antenna_wrap,
+  output logic                         agu_ch_read,
+  output logic                         agu_smp_read,
   input  logic [7:0]                   ch_addr,
   input  logic [7:0]                   smp_addr,
 
@@ -262,17 +264,22 @@ module vdsp_sequencer
       first_slot <= 1'b0;
       prev_first_antenna <= antenna == 6'd0;
       prev_pass <= pass;
-      if (slot == SLOT_DRAIN)
-        slot <= SLOT_FLUSH;
-      else if (antenna_end) begin
-        antenna <= '0;
-        if (pass_end)
-          slot <= SLOT_DRAIN;
-        else
-          pass <= pass + 4'd1;
-      end
-      else
-        antenna <= antenna + 6'd1;
+      case (slot)
+        SLOT_LOAD:
+          if (!antenna_end)
+            antenna <= antenna + 6'd1;
+          else begin
+            antenna <= '0;
+            if (pass_end)
+              slot <= SLOT_DRAIN;
+            else
+              pass <= pass + 4'd1;
+          end
+        SLOT_DRAIN:
+          slot <= SLOT_FLUSH;
+        default:
+          slot <= SLOT_FLUSH;   // held until the next descriptor loads
+      endcase
     end
     else
       cycle <= cycle + 3'd1;
@@ -280,10 +287,12 @@ module vdsp_sequencer
 
   // ADDRESS STEPS
   assign agu_start = desc_load;
-  assign agu_pass_step = walker_step && load_slot && slot_end && antenna_end;
-  assign agu_slot_step = walker_step && load_slot && slot_end;
-  assign agu_ch_step = walker_step && load_slot && lane_cycle;
-  assign agu_smp_step = walker_step && load_slot && !lane_cycle;
+  assign agu_step = walker_step;
+  assign agu_at_load = gen_valid && load_slot;
+  assign agu_slot_end = slot_end;
+  assign agu_antenna_wrap = antenna_end;
+  assign agu_ch_read = lane_cycle;
+  assign agu_smp_read = !lane_cycle;
 
   // CANDIDATE REGISTER
   // The walker runs one operation ahead, so the issue decision only reads
@@ -390,6 +399,7 @@ module vdsp_sequencer
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cand_kept     (cand_kept),
+    .cand_keeps    (cand_valid && cand_op.keep),
     .room_ok       (room_ok),
     .keep_issue    (cissue && cand_op.keep),
     .group_push    (cissue && cand_op.keep && cand_op.acc_sel == 2'd0),

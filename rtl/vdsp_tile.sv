@@ -75,14 +75,16 @@ module vdsp_tile
     end
   end
 
+  // Each check reads the state 8 cycles after its start, so that a
+  // power-up state that reset has not yet reached is never judged.
   one_spine_names_tile: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(west_named && east_named)
+    ##8 ((west_named && east_named) == 1'b0)
   );
 
   readout_count_defined: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    readout_request != 2'd3
+    ##8 (readout_request != 2'd3)
   );
 
   // BANK WRITE (T+1)

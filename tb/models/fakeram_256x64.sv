@@ -10,11 +10,14 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
 
+  // Without a cycle enable the output is undefined, as in the kit's model.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) mem[addr_in] <= wd_in;
       rd_out <= mem[addr_in];
     end
+    else
+      rd_out <= 'x;
   end
 
 endmodule
