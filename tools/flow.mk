@@ -18,6 +18,10 @@ SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gate
 PNR_SETTINGS = tools/laypnr_settings.tcl
 PNR_RUN = env PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 
+# The top's settings add to the shared ones.
+CLUSTER_PNR_SETTINGS = tools/laypnr_cluster.tcl
+CLUSTER_PNR_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads $(PNR_THREADS)
+
 # TIMING, SIMULATION, EQUIVALENCE
 STA_RUN = sta -exit -no_splash -no_init -threads $(PNR_THREADS)
 SIM_RUN = poppy sim
@@ -26,6 +30,10 @@ EQ_RUN = eqcheck --config
 # PICTURES
 # The router draws nothing: OpenROAD reads the DEF and saves the picture.
 PICTURE_RUN = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
+
+# GDS
+# KLayout's Python module merges the cell layouts with the routed DEF
+GDS_RUN = $(PYTHON_EXE)
 
 # CHECKS
 # FLOW_CHECK FIGURES.. -- LOGS.. fails on a check that is missing or not 0
