@@ -55,11 +55,11 @@ TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
 TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/scan.tcl flow/common/reports.tcl \
   $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
-TILE_STAGES := synth floorplan scan gpl stitch place clock
+TILE_STAGES := synth floorplan scan gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
 
-.PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift views picture trial-m1 clean)
-vdsp_tile: vdsp_tile-place vdsp_tile-shift vdsp_tile-clock vdsp_tile-views vdsp_tile-picture
+.PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift gds views picture final signoff trial-m1 clean)
+vdsp_tile: vdsp_tile-shift vdsp_tile-final vdsp_tile-picture
 
 vdsp_tile-clean:
 	rm -rf $(TILE)
@@ -88,15 +88,16 @@ $(TILE_TRIAL)/synth.v: $(TILE)/stamps/synth.sum
 
 # Layout stages, each from the database of the one before: floorplan,
 # scan flop swap, first global placement, scan chains by place, detailed
-# placement with timing repair, and a first clock tree. Each writes
-# STAGE.odb with STAGE.def beside it, reports/STAGE_*.rpt,
-# reports/STAGE_figures.txt and logs/STAGE.log.
-# $(call tile_stage,STAGE,INPUT)
+# placement with timing repair, clock tree with repair, global route with
+# repair, detailed route, and fill. Each writes OUTPUT.odb with OUTPUT.def
+# beside it, reports/*_figures.txt and other reports, and logs/STAGE.log.
+# $(call tile_stage,STAGE,INPUT[,OUTPUT]), OUTPUT the stage's name unless
+# given
 define tile_stage
-vdsp_tile-$(1): $(TILE)/$(1).odb
+vdsp_tile-$(1): $(TILE)/$(or $(3),$(1)).odb
 $(TILE)/stamps/$(1).sum: $(2) flow/vdsp_tile/$(1).tcl $(TILE_PNR_INPUTS) FORCE
 	@$$(call stamp,$$(filter-out FORCE,$$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
-$(TILE)/$(1).odb: $(TILE)/stamps/$(1).sum
+$(TILE)/$(or $(3),$(1)).odb: $(TILE)/stamps/$(1).sum
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ REPORTS_DIR=$$(@D)/reports TILE_CORNERS="$(TILE_CORNERS)" \
 	TILE_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
@@ -108,6 +109,17 @@ $(eval $(call tile_stage,gpl,$(TILE)/scan.odb))
 $(eval $(call tile_stage,stitch,$(TILE)/gpl.odb))
 $(eval $(call tile_stage,place,$(TILE)/stitch.odb))
 $(eval $(call tile_stage,clock,$(TILE)/place.odb))
+$(eval $(call tile_stage,grt,$(TILE)/clock.odb))
+$(eval $(call tile_stage,route,$(TILE)/grt.odb))
+$(eval $(call tile_stage,finish,$(TILE)/route.odb,final))
+
+# Layout of the routed tile: the kit's cell layouts merged with the final
+# DEF
+vdsp_tile-gds: $(TILE)/final.gds
+$(TILE)/stamps/gds.sum: $(TILE)/final.odb flow/vdsp_tile/gds.py FORCE
+	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
+$(TILE)/final.gds: $(TILE)/stamps/gds.sum
+	GDS_DEF=$(TILE)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_tile $(call timed,gds) $(GDS_RUN) flow/vdsp_tile/gds.py 2>&1 | tee $(TILE)/logs/gds.log
 
 # Shift mode timing of the placed tile
 vdsp_tile-shift: $(TILE)/reports/shift_figures.txt
@@ -118,26 +130,44 @@ $(TILE)/reports/shift_figures.txt: $(TILE)/stamps/shift.sum
 	TILE_SDC="$(TILE_SHIFT_SDC) $(TILE_DRIVERS_SDC)" \
 	$(PNR_RUN) flow/vdsp_tile/shift.tcl 2>&1 | tee $(TILE)/logs/shift.log
 
-# Abstract for the top: LEF and Liberty views of the placed tile behind
-# its first clock tree, one session a corner, without the driving cells
+# Hand-off views of the routed tile: abstract, Liberty and SPEF at each
+# corner, netlist and constraints. One session a corner, on its own
+# extraction, without the driving cells.
 TILE_VIEWS := $(TILE)/views/vdsp_tile.lef $(TILE)/views/vdsp_tile_ss.lib $(TILE)/views/vdsp_tile_tt.lib \
-  $(TILE)/views/vdsp_tile_ff.lib
+  $(TILE)/views/vdsp_tile_ff.lib $(TILE)/views/vdsp_tile.v $(TILE)/views/vdsp_tile.sdc \
+  $(TILE)/views/vdsp_tile_ss.spef $(TILE)/views/vdsp_tile_tt.spef $(TILE)/views/vdsp_tile_ff.spef
 vdsp_tile-views: $(TILE_VIEWS)
 TILE_VIEW_CORNERS := slow typical fast
-$(TILE)/stamps/views.sum: $(TILE)/clock.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
+$(TILE)/stamps/views.sum: $(TILE)/final.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
 	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_VIEW_CORNERS)
 $(TILE_VIEWS) &: $(TILE)/stamps/views.sum
 	@mkdir -p $(TILE)/views
 	for corner in $(TILE_VIEW_CORNERS); do \
-	  STAGE_INPUT=$(TILE)/clock.odb VIEWS_DIR=$(TILE)/views TILE_CORNERS=$$corner TILE_SDC="$(TILE_FUNC_SDC)" \
-	  $(PNR_RUN) flow/vdsp_tile/views.tcl; \
+	  STAGE_INPUT=$(TILE)/final.odb VIEWS_DIR=$(TILE)/views TILE_CORNERS=$$corner TILE_SDC="$(TILE_FUNC_SDC)" \
+	  $(PNR_RUN) flow/vdsp_tile/views.tcl || exit 1; \
 	done 2>&1 | tee $(TILE)/logs/views.log
 
-vdsp_tile-picture: $(TILE)/place.png
-$(TILE)/stamps/picture.sum: $(TILE)/place.odb flow/vdsp_tile/picture.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^),PICTURE_RUN PLATFORM_DIR)
-$(TILE)/place.png: $(TILE)/stamps/picture.sum
-	PICTURE_DEF=$(TILE)/place.def PICTURE_FILE=$@ $(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture.log
+# Pictures of the placed and the routed tile
+vdsp_tile-picture: $(TILE)/place.png $(TILE)/final.png
+.PRECIOUS: $(TILE)/stamps/picture_%.sum
+$(TILE)/stamps/picture_%.sum: $(TILE)/%.odb flow/vdsp_tile/picture.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PICTURE_RUN PLATFORM_DIR PICTURE_RESOLUTION)
+$(TILE)/stamps/picture_place.sum $(TILE)/place.png: PICTURE_RESOLUTION := 0.05
+$(TILE)/stamps/picture_final.sum $(TILE)/final.png: PICTURE_RESOLUTION := 0.1
+$(TILE)/%.png: $(TILE)/stamps/picture_%.sum
+	PICTURE_DEF=$(TILE)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	$(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture_$*.log
+
+# From a clean build to the layout, its views and its picture
+vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png
+
+# SIGN-OFF
+# One whole run at a time on the machine: another that is going, one
+# without --only or --early, stops this one before it starts.
+vdsp_tile-signoff: vdsp_tile-final
+	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
+	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	signoff run signoff/vdsp_tile.toml --out $(SIGNOFF_OUT)/vdsp_tile
 
 # CI
 # The tile through its first global placement; fails on an unconstrained
@@ -168,6 +198,7 @@ vdsp_tile-check: $(TILE)/scan.odb $(TILE)/stitch.odb
 
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
+-include checks/checks.mk
 
 vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --setup flow/vdsp_cluster/setup.tcl \

@@ -38,10 +38,11 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold
 detailed_placement
 check_placement
 global_connect
+check_slvt_share
 
 # REPORTS
 estimate_parasitics -placement

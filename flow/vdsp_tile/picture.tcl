@@ -6,4 +6,4 @@ foreach vt {L R SL} {
 read_def $::env(PICTURE_DEF)
 
 # Cells and pins without the supply straps, which cover the rows
-save_image -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

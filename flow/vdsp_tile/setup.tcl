@@ -50,10 +50,48 @@ if {[file extension $design_input] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# HOLD REPAIR
+# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than
+# here, so every hold repair keeps 5 ps in hand. scan_en, held at 0 in this
+# mode, is free in shift mode, where its hold into every scan flop and
+# clock gate counts: a second pass times it with the case analysis lifted.
+# Hold does not follow the period, and its setup belongs to the shift
+# period, so that side is left out meanwhile.
+set hold_margin 5
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# SLVT SHARE
+# At most 35% of the cells at every stage
+proc check_slvt_share {} {
+  set share [dict get [vt_shares SL] SL]
+  if {$share > 35.0} {
+    error "SLVT holds [format %.1f $share]% of the cells, over the 35% allowed"
+  }
+  puts "SLVT holds [format %.1f $share]% of the cells"
+}
+
 # ROUTER OPTIONS
 # Options that only this router has, such as clock_tree_options, come from
 # the tools' settings.
 source $::env(PNR_SETTINGS)
+
+# EXTRACTED PARASITICS
+# Read once for each corner, so that the fast corner's hold is timed on its
+# own annotation.
+proc read_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
 
 # RC
 # The kit's clock wire estimate is an average over all layers; the tree

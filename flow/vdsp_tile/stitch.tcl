@@ -16,6 +16,16 @@ set scan_enable_fanout 24
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4_ASAP7_75t_$primary_vt $scan_enable_fanout
 
+# The tree's nets carry their buffers' names, and Verilog keeps nets and
+# instances in one name space: such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # REPORTS
 trace_scan_chains $scan_inputs $scan_outputs
 estimate_parasitics -placement

@@ -1,19 +1,24 @@
+# Port budgets count from the registers' mean arrival behind the tree
+set ::clock_tree_built 1
 source flow/vdsp_tile/setup.tcl
+set_propagated_clock [all_clocks]
 
 # VIEWS
 # One corner a session: with several loaded, a fast view takes the slow
-# clock-to-output. The view is timed behind the first clock tree, with
-# port budgets from the registers' mean arrival, and without driving
-# cells, which would count into every arc.
-set ::clock_tree_built 1
-foreach sdc $::env(TILE_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
+# clock-to-output. The view is timed on the routed tile's extraction, with
+# port budgets from the registers' mean arrival, and without driving cells,
+# which would count into every arc.
 set corner [lindex $corners 0]
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 set views $::env(VIEWS_DIR)
-write_abstract_lef -bloat_occupied_layers $views/vdsp_tile.lef
+read_extracted_parasitics $views/vdsp_tile_$suffix.spef
 write_timing_model -scene $corner -library_name vdsp_tile_$suffix -cell_name vdsp_tile $views/vdsp_tile_$suffix.lib
+report_checks -path_delay min_max -format end -group_path_count 1 > $views/vdsp_tile_$suffix.rpt
+
+# The abstract, netlist and constraints are the same in every corner's
+# session, and come from the slow one.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/vdsp_tile.lef
+  write_verilog $views/vdsp_tile.v
+  write_sdc $views/vdsp_tile.sdc
+}
