@@ -50,3 +50,13 @@ in um2 without taps and fill.
      - not run
      - 75,134
      - Cluster placement
+   * - 4
+     - tile
+     - sign-off (PASS)
+     - +22.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,398
+     - Tile to GDS and sign-off
