@@ -37,7 +37,7 @@ cells            13,284       14,203
 cell area        2,309 um2    2,398 um2
 overflow         --           0
 router DRC       --           0
-IR drop (VDD)    --           0.26%
+IR drop         --           0.32% (VSS)
 ================ ============ ============
 
 Global routing overflowed by 456 tracks at first, and five rip-up rounds
