@@ -60,3 +60,13 @@ in um2 without taps and fill.
      - 0
      - 2,398
      - Tile to GDS and sign-off
+   * - 5
+     - cluster
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Coverage and surviving mutants
