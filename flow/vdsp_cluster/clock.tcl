@@ -1,19 +1,25 @@
 source flow/vdsp_cluster/setup.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/arrivals.tcl
 
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on one macro tree with the tiles,
 # clocked well apart from the registers. Their clock pins leave the clock
-# net here and join an early tap of the register tree once it stands.
-set sram_clocks {}
+# net here, and each pair, whose clock pins face across its logic column,
+# gets a buffer of its own there once the tree stands, the largest of the
+# tree's, for the 25 fF of each SRAM's clock pin.
+set sram_pairs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {u_sram_([a-z]+[0-9])_[ab]\M} [$inst getName] -> pair]} {
+    error "SRAM instance [$inst getName] has no pair"
+  }
   set pin [$inst findITerm clk]
   $pin disconnect
-  lappend sram_clocks $pin
+  dict lappend sram_pairs $pair $pin
 }
 
 # CLOCK TREE
@@ -25,61 +31,111 @@ foreach inst [$block getInsts] {
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers {*}$clock_tree_options
 
-# A gate with ten registers or fewer can be left without a tree, which
-# sign-off fails: such a net gets one buffer.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
-      set buffered 1
-    }
-  }
-  if {!$buffered && [llength [$net getITerms]] > 1} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] \
-      -buffer_name [$net getName]_tree -net_name [$net getName]_tree
-  }
-}
-
 # SRAM TAP
-# Each SRAM hangs on the nearest net of the ungated tree that drives only
-# buffers of the leaves, one buffer ahead of the registers. The early edge
-# gives the read path time and adds hold to every SRAM input.
-set children {}
-set leaves {}
+# Each pair's buffer hangs on the net of the ungated tree, near it, whose
+# edge brings the SRAMs' clock closest to 75 ps ahead of the registers
+# around them. The early edge gives the read path time and adds hold to
+# every SRAM input. The nearest tap measures the buffer's own delay.
+set sram_lead 75.0
+set tap_reach 100.0
+set register_reach 40.0
+set unit [$block getDbUnitsPerMicron]
+
+set taps {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
   set nets [lassign $nets net]
-  dict set children $net {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set child [[$inst findITerm Y] getNet]
-      dict lappend children $net $child
-      lappend nets $child
-    } else {
-      dict set leaves $net 1
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    lappend nets [$output getNet]
+    lappend taps [list [$output getNet] [instance_centre $inst] [get_pins [$inst getName]/Y]]
+  }
+}
+
+estimate_parasitics -placement
+set register_places {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend register_places [list {*}[instance_centre $inst] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# Taps within reach of a place, nearest first
+proc taps_near {taps x y} {
+  foreach reach [list $::tap_reach [expr {2 * $::tap_reach}] 1e9] {
+    set near {}
+    foreach tap $taps {
+      lassign $tap net place pin
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance <= $reach} {
+        lappend near [list $distance $net $pin]
+      }
+    }
+    if {[llength $near]} {
+      return [lsort -real -index 0 $near]
     }
   }
 }
-set taps {}
-dict for {net below} $children {
-  if {[dict exists $leaves $net] || ![llength $below]} continue
-  if {[llength [lmap child $below { if {[dict exists $leaves $child]} continue; set child }]]} continue
-  lappend taps [list {*}[instance_centre [[$net getFirstOutput] getInst]] $net]
+
+dict for {pair pins} $sram_pairs {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $unit / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $unit / [llength $pins]}]
+  }
+  set near {}
+  foreach place $register_places {
+    lassign $place register_x register_y time
+    if {abs($register_x - $x) + abs($register_y - $y) <= $register_reach} {
+      lappend near $time
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $sram_lead}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] sram_clock_buffer_$pair]
+  set branch [odb::dbNet_create $block sram_clock_$pair]
+  $branch setSigType CLOCK
+  $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $branch
+  foreach pin $pins {
+    $pin connect $branch
+  }
+  set input [$buffer findITerm A]
+  set candidates [taps_near $taps $x $y]
+  $input connect [lindex $candidates 0 1]
+  estimate_parasitics -placement
+  set sram_pin [get_pins [[[lindex $pins 0] getInst] getName]/clk]
+  set delay [expr {[get_property $sram_pin arrival_max_rise] - [get_property [get_pins sram_clock_buffer_$pair/A] arrival_max_rise]}]
+
+  # The buffer's delay changes with the wire to each tap: the taps that the
+  # first measure ranks best are tried in turn, and the closest kept.
+  set ranked [lsort -real -index 0 [lmap candidate $candidates {
+    list [expr {abs([get_property [lindex $candidate 2] arrival_max_rise] + $delay - $target)}] [lindex $candidate 1]
+  }]]
+  set best ""
+  foreach candidate [lrange $ranked 0 11] {
+    $input disconnect
+    $input connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss [lindex $candidate 1]]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "SRAM pair %s on %s, clock at %.1f ps for %.1f ps" $pair [[$input getNet] getName] \
+    [get_property $sram_pin arrival_max_rise] $target]
 }
-if {![llength $taps]} {
-  error "the clock tree has no net that drives only leaf buffers"
-}
-foreach pin $sram_clocks {
-  lassign [instance_centre [$pin getInst]] x y
-  set nearest [lindex [lsort -real -index 0 [lmap tap $taps {
-    list [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}] [lindex $tap 2]
-  }]] 0 1]
-  $pin connect $nearest
-  puts "SRAM [[$pin getInst] getName] on [$nearest getName]"
-}
+detailed_placement
+global_connect
 
 # CONSTRAINTS AGAIN
 # Port budgets count from the registers' mean arrival once the tree stands.
@@ -92,7 +148,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement
 
@@ -100,6 +156,7 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/clock_skew.rpt
 report_cts -out_file $::env(REPORTS_DIR)/clock_cts.rpt
+write_clock_arrivals clock $::env(REPORTS_DIR) {slow fast} $sram_master
 report_design_area
 write_stage_reports clock $::env(REPORTS_DIR)
 

@@ -1,28 +1,29 @@
 CLUSTER := build/vdsp_cluster
-CLUSTER_STAGES := synth floorplan scan gpl stitch place
+CLUSTER_STAGES := synth floorplan scan gpl stitch place clock grt route finish
 
 # The top's own RTL: every file that the tile does not use, after the
 # package and the clock gate, which both levels share.
 CLUSTER_RTL := rtl/vdsp_pkg.sv rtl/vdsp_clock_gate.sv $(filter-out $(TILE_RTL),$(sort $(wildcard rtl/*.sv)))
 CLUSTER_FUNC_SDC := constraints/vdsp_cluster_func.sdc
 CLUSTER_SHIFT_SDC := constraints/vdsp_cluster_shift.sdc
-CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl \
-  $(PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
+CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/arrivals.tcl \
+  $(PNR_SETTINGS) $(CLUSTER_PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
 
 # MACROS
-# The tile comes as its abstract, the SRAM from the kit. The tile's fast
-# view is read, and redoes the stages, once it exists.
+# The tile comes as its abstract, the SRAM from the kit.
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 TILE_VIEW_LEF := $(TILE)/views/vdsp_tile.lef
 TILE_VIEW_SLOW := $(TILE)/views/vdsp_tile_ss.lib
+TILE_VIEW_TYPICAL := $(TILE)/views/vdsp_tile_tt.lib
 TILE_VIEW_FAST := $(TILE)/views/vdsp_tile_ff.lib
-CLUSTER_MACRO_VIEWS = $(TILE_VIEW_LEF) $(TILE_VIEW_SLOW) $(wildcard $(TILE_VIEW_FAST)) $(SRAM_LEF) $(SRAM_LIB)
+TILE_GDS := $(TILE)/final.gds
+CLUSTER_MACRO_VIEWS = $(TILE_VIEW_LEF) $(TILE_VIEW_SLOW) $(TILE_VIEW_TYPICAL) $(TILE_VIEW_FAST) $(SRAM_LEF) $(SRAM_LIB)
 CLUSTER_ENV = CLUSTER_CORNERS="slow fast" TILE_LEF=$(TILE_VIEW_LEF) TILE_LIB_SLOW=$(TILE_VIEW_SLOW) \
-  TILE_LIB_FAST=$(TILE_VIEW_FAST)
+  TILE_LIB_TYPICAL=$(TILE_VIEW_TYPICAL) TILE_LIB_FAST=$(TILE_VIEW_FAST)
 
-.PHONY: vdsp_cluster $(addprefix vdsp_cluster-,$(CLUSTER_STAGES) shift clock picture clean)
-vdsp_cluster: vdsp_cluster-place vdsp_cluster-shift vdsp_cluster-picture
+.PHONY: vdsp_cluster $(addprefix vdsp_cluster-,$(CLUSTER_STAGES) shift gds views picture final signoff clean)
+vdsp_cluster: vdsp_cluster-shift vdsp_cluster-final
 
 vdsp_cluster-clean:
 	rm -rf $(CLUSTER)
@@ -42,42 +43,90 @@ $(CLUSTER)/synth.v: $(CLUSTER)/stamps/synth.sum
 
 # LAYOUT STAGES
 # Floorplan with macros, pins and power grid, scan flop swap, first global
-# placement, scan chains by place, detailed placement with timing repair.
-# Each writes STAGE.odb with STAGE.def beside it, reports/STAGE_*.rpt,
-# reports/STAGE_figures.txt and logs/STAGE.log.
-# $(call cluster_stage,STAGE,INPUT,EXTRA_INPUTS)
+# placement, scan chains by place, detailed placement with timing repair,
+# clock tree with repair, global route with repair, fill and detailed
+# route, and the hold repair on the extracted routes that ends in the final
+# database with its DEF, netlist and SPEF. Each writes OUTPUT.odb with
+# OUTPUT.def beside it, reports/STAGE_*.rpt, reports/STAGE_figures.txt and
+# logs/STAGE.log.
+# $(call cluster_stage,STAGE,INPUT[,EXTRA_INPUTS[,OUTPUT]]), OUTPUT the
+# stage's name unless given
 define cluster_stage
-vdsp_cluster-$(1): $(CLUSTER)/$(1).odb
+vdsp_cluster-$(1): $(CLUSTER)/$(or $(4),$(1)).odb
 $(CLUSTER)/stamps/$(1).sum: $(2) flow/vdsp_cluster/$(1).tcl $(3) $(CLUSTER_PNR_INPUTS) $(CLUSTER_MACRO_VIEWS) FORCE
-	@$$(call stamp,$$(filter-out FORCE,$$^),PNR_RUN PLATFORM_DIR)
-$(CLUSTER)/$(1).odb: $(CLUSTER)/stamps/$(1).sum
+	@$$(call stamp,$$(filter-out FORCE,$$^),CLUSTER_PNR_RUN PLATFORM_DIR)
+$(CLUSTER)/$(or $(4),$(1)).odb: $(CLUSTER)/stamps/$(1).sum
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ REPORTS_DIR=$$(@D)/reports CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" \
-	$(CLUSTER_ENV) $$(call timed,$(1)) $$(PNR_RUN) flow/vdsp_cluster/$(1).tcl 2>&1 | tee $$(@D)/logs/$(1).log
+	$(CLUSTER_ENV) $$(call timed,$(1)) $$(CLUSTER_PNR_RUN) flow/vdsp_cluster/$(1).tcl 2>&1 | tee $$(@D)/logs/$(1).log
 endef
 $(eval $(call cluster_stage,floorplan,$(CLUSTER)/synth.v,flow/vdsp_cluster/pdn.tcl))
 $(eval $(call cluster_stage,scan,$(CLUSTER)/floorplan.odb))
 $(eval $(call cluster_stage,gpl,$(CLUSTER)/scan.odb))
 $(eval $(call cluster_stage,stitch,$(CLUSTER)/gpl.odb))
 $(eval $(call cluster_stage,place,$(CLUSTER)/stitch.odb))
-
-# Clock tree, a first version that the default target leaves out: the
-# layout is carried to placement with an ideal clock.
 $(eval $(call cluster_stage,clock,$(CLUSTER)/place.odb))
+$(eval $(call cluster_stage,grt,$(CLUSTER)/clock.odb))
+$(eval $(call cluster_stage,route,$(CLUSTER)/grt.odb))
+$(eval $(call cluster_stage,finish,$(CLUSTER)/route.odb,,final))
+$(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
+
+# Layout of the routed top: the kit's cell layouts and the tile's GDS merged
+# with the final DEF. The kit has no layout of the SRAM, which stays a
+# black box.
+vdsp_cluster-gds: $(CLUSTER)/final.gds
+$(CLUSTER)/stamps/gds.sum: $(CLUSTER)/final.def flow/vdsp_cluster/gds.py $(TILE_GDS) $(TILE_VIEW_LEF) $(SRAM_LEF) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
+$(CLUSTER)/final.gds: $(CLUSTER)/stamps/gds.sum
+	GDS_DEF=$(CLUSTER)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_cluster GDS_MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEW_LEF)" \
+	GDS_MACRO_GDS=$(TILE_GDS) GDS_BLACK_BOXES=fakeram_256x64 \
+	$(call timed,gds) $(GDS_RUN) flow/vdsp_cluster/gds.py 2>&1 | tee $(CLUSTER)/logs/gds.log
+
+# Hand-off views of the routed top: abstract and Liberty at each corner, one
+# session a corner on the final extraction, without the driving cells;
+# netlist, constraints and SPEF.
+CLUSTER_VIEWS := $(CLUSTER)/views/vdsp_cluster.lef $(CLUSTER)/views/vdsp_cluster_ss.lib \
+  $(CLUSTER)/views/vdsp_cluster_tt.lib $(CLUSTER)/views/vdsp_cluster_ff.lib $(CLUSTER)/views/vdsp_cluster.v \
+  $(CLUSTER)/views/vdsp_cluster.sdc $(CLUSTER)/views/vdsp_cluster.spef
+vdsp_cluster-views: $(CLUSTER_VIEWS)
+$(CLUSTER)/stamps/views.sum: $(CLUSTER)/final.spef flow/vdsp_cluster/views.tcl $(CLUSTER_PNR_INPUTS) \
+  $(CLUSTER_MACRO_VIEWS) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
+$(CLUSTER_VIEWS) &: $(CLUSTER)/stamps/views.sum
+	@mkdir -p $(CLUSTER)/views
+	sed '/^set_driving_cell/d' $(CLUSTER_FUNC_SDC) > $(CLUSTER)/views/func_undriven.sdc
+	cp $(CLUSTER)/final.spef $(CLUSTER)/views/vdsp_cluster.spef
+	for corner in slow typical fast; do \
+	  $(CLUSTER_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER)/final.odb VIEWS_DIR=$(CLUSTER)/views \
+	  CLUSTER_SDC=$(CLUSTER)/views/func_undriven.sdc CLUSTER_SPEF=$(CLUSTER)/final.spef \
+	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/views.tcl || exit 1; \
+	done 2>&1 | tee $(CLUSTER)/logs/views.log
 
 # Shift mode timing of the placed top
 vdsp_cluster-shift: $(CLUSTER)/reports/shift_figures.txt
 $(CLUSTER)/stamps/shift.sum: $(CLUSTER)/place.odb flow/vdsp_cluster/shift.tcl $(CLUSTER_PNR_INPUTS) \
   $(CLUSTER_SHIFT_SDC) $(CLUSTER_MACRO_VIEWS) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR)
+	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
 $(CLUSTER)/reports/shift_figures.txt: $(CLUSTER)/stamps/shift.sum
 	STAGE_INPUT=$(CLUSTER)/place.odb REPORTS_DIR=$(@D) CLUSTER_SDC="$(CLUSTER_SHIFT_SDC)" $(CLUSTER_ENV) \
-	$(PNR_RUN) flow/vdsp_cluster/shift.tcl 2>&1 | tee $(CLUSTER)/logs/shift.log
+	$(CLUSTER_PNR_RUN) flow/vdsp_cluster/shift.tcl 2>&1 | tee $(CLUSTER)/logs/shift.log
 
-# PICTURE
-vdsp_cluster-picture: $(CLUSTER)/place.png
-$(CLUSTER)/stamps/picture.sum: $(CLUSTER)/place.odb flow/vdsp_cluster/picture.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^),PICTURE_RUN PLATFORM_DIR)
-$(CLUSTER)/place.png: $(CLUSTER)/stamps/picture.sum
-	PICTURE_DEF=$(CLUSTER)/place.def PICTURE_FILE=$@ TILE_LEF=$(TILE_VIEW_LEF) \
-	$(PICTURE_RUN) flow/vdsp_cluster/picture.tcl 2>&1 | tee $(CLUSTER)/logs/picture.log
+# PICTURES
+# The placed top and a small one of the routed top
+vdsp_cluster-picture: $(CLUSTER)/place.png $(CLUSTER)/final.png
+.PRECIOUS: $(CLUSTER)/stamps/picture_%.sum
+$(CLUSTER)/stamps/picture_%.sum: $(CLUSTER)/%.odb flow/vdsp_cluster/picture.tcl FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PICTURE_RUN PLATFORM_DIR PICTURE_RESOLUTION)
+$(CLUSTER)/stamps/picture_place.sum $(CLUSTER)/place.png: PICTURE_RESOLUTION := 0.15
+$(CLUSTER)/stamps/picture_final.sum $(CLUSTER)/final.png: PICTURE_RESOLUTION := 0.5
+$(CLUSTER)/%.png: $(CLUSTER)/stamps/picture_%.sum
+	PICTURE_DEF=$(CLUSTER)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) TILE_LEF=$(TILE_VIEW_LEF) \
+	$(PICTURE_RUN) flow/vdsp_cluster/picture.tcl 2>&1 | tee $(CLUSTER)/logs/picture_$*.log
+
+# FINAL AND SIGN-OFF
+# The whole path to the GDS and the hand-off views, and the whole sign-off
+# of the top, which reads the final DEF and GDS and the synthesized netlist.
+vdsp_cluster-final: $(CLUSTER)/final.gds $(CLUSTER_VIEWS) $(CLUSTER)/final.png
+
+vdsp_cluster-signoff: $(CLUSTER)/final.gds $(CLUSTER)/synth.v
+	signoff run signoff/vdsp_cluster.toml --out $(SIGNOFF_OUT)/vdsp_cluster

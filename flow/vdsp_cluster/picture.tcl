@@ -10,7 +10,8 @@ read_lef $::env(TILE_LEF)
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-# Cells, macros and pins without the supply grid, which would cover them.
+# Cells, macros, pins and wires without the supply grid, which would cover
+# them.
 gui::show {
   gui::fit
   gui::set_display_controls "Layers/*" visible true
@@ -18,5 +19,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.15 $::env(PICTURE_FILE)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
 } false

@@ -52,7 +52,8 @@ check_placement
 
 # SCAN CHAINS
 # Each chain is walked back from its scan output, through buffers and
-# inverters, tile i's two chains and the top's segment, to its scan input.
+# inverters, the last flop of the top's segment, tile i's two chains and
+# the rest of the segment, to its scan input.
 # The top's segments must hold every scan flop and differ by one flop at
 # most, as the tiles' chains are alike.
 set block [ord::get_db_block]

@@ -1,5 +1,6 @@
 # CORNERS
-# Setup is repaired and judged at the slow corner, hold read at the fast one.
+# Setup is repaired and judged at the slow corner, hold at both; the typical
+# corner serves the timing views alone.
 set corners $::env(CLUSTER_CORNERS)
 define_corners {*}$corners
 set kit $::env(PLATFORM_DIR)
@@ -11,7 +12,7 @@ foreach vt $vts {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vts {
     foreach {group issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
       read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$issue
@@ -20,19 +21,15 @@ foreach corner $corners {
 }
 
 # MACROS
-# The SRAM has a typical view only, which every corner reads. Until the
-# tile's fast view exists, the fast corner times the tile by its slow one.
+# The SRAM has a typical view only, which every corner reads; the tile has
+# a view for each corner.
 set sram_master fakeram_256x64
 set tile_master vdsp_tile
 read_lef $kit/lef/$sram_master.lef
 read_lef $::env(TILE_LEF)
 foreach corner $corners {
   read_liberty -corner $corner $kit/lib/NLDM/$sram_master.lib
-  set tile_lib $::env(TILE_LIB_SLOW)
-  if {$corner eq "fast" && [file exists $::env(TILE_LIB_FAST)]} {
-    set tile_lib $::env(TILE_LIB_FAST)
-  }
-  read_liberty -corner $corner $tile_lib
+  read_liberty -corner $corner $::env(TILE_LIB_[string toupper $corner])
 }
 
 # DESIGN
@@ -49,13 +46,20 @@ foreach sdc $::env(CLUSTER_SDC) {
 }
 
 # CELLS
-# SLVT is kept for timing repair alone. DFFHQx4 has no scan twin, and the
-# x1p and xp cells crowd the pins.
+# SLVT is kept for timing repair alone. DFFHQx4 has no scan twin, the x1p
+# and xp cells crowd the pins, and the clock inverters are kept for clocks:
+# repair had put a 20x one on a scan chain link.
 set slvt_cells *_ASAP7_75t_SL
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* CKINVDC*}
 set_dont_use $slvt_cells
 set primary_vt L
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set fill_cells {}
+foreach vt [list $primary_vt R] {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # LAYERS
 # The top routes on M1 to M7, with M7 over the tiles. The floorplan makes

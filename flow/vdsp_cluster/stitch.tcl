@@ -14,12 +14,14 @@ proc box_centre {box} {
 }
 
 # SEGMENTS
-# Top chain i runs from scan_in[i] through the top's segment i and then
-# through tile i's two chains to scan_out[i]. Every segment takes the same
-# share of the top's flops, so the chains are equal within one flop. Each
-# segment first takes the free flop nearest its scan input, which keeps the
-# port's path short in functional mode too. The other flops go to the
-# nearest tile that still has room, nearest pairs first, so a segment
+# Top chain i runs from scan_in[i] through the top's segment i, then through
+# tile i's two chains, and ends on the last flop of segment i. Every segment
+# takes the same share of the top's flops, so the chains are equal within one
+# flop. A segment starts on the free flop nearest its scan input and ends on
+# the free flop nearest its scan output, so both port paths stay short and
+# the long hop from the tile, which has the whole period less the tile's own
+# budget, runs to a flop that repair can buffer towards. The other flops go to
+# the nearest tile that still has room, nearest pairs first, so a segment
 # gathers the spine registers beside its tile and band flops on the way.
 set tiles {}
 foreach inst [$block getInsts] {
@@ -37,15 +39,23 @@ foreach inst [$block getInsts] {
 }
 set count [dict size $flops]
 
+proc nearest_flop {flops place} {
+  lindex [lsort -real -index 1 [lmap {inst at} $flops { list $inst [distance $at $place] }]] 0 0
+}
+
+set first_flop {}
+set last_flop {}
 set segment {}
 set room {}
 set tile_pins {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set port [box_centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
-  set nearest [lindex [lsort -real -index 1 [lmap {inst place} $flops { list $inst [distance $place $port] }]] 0 0]
-  dict set segment $chain [list $nearest]
-  dict unset flops $nearest
-  dict set room $chain [expr {$count / $chains + ($chain < $count % $chains) - 1}]
+  foreach {port ends} {scan_in first_flop scan_out last_flop} {
+    set nearest [nearest_flop $flops [box_centre [[$block findBTerm "$port\[$chain\]"] getBBox]]]
+    dict set $ends $chain $nearest
+    dict unset flops $nearest
+  }
+  dict set segment $chain {}
+  dict set room $chain [expr {$count / $chains + ($chain < $count % $chains) - 2}]
   dict set tile_pins $chain [box_centre [[[dict get $tiles $chain] findITerm {scan_in[0]}] getBBox]]
 }
 
@@ -64,15 +74,14 @@ foreach pair [lsort -real -index 0 $pairs] {
 }
 
 # CHAINS
-# After its first flop a segment is walked as a snake in bands of some 60
+# Between its end flops a segment is walked as a snake in bands of some 60
 # flops, turned so that it ends next to its tile.
 set flops_per_band 60
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set tile [dict get $tiles $chain]
   set pin [dict get $tile_pins $chain]
-  set members [lassign [dict get $segment $chain] first]
-  set items [lmap inst $members { list {*}[instance_centre $inst] $inst }]
+  set items [lmap inst [dict get $segment $chain] { list {*}[instance_centre $inst] $inst }]
   set bands [expr {max(2, 2 * round([llength $items] / (2.0 * $flops_per_band)))}]
   set order [snake_order $items $bands]
   if {[distance [lindex $order 0] $pin] < [distance [lindex $order end] $pin]} {
@@ -80,15 +89,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach inst [list $first {*}[lmap item $order { lindex $item 2 }]] {
+  foreach inst [list [dict get $first_flop $chain] {*}[lmap item $order { lindex $item 2 }]] {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # Synthesis tied each scan output low through a buffer; the buffer goes,
-  # and the tile's last chain drives the port.
+  foreach half {0 1} {
+    set tile_input [$tile findITerm "scan_in\[$half\]"]
+    $tile_input disconnect
+    $tile_input connect $previous
+    set tile_output [$tile findITerm "scan_out\[$half\]"]
+    $tile_output disconnect
+    set previous [odb::dbNet_create $block tile_scan_${chain}_$half]
+    $tile_output connect $previous
+  }
+
+  set last [dict get $last_flop $chain]
+  set scan_input [$last findITerm SI]
+  $scan_input disconnect
+  $scan_input connect $previous
+
+  # Synthesis tied each scan output low through a buffer; that buffer goes,
+  # and one beside the last flop drives the port from its QN.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -98,22 +122,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  foreach half {0 1} {
-    set tile_input [$tile findITerm "scan_in\[$half\]"]
-    $tile_input disconnect
-    $tile_input connect $previous
-    set tile_output [$tile findITerm "scan_out\[$half\]"]
-    $tile_output disconnect
-    if {$half == 0} {
-      set previous [odb::dbNet_create $block tile_scan_$chain]
-    } else {
-      set previous $port_net
-    }
-    $tile_output connect $previous
-  }
-  lappend lengths [expr {[llength $members] + 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect [[$last findITerm QN] getNet]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
+  lappend lengths [expr {[llength $order] + 2}]
 }
-puts "Scan segments: [join $lengths {, }] top flops ahead of each tile's chains"
+puts "Scan segments: [join $lengths {, }] top flops, each around its tile's two chains"
 
 # Tie cells that fed only the scan pins go.
 foreach inst [$block getInsts] {
@@ -138,6 +155,15 @@ global_connect
 set scan_enable_fanout 24
 unset_dont_touch [get_nets scan_en]
 buffer_tree scan_en BUFx4_ASAP7_75t_$primary_vt $scan_enable_fanout
+
+# The tree's nets carry their buffers' names, and Verilog keeps nets and
+# instances in one name space: such nets are renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
 
 # REPORTS
 estimate_parasitics -placement

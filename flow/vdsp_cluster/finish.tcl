@@ -1,0 +1,102 @@
+set ::clock_tree_built 1
+source flow/vdsp_cluster/setup.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+source flow/common/arrivals.tcl
+set_propagated_clock [all_clocks]
+read_spef [file rootname $::env(STAGE_INPUT)].spef
+
+# HOLD AFTER ROUTING
+# The routed clock tree takes some 10 ps of hold, at the fast corner, from
+# scan paths between registers on different branches. On the extracted
+# wires, ends that miss the margin get hold buffers in room made by taking
+# the fill out, in both modes. The margin of 15 ps covers the new routes,
+# which took up to 8 ps back, and the sign-off's own extraction, which read
+# hold up to 6 ps worse.
+set block [ord::get_db_block]
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 15 {*}$hold_repair_options
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 {*}$hold_repair_options
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]
+      || [dict get $cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+
+# The router cannot always reach a new cell's pins past the standing wires
+# of its neighbours, so the nets of every cell within a micron of a changed
+# one are routed again too, but for clock nets, whose new wires would move
+# the registers' arrivals.
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set boxes [lmap inst $changed { $inst getBBox }]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach near $boxes {
+    if {[$box xMax] + $reach < [$near xMin] || [$near xMax] + $reach < [$box xMin]
+        || [$box yMax] + $reach < [$near yMin] || [$near yMax] + $reach < [$box yMin]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold after routing: [llength $changed] cells changed, [dict size $touched] nets routed again"
+
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental
+
+# Wires start on M2, as on the global routes.
+set top_layer [lindex [split $signal_layers -] end]
+detailed_route -output_drc $::env(REPORTS_DIR)/finish_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer -verbose 1
+
+# FINAL VIEWS
+# The extraction drops the router's patches: the database is written first.
+set final [file rootname $::env(STAGE_OUTPUT)]
+write_db $::env(STAGE_OUTPUT)
+write_def $final.def
+write_verilog $final.v
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+
+# REPORTS
+report_clock_skew > $::env(REPORTS_DIR)/finish_clock_skew.rpt
+report_clock_latency > $::env(REPORTS_DIR)/finish_clock_latency.rpt
+write_clock_arrivals finish $::env(REPORTS_DIR) {slow fast} $sram_master
+report_design_area
+write_stage_reports finish $::env(REPORTS_DIR)

@@ -1,0 +1,23 @@
+set ::clock_tree_built 1
+source flow/vdsp_cluster/setup.tcl
+set_propagated_clock [all_clocks]
+
+# VIEWS
+# One corner a session: with several loaded, a fast view takes the slow
+# clock-to-output. The view is timed on the routed top's extraction, with
+# port budgets from the registers' mean arrival, and from constraints
+# without driving cells, which would count into every arc.
+set corner [lindex $corners 0]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set views $::env(VIEWS_DIR)
+read_spef $::env(CLUSTER_SPEF)
+write_timing_model -scene $corner -library_name vdsp_cluster_$suffix -cell_name vdsp_cluster $views/vdsp_cluster_$suffix.lib
+report_checks -path_delay min_max -format end -group_path_count 1 > $views/vdsp_cluster_$suffix.rpt
+
+# The abstract, netlist and constraints are the same in every corner's
+# session, and come from the slow one.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/vdsp_cluster.lef
+  write_verilog $views/vdsp_cluster.v
+  write_sdc $views/vdsp_cluster.sdc
+}
