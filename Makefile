@@ -207,9 +207,10 @@ vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
 	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF)
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and the model run beside the tile's flow through
-# its first placement and scan stitching; then the floorplan check, the
-# equivalence proof and the early sign-off of both levels.
+# The bench with coverage and mutants and the model's tests run beside the
+# tile's flow through its first placement and scan stitching; then the
+# floorplan check, the equivalence proof and the early sign-off of both
+# levels.
 SIGNOFF_OUT := build/signoff
 .PHONY: ci ci-model ci-function ci-early ci-selftest
 ci: ci-model
@@ -227,7 +228,7 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_cluster
+	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_cluster
 	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile
 
 ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
@@ -239,3 +240,15 @@ ci-selftest: $(TILE)/stitch.odb
 	mkdir -p build/flow
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+
+# RELEASE SIGN-OFF
+# Every level from a clean build to GDS, its whole sign-off run, and the
+# project's own checks on the routed layouts. Outside CI: it takes about an
+# hour.
+.PHONY: signoff
+signoff:
+	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
+	$(MAKE) vdsp_tile-signoff
+	$(MAKE) vdsp_cluster-signoff
+	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
+	  check-reset-netlist check-flat-timing check-vt

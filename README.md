@@ -9,32 +9,45 @@ AXI4-Stream input and output, and the descriptor sequencer.
 
 ![Placed top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with scan; clock trees, routing, GDS and the sign-off runs are the
-next work.
+The design is **not signed off**. The tile passes its whole sign-off run
+(SIGNOFF PASS). The top level is routed to GDS and its whole sign-off run
+fails on the items listed in `signoff/pending` and below; the project's flat
+timing check also fails on the tile port registers' clock skew.
 
 ## Targets and results
 
-Figures are from commit `d2a4a47` (flow) and `8cbe4c9` (RTL and bench), in
-the runs named. Slack is in mode `func` with 5% derate and 27 ps setup
-uncertainty; placed figures use ideal clocks.
+The RTL is frozen at commit `97230c2`. Figures come from the runs named,
+recorded in `runs/`. Slack is in mode `func` with 5% derate and 27 ps setup
+uncertainty, with extracted parasitics at sign-off.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 904.2 ps at SS, 0.63 V, 100 C | tile +13.1 ps, top +84.0 ps after placement | Tile placement, Cluster placement |
-| hold | met at SS and FF | not yet measured behind a clock tree | -- |
-| Gram matrix, 16 users, 64 antennas | at most 560 cycles | 546 cycles (`FIGURE gram_cycles`) | bench run `workload` |
+| core clock, setup at SS | 904.2 ps, met | tile +22.0 ps, top +84.4 ps | Tile to GDS and sign-off, Top to GDS and sign-off |
+| hold at SS and FF | met | tile +25.8 / +8.1 ps, top +31.4 / +3.5 ps | same |
+| Gram matrix, 16 users, 64 antennas | at most 560 cycles | 546 cycles | bench run `workload` |
 | complex MACs a cycle | 32 | 16 tiles x 2 CMACs | Trial synthesis |
 | tile starting utilization | 58% | 58.0% | Tile placement |
 | tile aspect | 1:1 to 1.25:1 | 1.006 (63.9 x 64.3 um) | Tile placement |
 | plain channels between tiles | at most 12 um | 8.1 um | Cluster placement |
-| SLVT share | at most 35% of cells | 0% in both levels | Tile placement, Cluster placement |
-| RVT share after leakage recovery | at least 30% | recovery not done (69% tile, 91% top after placement) | -- |
-| static IR drop | 1.0% tile, 2.0% top | not run | -- |
-| scan | full scan, 100 MHz shift | 2 chains a tile, 16 at the top, shift setup +2,975 ps in the tile | Tile placement |
-| cells | 26,000 a tile, 16,000 of the top (estimate) | 12,591 a tile, 13,866 of the top, after synthesis | Trial synthesis |
+| static IR drop | 1.0% tile, 2.0% top, SRAM at 5 mW | tile 0.32%, top 1.59% | Tile to GDS and sign-off, Top to GDS and sign-off |
+| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check |
+| RVT share after leakage recovery | at least 30% | recovery not done yet (tile 71%, top 96% before it) | own Vt check |
+| scan | full scan, 100 MHz shift | 2 chains a tile, 16 at the top, flushed in simulation; shift setup +7.9 ns at the top | own scan check |
+| flat timing across the levels | met, port registers within 30 ps | slack met; tile port registers up to 53 ps early (fails) | own flat timing check |
+| coverage | 90% of lines and branches | 99.7% and 98.2% | Coverage and surviving mutants |
+| cells | 26,000 a tile, 16,000 of the top (estimate) | 12,591 a tile and 14,607 of the top after synthesis, 216,000 in all | Trial synthesis, Top to GDS and sign-off |
 
-The runs are recorded in `runs/`, one table and a short record each.
+## Open items
+
+- Top: `equiv` and `rtl` fail on the tiles' `scan_in` pins, which the RTL ties
+  low and the layout stitches into the chains; a one-line hold of those pins
+  in the configuration passed `equiv` alone and is not yet in a whole run.
+- Top: `drc` found one marker of rule V0.M1.AUX.3 in the last run.
+- Top: `record` waits for a whole run with `--record`.
+- Flat timing: the tile port registers arrive up to 53 ps before the top's
+  mean, against the 30 ps that the plan allows; the top's tree is to be
+  balanced on the tiles' register arrivals.
+- Leakage recovery to 30% RVT and its ECO database are not done.
 
 ## Layout of the repository
 
@@ -46,11 +59,11 @@ The runs are recorded in `runs/`, one table and a short record each.
 | `model/` | bit-exact reference model in Python and its tests |
 | `tests/` | case generator and generated cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, placement, scan and clock scripts by level |
-| `checks/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configurations and locked limits |
+| `flow/` | floorplan, placement, scan, clock, routing and GDS scripts by level |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing, Vt mix |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, pictures and report excerpts |
 
 ## Building and testing
 
@@ -59,7 +72,10 @@ sign-off command `signoff`, which judges every level. The test command is
 
     make ci
 
-which runs the model's tests, the testbench with mutants on the RTL, the
-tile's flow through placement and scan stitching with its checks, the
-equivalence proof of that netlist, and the early sign-off of both levels.
-`make vdsp_tile` and `make vdsp_cluster` build each level through placement.
+which runs the model's tests, the testbench with coverage and mutants on
+the RTL, the tile's flow through placement and scan stitching with its
+checks, the equivalence proof of that netlist, and the early sign-off of
+both levels. `make vdsp_tile-final` and `make vdsp_cluster-final` build a
+level to GDS and hand-off views; `make signoff` rebuilds both levels from a
+clean build and runs their sign-off and the project's own checks (about an
+hour, outside CI).
