@@ -70,3 +70,13 @@ in um2 without taps and fill.
      - --
      - --
      - Coverage and surviving mutants
+   * - 6
+     - cluster
+     - sign-off (FAIL)
+     - +84.4
+     - 0
+     - +3.5
+     - 0
+     - 1
+     - 3,658
+     - Top to GDS and sign-off

@@ -26,10 +26,10 @@ gds = "build/vdsp_tile/final.gds"
 lib = { slow = "build/vdsp_tile/views/vdsp_tile_ss.lib", typical = "build/vdsp_tile/views/vdsp_tile_tt.lib", fast = "build/vdsp_tile/views/vdsp_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the chains run through the tiles' scan_in pins, which the RTL ties low and no tile reads with scan_en at 0"
 
 # Feed points at the bumps. The top lies under an area array of micro-bumps
 # at a 40 um pitch, centred on the die, VDD and VSS in a checkerboard: 28

@@ -31,22 +31,25 @@ uncertainty, with extracted parasitics at sign-off.
 | plain channels between tiles | at most 12 um | 8.1 um | Cluster placement |
 | static IR drop | 1.0% tile, 2.0% top, SRAM at 5 mW | tile 0.32%, top 1.59% | Tile to GDS and sign-off, Top to GDS and sign-off |
 | SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check |
-| RVT share after leakage recovery | at least 30% | recovery not done yet (tile 71%, top 96% before it) | own Vt check |
+| RVT share after leakage recovery | at least 30% | recovery not done yet (tile 71.2%, top 92.9% of cells before it) | own Vt check |
 | scan | full scan, 100 MHz shift | 2 chains a tile, 16 at the top, flushed in simulation; shift setup +7.9 ns at the top | own scan check |
-| flat timing across the levels | met, port registers within 30 ps | slack met; tile port registers up to 53 ps early (fails) | own flat timing check |
+| flat timing across the levels | met, port registers within 30 ps | setup +18.9 ps, hold +8.7 ps; tile port registers up to 71.6 ps early (fails) | own flat timing check |
 | coverage | 90% of lines and branches | 99.7% and 98.2% | Coverage and surviving mutants |
 | cells | 26,000 a tile, 16,000 of the top (estimate) | 12,591 a tile and 14,607 of the top after synthesis, 216,000 in all | Trial synthesis, Top to GDS and sign-off |
 
 ## Open items
 
-- Top: `equiv` and `rtl` fail on the tiles' `scan_in` pins, which the RTL ties
-  low and the layout stitches into the chains; a one-line hold of those pins
-  in the configuration passed `equiv` alone and is not yet in a whole run.
-- Top: `drc` found one marker of rule V0.M1.AUX.3 in the last run.
-- Top: `record` waits for a whole run with `--record`.
-- Flat timing: the tile port registers arrive up to 53 ps before the top's
-  mean, against the 30 ps that the plan allows; the top's tree is to be
-  balanced on the tiles' register arrivals.
+- Top: the whole sign-off runs failed `equiv` and `rtl` on the tiles'
+  `scan_in` pins, which the RTL ties low and the layout stitches into the
+  chains. The configuration now holds those pins at 0 under `[[inserted]]`;
+  `equiv` and `rtl` passed with it alone, not yet in a whole run.
+- Top: `drc` found one marker of rule V0.M1.AUX.3 in one run's sampled
+  windows; its cause is not studied.
+- Top: `record` waits for a clean whole run with `--record`.
+- Flat timing: slack is met (setup +18.9 ps at SS, hold +8.7 ps at FF), but
+  the tile port registers arrive up to 71.6 ps before the top's mean at SS,
+  against the 30 ps that the plan allows; the top's tree is to be balanced
+  on the tiles' register arrivals.
 - Leakage recovery to 30% RVT and its ECO database are not done.
 
 ## Layout of the repository
