@@ -2,22 +2,25 @@ Top to GDS and sign-off
 =======================
 
 The top was taken from placement to GDS with the routed tile of run 4 as
-its macro, and ``signoff run signoff/vdsp_cluster.toml`` ran twice in full
-on it (about 20 minutes each). Neither run passed.
+its macro, and ``signoff run signoff/vdsp_cluster.toml`` ran three times in
+full (20 to 30 minutes each). The third ran on the layout of commit
+``09a2244`` and ended SIGNOFF OPEN: every check passed but ``equiv``,
+``rtl`` and ``record``, which stood in ``signoff/pending``. Its check lines
+are in ``runs/reports/vdsp_cluster_signoff.txt``.
 
-================== ================ ================
-figure             first run        second run
-================== ================ ================
-setup at SS        +93.5 ps         +84.4 ps
-hold at FF         +6.3 ps          +3.5 ps
-hold at SS         --               +31.4 ps
-IR drop            1.59%            1.59%
-clock skew         40 ps            61 ps
-port skew          23 ps            35 ps
-power              173.2 mW         173.3 mW
-drc                pass             1 marker
-verdict            FAIL             FAIL
-================== ================ ================
+================== ============ ============ ============
+figure             first run    second run   third run
+================== ============ ============ ============
+setup at SS        +93.5 ps     +84.4 ps     +46.3 ps
+hold at FF         +6.3 ps      +3.5 ps      +8.3 ps
+hold at SS         --           +31.4 ps     +30.7 ps
+IR drop            1.59%        1.59%        1.59%
+clock skew         40 ps        61 ps        69 ps
+port skew          23 ps        35 ps        42 ps
+power              173.2 mW     173.3 mW     173.4 mW
+drc                pass         1 marker     pass
+verdict            FAIL         FAIL         OPEN
+================== ============ ============ ============
 
 The second run's figures: 14,607 cells after synthesis, 20,723 placed,
 72.1% utilization, 404.6 mm of signal wire, 486 ps clock latency, and
@@ -44,8 +47,9 @@ Diagnosis and what follows:
   those pins under ``ports`` is refused, since they are no ports of the top.
 - ``drc``: the deck samples windows of the die, and only the second run drew
   the one at (79.14, 71.14), at the foot of the west spine below tile 0.
-  The marker concerns a V0 cut against M1; its cause was not studied and
-  it is not fixed.
+  The marker concerns a V0 cut against M1. The third run, on a layout whose
+  finishing stage had changed, found no marker in its windows; whether that
+  window is now clean was not checked.
 - ``record``: written by a whole run with ``--record`` once the others pass.
 
 Every other check passed in both runs, among them ``slack``, ``clocks``,

@@ -80,3 +80,13 @@ in um2 without taps and fill.
      - 1
      - 3,658
      - Top to GDS and sign-off
+   * - 7
+     - cluster
+     - sign-off (OPEN)
+     - +46.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,737
+     - Top to GDS and sign-off

@@ -10,9 +10,9 @@ AXI4-Stream input and output, and the descriptor sequencer.
 ![Placed top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_place.png)
 
 The design is **not signed off**. The tile passes its whole sign-off run
-(SIGNOFF PASS). The top level is routed to GDS and its whole sign-off run
-fails on the items listed in `signoff/pending` and below; the project's flat
-timing check also fails on the tile port registers' clock skew.
+(SIGNOFF PASS). The top level is routed to GDS and its last whole sign-off
+run ended SIGNOFF OPEN on the items listed below; the project's flat timing
+check fails on the tile port registers' clock skew.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ uncertainty, with extracted parasitics at sign-off.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +22.0 ps, top +84.4 ps | Tile to GDS and sign-off, Top to GDS and sign-off |
-| hold at SS and FF | met | tile +25.8 / +8.1 ps, top +31.4 / +3.5 ps | same |
+| core clock, setup at SS | 904.2 ps, met | tile +22.0 ps, top +46.3 ps | Tile to GDS and sign-off, Top to GDS and sign-off |
+| hold at SS and FF | met | tile +25.8 / +8.1 ps, top +30.7 / +8.3 ps | same |
 | Gram matrix, 16 users, 64 antennas | at most 560 cycles | 546 cycles | bench run `workload` |
 | complex MACs a cycle | 32 | 16 tiles x 2 CMACs | Trial synthesis |
 | tile starting utilization | 58% | 58.0% | Tile placement |
@@ -43,8 +43,9 @@ uncertainty, with extracted parasitics at sign-off.
   `scan_in` pins, which the RTL ties low and the layout stitches into the
   chains. The configuration now holds those pins at 0 under `[[inserted]]`;
   `equiv` and `rtl` passed with it alone, not yet in a whole run.
-- Top: `drc` found one marker of rule V0.M1.AUX.3 in one run's sampled
-  windows; its cause is not studied.
+- Top: `drc` found one marker of rule V0.M1.AUX.3 in the second run's
+  sampled windows; the third run's windows were clean, and that window was
+  not checked again.
 - Top: `record` waits for a clean whole run with `--record`.
 - Flat timing: slack is met (setup +18.9 ps at SS, hold +8.7 ps at FF), but
   the tile port registers arrive up to 71.6 ps before the top's mean at SS,
