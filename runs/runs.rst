@@ -1,6 +1,9 @@
 Runs
 ====
 
+The RTL is frozen at commit ``97230c2``: runs 4 to 7 are on that RTL, and a
+later RTL change needs a reason from a report, a review or a failing test.
+
 One line per run that decided something. Slack is worst setup slack at SS
 (5% derate, 27 ps uncertainty) and hold is worst hold slack at FF, both in
 ps in mode ``func``; placement runs use ideal clocks and estimated wires.
