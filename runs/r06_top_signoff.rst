@@ -76,3 +76,21 @@ Flat slack is met at every corner, but the tiles' port registers arrive
 top's registers, so the top's tree is not yet balanced on the tiles'
 register arrivals as the plan asks; this stays open under the key
 ``flat_timing`` in ``signoff/pending``.
+
+Fourth run
+----------
+
+The tile clock pins then moved to their own buffers on taps aimed at the
+mean register arrival, less the tile's least insertion delay (133 ps, from
+its Liberty), and a post-route ECO added hold buffers on the extracted
+parasitics; M1 carries pin access only, after the V0.M1.AUX.3 marker. The
+fourth whole run, with the tiles' ``scan_in`` pins held under
+``[[inserted]]``, ended ``SIGNOFF OPEN vdsp_cluster: 29 passed; open:
+record``: setup +75.9 ps at SS, hold +33.0 ps at SS and +12.0 ps at FF,
+clock skew 47 ps, port skew 27.9 ps, IR drop 1.59%, 173.6 mW. Its check
+lines replace the third run's in ``runs/reports/vdsp_cluster_signoff.txt``.
+
+The flat timing check on that layout passes at every corner: setup +19.0 ps
+at SS, hold +8.7 ps at FF, tile port registers 25.0, 20.6 and 18.6 ps from
+the top's mean at SS, TT and FF. Only ``record`` stays open, for a whole run
+with ``--record``.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-The RTL is frozen at commit ``97230c2``: runs 4 to 7 are on that RTL, and a
+The RTL is frozen at commit ``97230c2``: runs 4 to 8 are on that RTL, and a
 later RTL change needs a reason from a report, a review or a failing test.
 
 One line per run that decided something. Slack is worst setup slack at SS
@@ -92,4 +92,14 @@ in um2 without taps and fill.
      - 0
      - 0
      - 3,737
+     - Top to GDS and sign-off
+   * - 8
+     - cluster
+     - sign-off (OPEN, record only)
+     - +75.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,684
      - Top to GDS and sign-off

@@ -107,3 +107,18 @@ proc write_clock_arrivals {stage folder scenes sram_master {reach 40.0}} {
   close $file
   return $figures
 }
+
+# Least insertion delay of a block's Liberty view at 30 ps of clock slew
+# Midway between the table's entries at 20 and 40 ps, from the rise table of
+# its min_clock_tree_path.
+proc least_insertion_delay {liberty_file} {
+  set file [open $liberty_file]
+  set text [read $file]
+  close $file
+  set pattern {timing_type : min_clock_tree_path;\s*cell_rise[^v]*values\("([^"]*)"\)}
+  if {![regexp $pattern $text -> values]} {
+    error "$liberty_file has no min_clock_tree_path"
+  }
+  set values [split $values ,]
+  expr {([lindex $values 3] + [lindex $values 4]) / 2.0}
+}

@@ -5,7 +5,7 @@ source flow/common/arrivals.tcl
 
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder would put the SRAMs on one macro tree with the tiles,
 # clocked well apart from the registers. Their clock pins leave the clock
 # net here, and each pair, whose clock pins face across its logic column,
@@ -24,23 +24,16 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # One tree reaches the top's registers and clock gates and the 16 tiles'
-# clock pins, in LVT buffers on M5. Each tile's view carries the insertion
-# delay inside it, which the builder balances against, so that the tiles'
-# registers and the top's see the edge together. The router's own options
-# bound the skew, which port budgets need near the registers' mean arrival.
+# clock pins, in LVT buffers on M5. The router's own options bound the
+# skew, which port budgets need near the registers' mean arrival.
 set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers {*}$clock_tree_options
 
-# SRAM TAP
-# Each pair's buffer hangs on the net of the ungated tree, near it, whose
-# edge brings the SRAMs' clock closest to 75 ps ahead of the registers
-# around them. The early edge gives the read path time and adds hold to
-# every SRAM input. The nearest tap measures the buffer's own delay.
-set sram_lead 75.0
-set tap_reach 100.0
-set register_reach 40.0
+# TAPS
+# Nets of the ungated tree, each with its driver's place and output pin.
+# Arrivals are taken at the slow corner, midway between early and late.
+estimate_parasitics -placement
 set unit [$block getDbUnitsPerMicron]
-
 set taps {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -54,51 +47,36 @@ while {[llength $nets]} {
   }
 }
 
-estimate_parasitics -placement
 set register_places {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if {![[$inst getMaster] isBlock]} {
-    lappend register_places [list {*}[instance_centre $inst] [get_property $pin arrival_max_rise]]
+    lappend register_places [list {*}[instance_centre $inst] [clock_pin_arrival $pin slow]]
   }
 }
+set register_mean [expr {[tcl::mathop::+ {*}[lmap place $register_places { lindex $place 2 }]] / [llength $register_places]}]
 
-# Taps within reach of a place, nearest first
-proc taps_near {taps x y} {
-  foreach reach [list $::tap_reach [expr {2 * $::tap_reach}] 1e9] {
-    set near {}
-    foreach tap $taps {
-      lassign $tap net place pin
-      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$distance <= $reach} {
-        lappend near [list $distance $net $pin]
-      }
-    }
-    if {[llength $near]} {
-      return [lsort -real -index 0 $near]
-    }
-  }
-}
-
-dict for {pair pins} $sram_pairs {
+# Centre of pins, um
+proc pins_centre {pins} {
   set x 0.0
   set y 0.0
   foreach pin $pins {
     set box [$pin getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $unit / [llength $pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $unit / [llength $pins]}]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::unit / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::unit / [llength $pins]}]
   }
-  set near {}
-  foreach place $register_places {
-    lassign $place register_x register_y time
-    if {abs($register_x - $x) + abs($register_y - $y) <= $register_reach} {
-      lappend near $time
-    }
-  }
-  set target [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $sram_lead}]
+  list $x $y
+}
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] sram_clock_buffer_$pair]
-  set branch [odb::dbNet_create $block sram_clock_$pair]
+# Buffer NAME for the clock PINS, on the tap that brings them closest to
+# TARGET. The nearest tap measures the buffer's own delay, which changes
+# with the wire to each tap: the taps that this measure ranks best are
+# tried in turn, and the closest kept.
+proc hang_on_tap {name pins target} {
+  global block unit taps clock_buffers
+  lassign [pins_centre $pins] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
   $branch setSigType CLOCK
   $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
   $buffer setPlacementStatus PLACED
@@ -106,24 +84,33 @@ dict for {pair pins} $sram_pairs {
   foreach pin $pins {
     $pin connect $branch
   }
-  set input [$buffer findITerm A]
-  set candidates [taps_near $taps $x $y]
-  $input connect [lindex $candidates 0 1]
-  estimate_parasitics -placement
-  set sram_pin [get_pins [[[lindex $pins 0] getInst] getName]/clk]
-  set delay [expr {[get_property $sram_pin arrival_max_rise] - [get_property [get_pins sram_clock_buffer_$pair/A] arrival_max_rise]}]
 
-  # The buffer's delay changes with the wire to each tap: the taps that the
-  # first measure ranks best are tried in turn, and the closest kept.
+  set candidates {}
+  foreach reach {100.0 200.0 1e9} {
+    foreach tap $taps {
+      lassign $tap net place pin
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance <= $reach} {
+        lappend candidates [list $distance $net $pin]
+      }
+    }
+    if {[llength $candidates]} break
+  }
+  set input [$buffer findITerm A]
+  $input connect [lindex [lsort -real -index 0 $candidates] 0 1]
+  estimate_parasitics -placement
+  set sink [get_pins [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]]
+  set delay [expr {[clock_pin_arrival $sink slow] - [clock_pin_arrival [get_pins ${name}_buffer/A] slow]}]
   set ranked [lsort -real -index 0 [lmap candidate $candidates {
-    list [expr {abs([get_property [lindex $candidate 2] arrival_max_rise] + $delay - $target)}] [lindex $candidate 1]
+    list [expr {abs([clock_pin_arrival [lindex $candidate 2] slow] + $delay - $target)}] [lindex $candidate 1]
   }]]
+
   set best ""
   foreach candidate [lrange $ranked 0 11] {
     $input disconnect
     $input connect [lindex $candidate 1]
     estimate_parasitics -placement
-    set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
+    set miss [expr {abs([clock_pin_arrival $sink slow] - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} {
       set best [list $miss [lindex $candidate 1]]
     }
@@ -131,8 +118,61 @@ dict for {pair pins} $sram_pairs {
   $input disconnect
   $input connect [lindex $best 1]
   estimate_parasitics -placement
-  puts [format "SRAM pair %s on %s, clock at %.1f ps for %.1f ps" $pair [[$input getNet] getName] \
-    [get_property $sram_pin arrival_max_rise] $target]
+  puts [format "%s on %s, clock at %.1f ps for %.1f ps" $name [[$input getNet] getName] \
+    [clock_pin_arrival $sink slow] $target]
+}
+
+# SRAM TAPS
+# The SRAMs' clock stands some 75 ps ahead of the registers within 40 um of
+# them: the early edge gives the read path time and adds hold to every
+# SRAM input.
+set sram_lead 75.0
+set register_reach 40.0
+dict for {pair pins} $sram_pairs {
+  lassign [pins_centre $pins] x y
+  set near {}
+  foreach place $register_places {
+    lassign $place register_x register_y time
+    if {abs($register_x - $x) + abs($register_y - $y) <= $register_reach} {
+      lappend near $time
+    }
+  }
+  hang_on_tap sram_clock_$pair $pins [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $sram_lead}]
+}
+
+# TILE TAPS
+# The builder balances a tile on the late end of its view's insertion
+# delay, which left the tiles' port registers 33 to 72 ps ahead of the
+# top's at SS. Those registers, from which both sides of the tile's port
+# budgets count, sit near the early end of that delay: 140 ps behind the
+# clock pin at SS in flat timing of the routed tile, where the view gives
+# 130 to 186 ps. So each tile's pin moves to a buffer of its own, on the
+# tap that brings its clock plus the least insertion delay, at 30 ps of
+# slew, to the mean arrival of the top's registers. Tree buffers left
+# without a load go.
+set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
+puts [format "Tile insertion delay %.1f ps, registers' mean arrival %.1f ps" $insertion $register_mean]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [$inst findITerm clk]
+  $pin disconnect
+  hang_on_tap [regsub {^u_} [$inst getName] {}]_clock [list $pin] [expr {$register_mean - $insertion}]
+}
+
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
 }
 detailed_placement
 global_connect

@@ -6,13 +6,9 @@ source flow/common/arrivals.tcl
 set_propagated_clock [all_clocks]
 read_spef [file rootname $::env(STAGE_INPUT)].spef
 
-# HOLD AFTER ROUTING
-# The routed clock tree takes some 10 ps of hold, at the fast corner, from
-# scan paths between registers on different branches. On the extracted
-# wires, ends that miss the margin get hold buffers in room made by taking
-# the fill out, in both modes. The margin of 15 ps covers the new routes,
-# which took up to 8 ps back, and the sign-off's own extraction, which read
-# hold up to 6 ps worse.
+# CHANGES ON THE ROUTES
+# Changes on the extracted routes take their room from the fill; the nets
+# they touch are routed again below.
 set block [ord::get_db_block]
 remove_fillers
 set cells {}
@@ -21,6 +17,47 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# TILE CLOCKS ON THE ROUTES
+# Routed, the tiles' clock pins came 10 to 40 ps ahead of where the tree's
+# estimate had aimed them. A tile whose clock plus its least insertion
+# delay stands over 12 ps ahead of the mean arrival of the top's registers
+# gets one buffer more in front of its clock pin.
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+    lappend registers [clock_pin_arrival $pin slow]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [$inst findITerm clk]
+  set lead [expr {$register_mean - $insertion - [clock_pin_arrival [get_pins [$inst getName]/clk] slow]}]
+  if {$lead <= 12.0} continue
+  set name [regsub {^u_} [$inst getName] {}]_clock_delay
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $branch
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %.1f ps ahead, one buffer more" [$inst getName] $lead]
+}
+global_connect
+estimate_parasitics -placement
+read_spef [file rootname $::env(STAGE_INPUT)].spef
+
+# HOLD AFTER ROUTING
+# The routed clock tree takes some 10 ps of hold, at the fast corner, from
+# scan paths between registers on different branches. Ends that miss the
+# margin get hold buffers, in both modes. The margin of 15 ps covers the
+# new routes, which took up to 8 ps back, and the sign-off's own
+# extraction, which read hold up to 6 ps worse.
 repair_timing -hold -hold_margin 15 {*}$hold_repair_options
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 {*}$hold_repair_options

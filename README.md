@@ -11,8 +11,8 @@ AXI4-Stream input and output, and the descriptor sequencer.
 
 The design is **not signed off**. The tile passes its whole sign-off run
 (SIGNOFF PASS). The top level is routed to GDS and its last whole sign-off
-run ended SIGNOFF OPEN on the items listed below; the project's flat timing
-check fails on the tile port registers' clock skew.
+run ended SIGNOFF OPEN with only `record` open, which needs a whole run with
+`--record`; the project's own checks pass on the routed layouts.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ uncertainty, with extracted parasitics at sign-off.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +22.0 ps, top +46.3 ps | Tile to GDS and sign-off, Top to GDS and sign-off |
-| hold at SS and FF | met | tile +25.8 / +8.1 ps, top +30.7 / +8.3 ps | same |
+| core clock, setup at SS | 904.2 ps, met | tile +22.0 ps, top +75.9 ps | Tile to GDS and sign-off, Top to GDS and sign-off |
+| hold at SS and FF | met | tile +25.8 / +8.1 ps, top +33.0 / +12.0 ps | same |
 | Gram matrix, 16 users, 64 antennas | at most 560 cycles | 546 cycles | bench run `workload` |
 | complex MACs a cycle | 32 | 16 tiles x 2 CMACs | Trial synthesis |
 | tile starting utilization | 58% | 58.0% | Tile placement |
@@ -33,25 +33,15 @@ uncertainty, with extracted parasitics at sign-off.
 | SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check |
 | RVT share after leakage recovery | at least 30% | recovery not done yet (tile 71.2%, top 92.9% of cells before it) | own Vt check |
 | scan | full scan, 100 MHz shift | 2 chains a tile, 16 at the top, flushed in simulation; shift setup +7.9 ns at the top | own scan check |
-| flat timing across the levels | met, port registers within 30 ps | setup +18.9 ps, hold +8.7 ps; tile port registers up to 71.6 ps early (fails) | own flat timing check |
+| flat timing across the levels | met, port registers within 30 ps | setup +19.0 ps, hold +8.7 ps; tile port registers within 25.0 ps | own flat timing check |
 | coverage | 90% of lines and branches | 99.7% and 98.2% | Coverage and surviving mutants |
 | cells | 26,000 a tile, 16,000 of the top (estimate) | 12,591 a tile and 14,607 of the top after synthesis, 216,000 in all | Trial synthesis, Top to GDS and sign-off |
 
 ## Open items
 
-- Top: the whole sign-off runs failed `equiv` and `rtl` on the tiles'
-  `scan_in` pins, which the RTL ties low and the layout stitches into the
-  chains. The configuration now holds those pins at 0 under `[[inserted]]`;
-  `equiv` and `rtl` passed with it alone, not yet in a whole run.
-- Top: `drc` found one marker of rule V0.M1.AUX.3 in the second run's
-  sampled windows; the third run's windows were clean, and that window was
-  not checked again.
-- Top: `record` waits for a clean whole run with `--record`.
-- Flat timing: slack is met (setup +18.9 ps at SS, hold +8.7 ps at FF), but
-  the tile port registers arrive up to 71.6 ps before the top's mean at SS,
-  against the 30 ps that the plan allows; the top's tree is to be balanced
-  on the tiles' register arrivals.
+- Top: `record` waits for a whole run with `--record`.
 - Leakage recovery to 30% RVT and its ECO database are not done.
+- `make signoff` has not been run end to end from a clean build.
 
 ## Layout of the repository
 
