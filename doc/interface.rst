@@ -49,7 +49,7 @@ port          dir   width use
 ``rst_n``     in    1     synchronous reset from the top's reset pipe
 ``tile_id``   in    4     tile number, tied at the top
 ``bc_valid``  in    1     the operation word is valid
-``bc_op``     in    38    decoded operation (``bc_op_t``)
+``bc_op``     in    36    decoded operation (``bc_op_t``)
 ``bc_data``   in    128   four complex lanes
 ``res_valid`` out   2     one bit per result
 ``res_data``  out   64    two results, the first in bits 31 to 0

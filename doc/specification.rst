@@ -6,8 +6,10 @@ chip. It computes Gram matrices (H^H H) and matched filters (H^H y) on 16-bit
 complex data for one third of a 100 MHz carrier. It is built in ASAP7 at
 1,105.92 MHz as 16 copies of one logic-only tile, ``vdsp_tile``, placed in a
 top level, ``vdsp_cluster``, that also holds eight SRAMs, the two streams and
-the descriptor sequencer. The plan is 26,000 cells per tile and 16,000 cells of
-the top's own, about 432,000 cells in all.
+the descriptor sequencer. The requirements estimate 26,000 cells per tile and
+16,000 of the top's own. The trial synthesis counted about 18,500 cells a tile
+with three CMACs, the most that the requirements accept, so the planned size
+is about 18,500 cells a tile and 15,000 of the top's own, some 310,000 in all.
 
 The ports and programmer-visible registers are tabled in the interface
 specification (Iwakiite-VDSP interface). This document gives the behaviour,
@@ -24,7 +26,7 @@ Configuration packets write registers. Data packets fill the SRAM buffers.
 The sequencer walks a list of descriptors. For every cycle of a descriptor it
 reads one SRAM pair (two 64-bit words, four complex values) and broadcasts the
 data with one decoded operation word to all 16 tiles. Each tile loads the
-values it needs into its register bank, multiplies and accumulates in two
+values it needs into its register bank, multiplies and accumulates in three
 complex MAC units (CMACs), rounds and saturates the kept accumulator values
 into its result buffer, and returns them when an operation's readout field
 names it. The top merges the results onto the 128-bit output stream, four
@@ -32,10 +34,15 @@ results a beat.
 
 Numbers used below:
 
-* M = ``MACS_PER_TILE`` = 2 (CMACs per tile; the tile also builds with 1).
-* Tiles t = 0 to 15. Tile t computes row t of a Gram matrix and user t of a
-  matched filter.
-* Users are fixed at 16, one per tile. Antennas K = 1 to 64.
+* M = ``MACS_PER_TILE`` = 3 CMACs per tile, 48 in the cluster. The trial
+  synthesis that chose three is recorded in the run table.
+* Tiles t = 0 to 15. Users are fixed at 16. Antennas K = 1 to 64.
+* A matched-filter pass covers 12 vectors.
+
+The Gram matrix sets the bandwidth. Its 136 distinct values fit in the 192
+accumulators of one pass over H, and two SRAM words a cycle (one pair) carry
+a 64-antenna channel matrix in 256 cycles, so one Gram matrix takes about 315
+cycles. Two values a cycle would take 512.
 
 Clock, reset and modes
 ----------------------
@@ -133,7 +140,7 @@ bits     name         meaning
 11:7     shift        rounding shift s, 0 to 31
 12       release_h    release the channel pair after the last read
 13       release_y    release the sample pair (matched filter only)
-17:14    passes       P - 1; a matched filter covers N = 4MP vectors
+17:14    passes       P - 1; a matched filter covers N = 12P vectors
 18       conj_own     conjugate the tile's own value (1 for H^H)
 19       conj_data    conjugate the data operand
 20       swap_data    exchange I and Q of the data operand
@@ -152,6 +159,11 @@ For an own value a and a data value d, with the descriptor's operand bits:
 * p = a' d'' exactly (real and imaginary parts each fit 33 bits), and p = -p if
   ``neg``.
 
+A CMAC multiplies an own value by a bank value. It normally applies the rules
+above with the own value as a and the bank value as d. Where a Gram schedule
+exchanges the roles, the bank value is a and the own value is d, so every
+Gram value follows the definition above whatever the operand bits.
+
 An accumulator part is a 40-bit two's complement value. A product adds to it
 modulo 2^40. A kept value x (each part separately) becomes
 
@@ -169,58 +181,98 @@ Gram matrix
 ~~~~~~~~~~~
 
 The result is the upper triangle of G, with G[i][c] = sum over k of
-p(H[k][i], H[k][c]) for the 16 x 16 users, i <= c: 136 values.
+p(H[k][i], H[k][c]) for the 16 x 16 users, i <= c: 136 values in one pass.
 
-Tile t computes row t. Columns are done in NPH = 4/M phases of 4M columns.
-Phase n covers columns B(n) = 4M (NPH - 1 - n) to B(n) + 4M - 1, so with M = 2
-columns 8 to 15 first and 0 to 7 second.
+Tile t holds the eight users t to t+7 (all user numbers modulo 16) and two
+own values, A (user t) and B (user t+8). CMAC 0 multiplies own A by user
+t+c, CMAC 1 own B by user t+c and CMAC 2 own A by user t+4+c, each into its
+accumulator c (c = 0 to 3). The products of user t with users t to t+7 cover
+the diagonal and every pair whose distance is 1 to 7 exactly once over the 16
+tiles. CMAC 1's product of accumulator 0 on tiles 0 to 7 is the pair (t,
+t+8), the missing distance of 8. Its other products are not kept.
+
+A pair whose second user wraps (t + d above 15 for distance d) belongs to the
+upper-triangle value G[t+d-16][t], whose row is the bank value. The CMAC then
+exchanges the operand roles, so that the row's value takes ``conj_own`` and
+the column's takes ``conj_data`` and ``swap_data``. CMAC 1 always exchanges,
+because its kept value is G[t][t+8]. A tile keeps:
+
+======== ======== =========================================================
+CMAC     accs     kept value of accumulator c
+======== ======== =========================================================
+0        0 to 3   G of users t and t+c, exchanged where t + c > 15
+1        0        G[t][t+8] on tiles 0 to 7 only
+2        0 to 3   G of users t and t+4+c, exchanged where t + 4 + c > 15
+======== ======== =========================================================
+
+Tiles 0 to 7 keep nine values and tiles 8 to 15 keep eight.
 
 Matched filter
 ~~~~~~~~~~~~~~
 
-The result is z[v][u] = sum over k of p(H[k][u], y[v][k]) for N = 4MP vectors
-and all 16 users: 16N values. With the default ``conj_own`` this is H^H y.
-Tile t computes user t. Pass n covers vectors 4Mn to 4Mn + 4M - 1.
+The result is z[v][u] = sum over k of p(H[k][u], y[v][k]) for N = 12P
+vectors and all 16 users: 16N values. With the default ``conj_own`` this is
+H^H y. Pass n covers vectors 12n to 12n+11 in three sample groups of four
+(group q holds vectors 12n+4q to 12n+4q+3 on lanes 0 to 3).
+
+Tiles t and t+8 (t below 8) share users t and t+8. Each tile's own A is user
+t and own B user t+8 for tile t, and the other way round for tile t+8. With
+r = 0 for tiles 0 to 7 and r = 2 for tiles 8 to 15:
+
+======== ============ ==============================================
+CMAC     bank value   kept value of accumulator c
+======== ============ ==============================================
+0        group r      z[12n+4r+c][own A]
+1        group r      z[12n+4r+c][own B]
+2        group 1      z[12n+4+c][own A]
+======== ============ ==============================================
+
+Every tile keeps 12 values a pass and no product is repeated.
 
 Schedule
 --------
 
 A descriptor is a sequence of slots. Slots 0 to NL-1 load one antenna each:
-NL = NPH K for a Gram matrix (phase n = floor(s/K), antenna k = s mod K) and
-PK for a matched filter (pass n = floor(s/K), antenna k = s mod K). Slot s
-from 1 to NL also multiplies the data that slot s-1 loaded. Slot NL (the
-drain slot) only multiplies, and slot NL+1 (the flush slot) keeps the last
-accumulator values. Bank half h(s) = s mod 2.
+NL = K for a Gram matrix and PK for a matched filter (pass n = floor(s/K),
+antenna k = s mod K). Slot s from 1 to NL also multiplies the data that slot
+s-1 loaded. Slot NL (the drain slot) only multiplies, and slot NL+1 (the
+flush slot) keeps the last accumulator values. Bank half h(s) = s mod 2.
 
-Cycles of a load slot (Gram: 4 cycles, matched filter: 4 + M cycles):
+The bank has two halves of eight entries. Entry 8h + 4b + j is loaded from
+lane j, so a load needs write enables only. Cycles of a load slot (Gram: 4
+cycles, matched filter: 7 cycles):
 
-* cycle g = 0 to 3 reads the channel pair at antenna k, group g (users 4g to
-  4g+3 on lanes 0 to 3). Tile t captures lane t mod 4 as its own value when
-  g = floor(t/4).
-* Gram: when g lies in B(n)/4 to B(n)/4 + M - 1, the tiles load lanes j into
-  bank entries 4M h(s) + 4(g - B(n)/4) + j.
-* Matched filter: cycle 4 + q (q = 0 to M-1) reads the sample pair at antenna
-  k, group Mn + q, and the tiles load lanes j into bank entries
-  4M h(s) + 4q + j.
+* Cycle g = 0 to 3 reads the channel pair at antenna k, group g (users 4g to
+  4g+3 on lanes 0 to 3). Tile t captures lane t mod 4 as own A when g =
+  floor(t/4) and as own B when g = floor(((t+8) mod 16)/4).
+* Gram: in cycle g, tile t loads user u = 4g + j from lane j when d = (u - t)
+  mod 16 is below 8, into entry 8h(s) + 4 floor(d/4) + j.
+* Matched filter: cycle 4 + q (q = 0 to 2) reads the sample pair at antenna
+  k, group 3n + q. Tiles 0 to 7 load group 0 into entries 8h(s) + j and group
+  1 into 8h(s) + 4 + j. Tiles 8 to 15 load group 2 into 8h(s) + j and group 1
+  into 8h(s) + 4 + j.
 
 Cycles 0 to 3 of slot s from 1 to NL+1, with c = the cycle:
 
-* Slots 1 to NL: CMAC m multiplies the own value of slot s-1 by bank entry
-  4M h(s-1) + Mc + m into accumulator c. At cycle 0 the own value captured in
-  slot s-1 becomes current.
-* When slot s-1 loaded antenna 0, the product clears the accumulator first. In
-  a Gram matrix's phase 0 and a matched filter's pass 0 the old value is
-  discarded, otherwise it is kept.
+* Slots 1 to NL: read port 0 returns entry 8h(s-1) + j and read port 1 entry
+  8h(s-1) + 4 + j, with j = (t + c) mod 4 for a Gram matrix and j = c for a
+  matched filter. CMACs 0 and 1 take port 0, CMAC 2 port 1, each into
+  accumulator c. At cycle 0 the own values captured in slot s-1 become
+  current.
+* When slot s-1 loaded antenna 0, the product clears the accumulator first.
+  In a Gram matrix and a matched filter's pass 0 the old value is discarded,
+  otherwise it is kept.
 * Slot NL+1 multiplies nothing and keeps every accumulator (a flush).
 
-A kept value of CMAC m, accumulator c, belongs to column (Gram)
-B(n') + Mc + m or vector (matched filter) 4Mn' + Mc + m, where n' is the
-phase or pass that produced it. A Gram matrix keeps it only where that
-column is at or above t. A matched filter keeps every value. Kept values of
-one cycle enter the result buffer in CMAC order.
+The CMACs keep the values tabled above. Kept values of one cycle enter the
+result buffer in CMAC order, so tile t's buffer takes, for a Gram matrix,
+the values of CMAC 0, CMAC 1 (tiles 0 to 7) and CMAC 2 of accumulator 0, then
+CMACs 0 and 2 of accumulators 1, 2 and 3. The values kept by one pass form a
+group, and the values of one descriptor run form a result block.
 
-The group of phase or pass n' is the set of values it keeps. The values of one
-descriptor run form a result block.
+The plan's read order for a Gram matrix, users t+c on port 0 and t+4+c on
+port 1, is kept. A read by lane would save a two-bit adder in each tile but
+would make every tile's result order depend on its number.
 
 Result order
 ~~~~~~~~~~~~
@@ -233,11 +285,12 @@ Step i of a group reads chunk i of the west walk and chunk i of the east walk
 in the same operation. The output stream of a group is, for i = 0, 1, ...,
 chunk i of the west walk followed by chunk i of the east walk.
 
-With M = 2 a Gram block is 136 results in 34 beats: group 0 (columns 8 to 15,
-100 values, 26 steps) and group 1 (columns 0 to 7, 36 values, 10 steps). A
-matched-filter block is 128P results. Results fill lanes 0 to 3 of each output
-beat in stream order, and the last beat of a block has ``m_axis_tlast`` high.
-Every block size is a multiple of four, so no beat is padded.
+Each spine holds four tiles of each kind, so a Gram block is 136 results in
+34 beats, 36 readout steps a spine (four of them carry one value a spine). A
+matched-filter block is 192P results in 48P beats, 48 steps a pass. Results
+fill lanes 0 to 3 of each output beat in stream order, and the last beat of a
+block has ``m_axis_tlast`` high. Every block size is a multiple of four, so no
+beat is padded.
 
 Readout issue
 ~~~~~~~~~~~~~
@@ -246,7 +299,7 @@ The sequencer keeps, for each tile, the number of values that the operations
 issued so far have put into its result buffer and not read out. A readout step
 issues when both tiles hold their chunk and the output FIFO has room for every
 result in flight. An operation that keeps values issues only when each tile's
-buffer has room for them (8 entries). While it waits, and whenever no compute
+buffer has room for them (16 entries). While it waits, and whenever no compute
 operation can issue, the sequencer still issues readout steps, so the buffers
 drain.
 
@@ -265,7 +318,7 @@ Tile
 Operation word
 ~~~~~~~~~~~~~~
 
-``bc_op`` is the packed structure ``bc_op_t`` of the RTL package, 38 bits,
+``bc_op`` is the packed structure ``bc_op_t`` of the RTL package, 36 bits,
 most significant field first:
 
 ============== ===== ==========================================================
@@ -281,18 +334,18 @@ acc_sel        2     accumulator c
 rd_half        1     bank half of the operands
 clear          1     clear accumulator c before adding
 keep           1     a cleared value is kept
-upper          1     keep only columns at or above ``tile_id``
-keep_base      2     column block of the kept value: column 4M keep_base + Mc + m
+gram           1     Gram rules for load, read order, exchange and keep
 conj_own       1     operand bits
 conj_data      1
 swap_data      1
 neg            1
-wr_en          1     load lanes into the bank
-wr_half        1     entries 4M wr_half + 4 wr_quad + j from lane j
-wr_quad        2
-own_cap        1     capture the own value when own_grp = tile_id / 4
+wr_en          1     load lanes into bank half ``wr_half``
+wr_half        1
+wr_quad        2     lane group g (Gram) or sample group q (matched filter)
+own_cap        1     capture own A when own_grp = floor(tile_id/4), own B
+                     when own_grp = floor(((tile_id+8) mod 16)/4)
 own_grp        2
-own_swap       1     the captured own value becomes current
+own_swap       1     the captured own values become current
 ============== ===== ==========================================================
 
 ``bc_valid`` qualifies the word. A word with ``mac_en``, ``clear``, ``wr_en``,
@@ -313,7 +366,8 @@ Pipeline
 stage  register
 ====== ==============================================================
 T      input register (every ``bc_*`` input, no logic ahead of it)
-T+1    bank write, own capture, operand registers (bank read, own select)
+T+1    bank write, own capture, multiplier input registers (bank read,
+       own select, Booth digits)
 T+2    multiply stage 1: partial products
 T+3    multiply stage 2: carry-save compression
 T+4    product register (33-bit carry-propagate add)
@@ -370,21 +424,39 @@ sixth.
 Gram cycle count
 ----------------
 
-The bench measures one Gram matrix (K = 64, M = 2) from the cycle after the
-last beat of its channel packet is accepted to the cycle in which its last
-output beat is accepted, with ``m_axis_tready`` high. This includes the input
-buffer and the wait for the loaded flag, so it is at least the count from the
-first read address. The requirement is 560 cycles.
+The bench measures one Gram matrix (K = 64) from the cycle after the last beat
+of its channel packet is accepted to the cycle in which its last output beat
+is accepted, with ``m_axis_tready`` high. This includes the input buffer and
+the wait for the loaded flag, so it is at least the count from the first read
+address. The requirement is 560 cycles at 32 MACs a cycle, which is 373 cycles
+at the 48 MACs a cycle built here, the throughput in proportion.
 
 ================================================== =======
 term                                               cycles
 ================================================== =======
-load slots, 2 phases x 64 antennas x 4 cycles      512
+load slots, 64 antennas x 4 cycles                 256
 drain slot and flush slot                          8
-last readouts (10 steps after the first flush)     8
+last readouts (36 steps after the first flush)     32
 operation to tile register                         5
 tile stages to ``res_*`` (T to T+7)                7
 row, spine, collector, ``m_axis`` register         4
 input buffer and loaded flag                       3
-total                                              about 547
+total                                              about 315
 ================================================== =======
+
+Matched-filter rate
+-------------------
+
+The broadcast, not the CMACs, sets the matched filter's rate. Each slot must
+carry the channel row (four cycles) and three sample groups, so a pass of 12
+vectors over 64 antennas does 12,288 complex MACs in 448 cycles, 27.4 a cycle
+(21.3 with two CMACs). A third broadcast word would add 128 pins a tile and a
+bus on each spine, so the broadcast keeps two words.
+
+A descriptor reads one sample pair, so 3PK is at most 256 words. The bench
+measures a matched filter of K = 42 and P = 2 (24 vectors, 252 words) the same
+way as the Gram matrix, from the last beat of its sample packet. The count is
+7KP for the load slots, 8 for the drain and flush slots, 44 for the last
+pass's readouts after its first flush and 19 for the pipeline, input buffer
+and loaded flag, about 7KP + 71 (659). The bench requires at most 7KP + 80
+cycles (668).

@@ -91,17 +91,42 @@ def reference_stream(queues):
     return stream
 
 
-def gram_groups(macs):
-    width = 4 * macs
-    starts = range(16 - width, -1, -width)
-    return [{tile: [(tile, column) for column in range(start, start + width) if column >= tile]
-             for tile in range(16)} for start in starts]
+def upper(a, b):
+    return (min(a % 16, b % 16), max(a % 16, b % 16))
 
 
-def matched_groups(macs, passes):
-    width = 4 * macs
-    return [{tile: [(tile, vector) for vector in range(width * n, width * (n + 1))]
-             for tile in range(16)} for n in range(passes)]
+def gram_queue(tile):
+    queue = [upper(tile, tile)]
+    if tile < 8:
+        queue.append((tile, tile + 8))
+    queue.append(upper(tile, tile + 4))
+    for c in range(1, 4):
+        queue += [upper(tile, tile + c), upper(tile, tile + 4 + c)]
+    return queue
+
+
+def gram_groups():
+    return [{tile: gram_queue(tile) for tile in range(16)}]
+
+
+def matched_queue(tile, n):
+    own_a, own_b = (tile, tile + 8) if tile < 8 else (tile, tile - 8)
+    first = 12 * n + (0 if tile < 8 else 8)
+    queue = []
+    for c in range(4):
+        queue += [(own_a, first + c), (own_b, first + c), (own_a, 12 * n + 4 + c)]
+    return queue
+
+
+def matched_groups(passes):
+    return [{tile: matched_queue(tile, n) for tile in range(16)} for n in range(passes)]
+
+
+def kept(block, row, column):
+    values = [value for (_, _, first, second), value in zip(block.places, block.raw)
+              if (first, second) == (row, column)]
+    assert len(values) == 1
+    return values[0]
 
 
 def words_of(beats):
@@ -210,7 +235,8 @@ def test_gram_block_against_direct_sum():
 
     gram = reference_gram(matrix, conj_own=True)
     expected = [reference_word(gram[row][column], 22)
-                for group in gram_groups(2) for row, column in reference_stream(group)]
+                for group in gram_groups() for row, column in reference_stream(group)]
+    assert len(expected) == 136
     assert len(out) == 34
     assert [beat.last for beat in out] == [False] * 33 + [True]
     assert words_of(out) == expected
@@ -223,35 +249,52 @@ def test_gram_first_beats_by_hand():
     gram = reference_gram(matrix, conj_own=True)
     word = lambda row, column: reference_word(gram[row][column], 0)
 
-    assert out[0:4] == [word(0, 8), word(0, 9), word(1, 8), word(1, 9)]
-    assert out[4:8] == [word(0, 10), word(0, 11), word(1, 10), word(1, 11)]
-    # Group 1 starts after 100 values: west tile 0 from column 0, east tile 1 from column 1.
-    assert out[100:104] == [word(0, 0), word(0, 1), word(1, 1), word(1, 2)]
-    # Step 8: west tile 5 has one value left, east tile 4 two; step 9: west tile 6, east tile 7.
-    assert out[-6:] == [word(5, 7), word(4, 6), word(4, 7), word(6, 6), word(6, 7), word(7, 7)]
+    # Steps 0 to 4 walk west tile 0 and east tile 1, nine values each, the last step one value a spine.
+    assert out[0:4] == [word(0, 0), word(0, 8), word(1, 1), word(1, 9)]
+    assert out[4:8] == [word(0, 4), word(0, 1), word(1, 5), word(1, 2)]
+    assert out[16:20] == [word(0, 7), word(1, 8), word(3, 3), word(3, 11)]
+    assert out[20:22] == [word(2, 2), word(2, 10)]
+    # Tiles 14 and 15 end with wrapped pairs, whose row is the lower user.
+    assert out[-8:] == [word(0, 14), word(4, 14), word(1, 15), word(5, 15),
+                        word(1, 14), word(5, 14), word(2, 15), word(6, 15)]
 
 
-def test_gram_group_sizes():
+def test_gram_keeps_each_value_once():
     rng = random.Random(8)
     matrix = random_matrix(rng, 3)
     model = vm.VdspModel()
     model.run(gram_stream(matrix, vm.Descriptor(ants=3, shift=16)))
     places = model.blocks[0].places
-    assert sum(1 for group, _, _ in places if group == 0) == 100
-    assert sum(1 for group, _, _ in places if group == 1) == 36
-    assert {(tile, column) for _, tile, column in places} == {(i, c) for i in range(16) for c in range(i, 16)}
+    assert len(places) == 136
+    assert {group for group, _, _, _ in places} == {0}
+    assert {(row, column) for _, _, row, column in places} == {(i, c) for i in range(16) for c in range(i, 16)}
+    counts = [sum(1 for _, tile, _, _ in places if tile == t) for t in range(16)]
+    assert counts == [9] * 8 + [8] * 8
+    for _, tile, row, column in places:
+        assert tile in (row, column)
+        other = column if tile == row else row
+        assert (other - tile) % 16 <= 8
 
 
-def test_gram_with_one_mac_per_tile():
-    rng = random.Random(9)
-    matrix = random_matrix(rng, 20)
-    descriptor = vm.Descriptor(ants=20, shift=20, conj_own=False, conj_data=True)
-    out = vm.expected_output(gram_stream(matrix, descriptor), macs_per_tile=1)
-    gram = reference_gram(matrix, conj_data=True)
-    expected = [reference_word(gram[row][column], 20)
-                for group in gram_groups(1) for row, column in reference_stream(group)]
-    assert len(expected) == 136
-    assert words_of(out) == expected
+def test_gram_tile_buffer_order_with_wrap():
+    rng = random.Random(12)
+    matrix = random_matrix(rng, 5)
+    model = vm.VdspModel()
+    model.run(gram_stream(matrix, vm.Descriptor(ants=5, shift=0)))
+    buffers = {tile: [] for tile in range(16)}
+    for _, tile, row, column in model.blocks[0].places:
+        buffers[tile].append((row, column))
+    assert buffers[0] == [(0, 0), (0, 8), (0, 4), (0, 1), (0, 5), (0, 2), (0, 6), (0, 3), (0, 7)]
+    assert buffers[7] == [(7, 7), (7, 15), (7, 11), (7, 8), (7, 12), (7, 9), (7, 13), (7, 10), (7, 14)]
+    assert buffers[13] == [(13, 13), (1, 13), (13, 14), (2, 13), (13, 15), (3, 13), (0, 13), (4, 13)]
+    assert buffers[8] == [(8, 8), (8, 12), (8, 9), (8, 13), (8, 10), (8, 14), (8, 11), (8, 15)]
+
+
+def test_only_three_macs_per_tile():
+    for macs in (1, 2, 4):
+        with pytest.raises(ValueError):
+            vm.VdspModel(macs_per_tile=macs)
+    assert vm.VdspModel(macs_per_tile=3).idle()
 
 
 @pytest.mark.parametrize("flags", range(16))
@@ -260,12 +303,18 @@ def test_gram_operand_bits(flags):
     bits = dict(conj_own=bool(flags & 1), conj_data=bool(flags & 2),
                 swap_data=bool(flags & 4), neg=bool(flags & 8))
     matrix = random_matrix(rng, 7)
-    out = vm.expected_output(gram_stream(matrix, vm.Descriptor(ants=7, shift=17, **bits),
-                                         ch_base=200, ch_stride=9))
+    model = vm.VdspModel()
+    out = model.run(gram_stream(matrix, vm.Descriptor(ants=7, shift=17, **bits), ch_base=200, ch_stride=9))
     gram = reference_gram(matrix, **bits)
     expected = [reference_word(gram[row][column], 17)
-                for group in gram_groups(2) for row, column in reference_stream(group)]
+                for group in gram_groups() for row, column in reference_stream(group)]
     assert words_of(out) == expected
+
+    # Unrounded wrapped pairs of tile 13 (users 13 to 20) and the distance-8 pairs.
+    block = model.blocks[0]
+    wrapped = [(1, 13), (2, 13), (3, 13), (0, 13), (4, 13), (5, 13), (6, 13)]
+    for row, column in wrapped + [(t, t + 8) for t in range(8)]:
+        assert kept(block, row, column) == gram[row][column]
 
 
 def test_gram_saturates_both_ways():
@@ -274,45 +323,89 @@ def test_gram_saturates_both_ways():
     negative = words_of(vm.expected_output(gram_stream(matrix, vm.Descriptor(ants=64, shift=0, neg=True))))
     gram = reference_gram(matrix, conj_own=True)
     assert gram[0][15][0] == -64 * 2 * 32768 * 32767
-    assert positive[0] == 0x00008000
-    assert negative[0] == 0x00007FFF
+    assert positive[0] == 0x00007FFF
+    assert negative[0] == 0x00008000
+    assert positive[1] == 0x00008000
+    assert negative[1] == 0x00007FFF
     assert {word & 0xFFFF for word in positive} == {0x7FFF, 0x8000}
 
 
 # MATCHED FILTER
 
-@pytest.mark.parametrize("ants, passes, macs", [(17, 2, 2), (1, 16, 2), (3, 4, 2), (64, 1, 2), (5, 3, 1)])
-def test_matched_filter_against_direct_sum(ants, passes, macs):
+@pytest.mark.parametrize("ants, passes", [(17, 2), (1, 16), (3, 4), (64, 1), (5, 3)])
+def test_matched_filter_against_direct_sum(ants, passes):
     rng = random.Random(ants * 100 + passes)
     matrix = random_matrix(rng, ants)
-    count = 4 * macs * passes
+    count = 12 * passes
     vectors = random_vectors(rng, count, ants)
     kstride, gstride = (count // 4, 1) if passes % 2 == 0 else (1, ants)
     descriptor = vm.Descriptor(op=vm.OP_MATCHED, ants=ants, passes=passes, shift=18,
                                release_h=True, release_y=True)
-    out = vm.expected_output(matched_stream(matrix, vectors, descriptor, kstride, gstride, smp_base=77),
-                             macs_per_tile=macs)
+    out = vm.expected_output(matched_stream(matrix, vectors, descriptor, kstride, gstride, smp_base=77))
 
     z = reference_matched(matrix, vectors, conj_own=True)
     expected = [reference_word(z[vector][user], 18)
-                for group in matched_groups(macs, passes) for user, vector in reference_stream(group)]
-    assert len(expected) == 64 * macs * passes
+                for group in matched_groups(passes) for user, vector in reference_stream(group)]
+    assert len(expected) == 192 * passes
+    assert len(out) == 48 * passes
     assert words_of(out) == expected
     assert sum(beat.last for beat in out) == 1 and out[-1].last
 
 
-def test_matched_filter_first_beat_by_hand():
+@pytest.mark.parametrize("flags", range(16))
+def test_matched_filter_operand_bits(flags):
+    rng = random.Random(200 + flags)
+    bits = dict(conj_own=bool(flags & 1), conj_data=bool(flags & 2),
+                swap_data=bool(flags & 4), neg=bool(flags & 8))
+    matrix = random_matrix(rng, 6)
+    vectors = random_vectors(rng, 24, 6)
+    descriptor = vm.Descriptor(op=vm.OP_MATCHED, ants=6, passes=2, shift=16, release_y=True, **bits)
+    out = vm.expected_output(matched_stream(matrix, vectors, descriptor, kstride=6))
+    z = reference_matched(matrix, vectors, **bits)
+    expected = [reference_word(z[vector][user], 16)
+                for group in matched_groups(2) for user, vector in reference_stream(group)]
+    assert words_of(out) == expected
+
+
+def test_matched_filter_keeps_each_value_once():
+    rng = random.Random(22)
+    matrix = random_matrix(rng, 2)
+    vectors = random_vectors(rng, 36, 2)
+    descriptor = vm.Descriptor(op=vm.OP_MATCHED, ants=2, passes=3, shift=10, release_y=True)
+    model = vm.VdspModel()
+    model.run(matched_stream(matrix, vectors, descriptor, kstride=9))
+    places = model.blocks[0].places
+    assert len(places) == 576
+    for n in range(3):
+        group = [(tile, user, vector) for index, tile, user, vector in places if index == n]
+        assert len(group) == 192
+        assert {(user, vector) for _, user, vector in group} == \
+            {(user, vector) for user in range(16) for vector in range(12 * n, 12 * n + 12)}
+        for tile in range(16):
+            values = [(user, vector) for owner, user, vector in group if owner == tile]
+            assert len(values) == 12 and len(set(values)) == 12
+            assert {user for user, _ in values} == {tile, (tile + 8) % 16}
+
+
+def test_matched_filter_first_beats_by_hand():
     rng = random.Random(21)
     matrix = random_matrix(rng, 4, -100, 100)
-    vectors = random_vectors(rng, 8, 4, -100, 100)
-    descriptor = vm.Descriptor(op=vm.OP_MATCHED, ants=4, passes=1, shift=0, release_y=True,
+    vectors = random_vectors(rng, 24, 4, -100, 100)
+    descriptor = vm.Descriptor(op=vm.OP_MATCHED, ants=4, passes=2, shift=0, release_y=True,
                                conj_own=False, swap_data=True)
-    out = words_of(vm.expected_output(matched_stream(matrix, vectors, descriptor)))
+    out = words_of(vm.expected_output(matched_stream(matrix, vectors, descriptor, kstride=6)))
     z = reference_matched(matrix, vectors, swap_data=True)
     word = lambda user, vector: reference_word(z[vector][user], 0)
-    assert out[0:8] == [word(0, 0), word(0, 1), word(1, 0), word(1, 1),
-                        word(0, 2), word(0, 3), word(1, 2), word(1, 3)]
-    assert out[-2:] == [word(15, 6), word(15, 7)]
+
+    # West tile 0 holds users 0 and 8 with groups 0 and 1, east tile 1 users 1 and 9.
+    assert out[0:4] == [word(0, 0), word(8, 0), word(1, 0), word(9, 0)]
+    assert out[4:8] == [word(0, 4), word(0, 1), word(1, 4), word(1, 1)]
+    assert out[8:12] == [word(8, 1), word(0, 5), word(9, 1), word(1, 5)]
+    # Tiles 8 and up take group 2 on port 0: west tile 8 starts at step 24, east tile 9 with it.
+    assert out[96:100] == [word(8, 8), word(0, 8), word(9, 8), word(1, 8)]
+    assert out[188:192] == [word(6, 11), word(14, 7), word(7, 11), word(15, 7)]
+    assert out[192:196] == [word(0, 12), word(8, 12), word(1, 12), word(9, 12)]
+    assert out[-4:] == [word(6, 23), word(14, 19), word(7, 23), word(15, 19)]
 
 
 # BUFFERS AND ORDERING
@@ -333,7 +426,7 @@ def test_channel_double_buffer_and_release():
     assert [block.channel_pair for block in model.blocks] == [0, 1, 0]
     for block, matrix in zip(model.blocks, matrices):
         gram = reference_gram(matrix, conj_own=True)
-        assert block.raw[0] == gram[0][8]
+        assert kept(block, 0, 8) == gram[0][8]
 
 
 def test_channel_packet_waits_for_free_pair():
@@ -360,9 +453,9 @@ def test_matched_filter_waits_for_samples_and_stalls_on_third_sample_packet():
 
     stream = vm.config_packet([(vm.WR_CTRL, vm.wr_ctrl_value(vm.TARGET_SAMPLES))])
     for _ in range(3):
-        stream += vm.data_packet(vm.sample_image(random_vectors(rng, 8, 2)))
+        stream += vm.data_packet(vm.sample_image(random_vectors(rng, 12, 2)))
     model.run(stream)
-    assert len(model.output) == 32
+    assert len(model.output) == 48
     assert model.stalled
     assert model.loaded == [True, False, True, True]
 
@@ -399,7 +492,7 @@ def test_sequence_uses_shadow_at_start():
     model.run(stream)
     assert [block.descriptor.shift for block in model.blocks] == [0, 0, 5]
     gram = reference_gram(matrices[2], conj_own=True, neg=True)
-    assert model.blocks[2].words[0] == reference_word(gram[0][8], 5)
+    assert model.blocks[2].words[1] == reference_word(gram[0][8], 5)
 
 
 def test_wr_ctrl_discard_stride_and_wrap():
@@ -417,7 +510,7 @@ def test_wr_ctrl_discard_stride_and_wrap():
     model = vm.VdspModel()
     model.run(stream)
     gram = reference_gram(matrix, conj_own=True)
-    assert model.blocks[0].raw == [gram[row][column] for _, row, column in model.blocks[0].places]
+    assert model.blocks[0].raw == [gram[row][column] for _, _, row, column in model.blocks[0].places]
     assert model.loaded == [False, False, False, False]
 
 
@@ -454,7 +547,7 @@ def test_direct_write_visible_after_config_and_hazard_detected():
     model = vm.VdspModel()
     model.run(stream)
     assert model.idle() and model.loaded == [False] * 4
-    assert model.blocks[1].raw[0] == reference_gram(second, conj_own=True)[0][8]
+    assert kept(model.blocks[1], 0, 8) == reference_gram(second, conj_own=True)[0][8]
 
     hazard = vm.config_packet(vm.sequence_writes([gram_descriptor(release_h=False)]))
     hazard += vm.data_packet(vm.channel_image(first))
@@ -484,7 +577,7 @@ def test_reset_keeps_sram_and_clears_state():
     fresh = [(5, 6), (1, 1), (1, 1), (1, 1)]
     model.run(vm.config_packet([(vm.SEQ_CTRL, vm.seq_ctrl_value())]) + vm.data_packet({0: vm.pack_beat(fresh)}))
     assert model.blocks[-1].descriptor == vm.Descriptor.decode(0)
-    assert model.blocks[-1].raw[0] == reference_product((5, 6), matrix[0][8])
+    assert model.blocks[-1].raw[1] == reference_product((5, 6), matrix[0][8])
 
 
 def test_data_packet_layouts():

@@ -5,6 +5,10 @@ from typing import Iterable, NamedTuple
 # SIZES
 TILES = 16
 LANES = 4
+MACS_PER_TILE = 3
+ACCUMULATORS = 4
+VECTORS_PER_PASS = LANES * MACS_PER_TILE
+HALF = TILES // 2
 SRAM_DEPTH = 256
 PAIRS = 4
 DESCRIPTORS = 8
@@ -265,7 +269,7 @@ class Block:
     sample_pair: int | None
     words: list[int] = field(default_factory=list)
     raw: list[tuple[int, int]] = field(default_factory=list)
-    places: list[tuple[int, int, int]] = field(default_factory=list)
+    places: list[tuple[int, int, int, int]] = field(default_factory=list)
 
 
 @dataclass
@@ -289,10 +293,9 @@ class _Run:
 
 
 class VdspModel:
-    def __init__(self, macs_per_tile: int = 2, strict: bool = True):
-        if macs_per_tile not in (1, 2):
-            raise ValueError("MACS_PER_TILE is 1 or 2")
-        self.macs = macs_per_tile
+    def __init__(self, macs_per_tile: int = MACS_PER_TILE, strict: bool = True):
+        if macs_per_tile != MACS_PER_TILE:
+            raise ValueError(f"MACS_PER_TILE is {MACS_PER_TILE}")
         self.strict = strict
         self.sram: list[list[int | None]] = [[None] * SRAM_DEPTH for _ in range(PAIRS)]
         self.output: list[OutBeat] = []
@@ -491,44 +494,22 @@ class VdspModel:
                 row += read(channel_pair, sequence.ch_base + k * sequence.ch_stride + group)
             channel.append(row)
 
-        width = LANES * self.macs
-        groups = []
+        bits = descriptor.operand_bits()
         if descriptor.op == OP_GRAM:
-            phases = LANES // self.macs
-            for n in range(phases):
-                first = width * (phases - 1 - n)
-                groups.append([[(t, column) for column in range(max(first, t), first + width)]
-                               for t in range(TILES)])
-
-            def data_value(k: int, column: int):
-                return channel[k][column]
+            groups = [[gram_tile(tile, channel, bits) for tile in range(TILES)]]
         else:
-            vectors = width * descriptor.passes
-            samples = [[None] * ants for _ in range(vectors)]
-            for group in range(vectors // LANES):
-                for k in range(ants):
-                    values = read(sample_pair, sequence.smp_base + k * sequence.smp_kstride
-                                  + group * sequence.smp_gstride)
-                    for j in range(LANES):
-                        samples[4 * group + j][k] = values[j]
-            for n in range(descriptor.passes):
-                groups.append([[(t, vector) for vector in range(width * n, width * n + width)]
-                               for t in range(TILES)])
-
-            def data_value(k: int, vector: int):
-                return samples[vector][k]
+            samples = []
+            for group in range(3 * descriptor.passes):
+                samples.append([read(sample_pair, sequence.smp_base + k * sequence.smp_kstride
+                                     + group * sequence.smp_gstride) for k in range(ants)])
+            groups = [[matched_tile(tile, n, channel, samples, bits) for tile in range(TILES)]
+                      for n in range(descriptor.passes)]
 
         block = Block(descriptor, channel_pair, sample_pair if descriptor.op == OP_MATCHED else None)
-        bits = descriptor.operand_bits()
         for group_index, group in enumerate(groups):
-            for tile, index in readout_order(group):
-                real = imag = 0
-                for k in range(ants):
-                    part_real, part_imag = product(channel[k][tile], data_value(k, index), **bits)
-                    real = to_signed(real + part_real, ACC_WIDTH)
-                    imag = to_signed(imag + part_imag, ACC_WIDTH)
+            for tile, first, second, (real, imag) in readout_order(group):
                 block.raw.append((real, imag))
-                block.places.append((group_index, tile, index))
+                block.places.append((group_index, tile, first, second))
                 block.words.append(pack_lane(round_saturate(real, descriptor.shift),
                                              round_saturate(imag, descriptor.shift)))
         self.blocks.append(block)
@@ -539,6 +520,70 @@ class VdspModel:
             for j in range(LANES):
                 data |= block.words[LANES * b + j] << (32 * j)
             self.output.append(OutBeat(data, last=b == beats - 1))
+
+
+# TILE SCHEDULE
+
+def _accumulate(total, part):
+    return to_signed(total[0] + part[0], ACC_WIDTH), to_signed(total[1] + part[1], ACC_WIDTH)
+
+
+def gram_tile(tile: int, channel, bits: dict) -> list:
+    """Kept values of one tile in buffer order, each as (tile, row, column, value)."""
+    users = [(tile + d) % TILES for d in range(2 * ACCUMULATORS)]
+    accumulators = [[(0, 0)] * ACCUMULATORS for _ in range(MACS_PER_TILE)]
+    for row in channel:
+        bank = [None] * (2 * LANES)
+        for user in range(TILES):
+            distance = (user - tile) % TILES
+            if distance < 2 * LANES:
+                bank[LANES * (distance // LANES) + user % LANES] = row[user]
+        own_a = row[tile]
+        own_b = row[(tile + HALF) % TILES]
+
+        for c in range(ACCUMULATORS):
+            j = (tile + c) % LANES
+            # A wrapped pair's row is the bank value, so the roles exchange to keep G[row][column].
+            operands = ((own_a, bank[j], tile + c >= TILES),
+                        (own_b, bank[j], True),
+                        (own_a, bank[LANES + j], tile + LANES + c >= TILES))
+            for mac, (own, data, exchange) in enumerate(operands):
+                part = product(data, own, **bits) if exchange else product(own, data, **bits)
+                accumulators[mac][c] = _accumulate(accumulators[mac][c], part)
+
+    def pair(mac, c, other):
+        row, column = sorted((tile, other))
+        return tile, row, column, accumulators[mac][c]
+
+    kept = []
+    for c in range(ACCUMULATORS):
+        kept.append(pair(0, c, users[c]))
+        if c == 0 and tile < HALF:
+            kept.append(pair(1, 0, tile + HALF))
+        kept.append(pair(2, c, users[LANES + c]))
+    return kept
+
+
+def matched_tile(tile: int, n: int, channel, samples, bits: dict) -> list:
+    """Kept values of one tile for pass n, in buffer order; samples[g][k] holds group g at antenna k."""
+    own_users = (tile, (tile + HALF) % TILES)
+    low_group = 0 if tile < HALF else 2
+    port_groups = (3 * n + low_group, 3 * n + 1)
+    accumulators = [[(0, 0)] * ACCUMULATORS for _ in range(MACS_PER_TILE)]
+    for k, row in enumerate(channel):
+        own_a, own_b = row[own_users[0]], row[own_users[1]]
+        port0, port1 = samples[port_groups[0]][k], samples[port_groups[1]][k]
+        for c in range(ACCUMULATORS):
+            operands = ((own_a, port0[c]), (own_b, port0[c]), (own_a, port1[c]))
+            for mac, (own, data) in enumerate(operands):
+                accumulators[mac][c] = _accumulate(accumulators[mac][c], product(own, data, **bits))
+
+    kept = []
+    for c in range(ACCUMULATORS):
+        kept.append((tile, own_users[0], 4 * port_groups[0] + c, accumulators[0][c]))
+        kept.append((tile, own_users[1], 4 * port_groups[0] + c, accumulators[1][c]))
+        kept.append((tile, own_users[0], 4 * port_groups[1] + c, accumulators[2][c]))
+    return kept
 
 
 def readout_order(group: list[list]) -> list:
@@ -561,5 +606,6 @@ def readout_order(group: list[list]) -> list:
     return order
 
 
-def expected_output(beats: Iterable[InBeat], macs_per_tile: int = 2, strict: bool = True) -> list[OutBeat]:
+def expected_output(beats: Iterable[InBeat], macs_per_tile: int = MACS_PER_TILE,
+                    strict: bool = True) -> list[OutBeat]:
     return VdspModel(macs_per_tile, strict).run(beats)

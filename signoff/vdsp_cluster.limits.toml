@@ -48,4 +48,4 @@ macro_mw.fakeram_256x64 = 5.0
 
 [[goal]]
 figure = "bench_gram_cycles"
-max = 560
+max = 373

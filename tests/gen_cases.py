@@ -65,9 +65,12 @@ class Stream:
             beats[-1] = beats[-1]._replace(mark=True)
         self._append(beats)
 
-    def samples(self, vectors, smp_base=0, smp_kstride=4, smp_gstride=1, base=0, stride=1):
+    def samples(self, vectors, smp_base=0, smp_kstride=4, smp_gstride=1, base=0, stride=1, mark=False):
         self.target(vm.TARGET_SAMPLES, base=base, stride=stride)
-        self._append(vm.sample_packet(vectors, smp_base, smp_kstride, smp_gstride, base, stride))
+        beats = vm.sample_packet(vectors, smp_base, smp_kstride, smp_gstride, base, stride)
+        if mark:
+            beats[-1] = beats[-1]._replace(mark=True)
+        self._append(beats)
 
     def raw(self, words):
         self._append(vm.raw_packet(words))
@@ -136,8 +139,8 @@ def case_workload(rng):
         stream.channel(random_matrix(rng, 64), mark=index == 0)
 
     stream.target(vm.TARGET_SAMPLES)
-    stream.samples(random_vectors(rng, 16, 64))
-    matched = vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=2, shift=typical_shift(15, 64),
+    stream.samples(random_vectors(rng, 12, 64))
+    matched = vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=1, shift=typical_shift(15, 64),
                             release_h=True, release_y=True)
     stream.sequence([matched])
     stream.channel(random_matrix(rng, 64))
@@ -225,16 +228,16 @@ def case_extremes(rng):
                      vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=1, shift=31, neg=True,
                                    release_h=True, release_y=True)])
     stream.channel(extreme_matrix(rng, 64))
-    stream.samples(extreme_vectors(rng, 8, 64))
+    stream.samples(extreme_vectors(rng, 12, 64))
 
     # TIES
     stream.sequence([vm.Descriptor(ants=1, shift=1, release_h=False),
                      vm.Descriptor(ants=2, shift=2, release_h=False),
                      vm.Descriptor(ants=2, shift=3, release_h=False, conj_data=True),
                      vm.Descriptor(op=vm.OP_MATCHED, ants=2, passes=2, shift=1, neg=True,
-                                   release_h=True, release_y=True)])
+                                   release_h=True, release_y=True)], smp_kstride=6)
     stream.channel(random_matrix(rng, 2, bits=3))
-    stream.samples(random_vectors(rng, 16, 2, bits=3))
+    stream.samples(random_vectors(rng, 24, 2, bits=3), smp_kstride=6)
 
     # OPERAND BITS
     combinations = [dict(conj_own=bool(f & 1), conj_data=bool(f & 2), swap_data=bool(f & 4), neg=bool(f & 8))
@@ -247,14 +250,14 @@ def case_extremes(rng):
                                    release_h=f == 14, release_y=f == 14, **combinations[f])
                      for f in range(0, 16, 2)])
     stream.channel(random_matrix(rng, 7))
-    stream.samples(random_vectors(rng, 8, 7))
+    stream.samples(random_vectors(rng, 12, 7))
 
     # ONE ANTENNA
     stream.sequence([vm.Descriptor(ants=1, shift=0, release_h=False, swap_data=True),
                      vm.Descriptor(op=vm.OP_MATCHED, ants=1, passes=1, shift=0, conj_data=True,
                                    release_h=True, release_y=True)])
     stream.channel(extreme_matrix(rng, 8)[7:8])
-    stream.samples(extreme_vectors(rng, 8, 1))
+    stream.samples(extreme_vectors(rng, 12, 1))
 
     files, model = emit("extremes", stream)
     check_extremes(model)
@@ -285,10 +288,10 @@ def case_reset(rng):
     stream = Stream()
     stream.config([(vm.WR_CTRL, vm.wr_ctrl_value(vm.TARGET_CHANNEL))]
                   + vm.sequence_writes([vm.Descriptor(ants=64, shift=20, release_h=False),
-                                        vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=2, shift=20,
+                                        vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=1, shift=20,
                                                       release_h=True, release_y=True)]))
     stream.channel(random_matrix(rng, 64))
-    stream.samples(random_vectors(rng, 16, 64))
+    stream.samples(random_vectors(rng, 12, 64))
     return emit("reset", stream, pre=pre)
 
 
@@ -306,22 +309,22 @@ def case_mf_small(rng):
     stream.sequence([wide], repeats=2, smp_base=200, smp_kstride=4, smp_gstride=2)
     for _ in range(2):
         stream.channel(random_matrix(rng, 1))
-        stream.samples(random_vectors(rng, 128, 1), 200, 4, 2, base=200, stride=2)
+        stream.samples(random_vectors(rng, 192, 1), 200, 4, 2, base=200, stride=2)
 
     narrow = vm.Descriptor(op=vm.OP_MATCHED, ants=3, passes=4, shift=16, release_h=True, release_y=True,
                            conj_data=True)
     stream.sequence([narrow], repeats=2, smp_base=5, smp_kstride=1, smp_gstride=3)
     for _ in range(2):
         stream.channel(random_matrix(rng, 3))
-        stream.samples(random_vectors(rng, 32, 3), 5, 1, 3, base=5)
+        stream.samples(random_vectors(rng, 48, 3), 5, 1, 3, base=5)
     return emit("mf_small", stream)
 
 
 def case_after_reset_back_to_back(rng):
     pre = Stream()
-    pre.sequence([vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=2, shift=21, release_h=True, release_y=True)])
+    pre.sequence([vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=1, shift=21, release_h=True, release_y=True)])
     pre.channel(random_matrix(rng, 64))
-    pre.samples(random_vectors(rng, 16, 64))
+    pre.samples(random_vectors(rng, 12, 64))
 
     stream = Stream()
     stream.sequence([vm.Descriptor(ants=64, shift=21)], repeats=2)
@@ -335,28 +338,28 @@ def case_buffers(rng):
 
     # SAMPLE DOUBLE BUFFER
     matched = vm.Descriptor(op=vm.OP_MATCHED, ants=16, passes=2, shift=19, release_h=False, release_y=True)
-    stream.sequence([matched], repeats=3)
+    stream.sequence([matched], repeats=3, smp_kstride=6)
     stream.channel(random_matrix(rng, 16))
-    stream.samples(random_vectors(rng, 16, 16))
-    stream.samples(random_vectors(rng, 16, 16))
+    stream.samples(random_vectors(rng, 24, 16), smp_kstride=6)
+    stream.samples(random_vectors(rng, 24, 16), smp_kstride=6)
 
     # WR_CTRL WHILE ARMED
     stream.sequence([vm.Descriptor(ants=16, shift=19, release_h=True)])
     stream.config([(vm.WR_CTRL, vm.wr_ctrl_value(vm.TARGET_DISCARD)),
                    (vm.WR_CTRL, vm.wr_ctrl_value(vm.TARGET_SAMPLES))])
-    stream.samples(random_vectors(rng, 16, 16))
+    stream.samples(random_vectors(rng, 24, 16), smp_kstride=6)
 
     # DETECTION ON ONE MATRIX
     stream.sequence([vm.Descriptor(ants=64, shift=21, release_h=False),
-                     vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=2, shift=21,
+                     vm.Descriptor(op=vm.OP_MATCHED, ants=64, passes=1, shift=21,
                                    release_h=True, release_y=True)], repeats=3)
     stream.channel(random_matrix(rng, 64))
-    stream.samples(random_vectors(rng, 16, 64))
+    stream.samples(random_vectors(rng, 12, 64))
     stream.target(vm.TARGET_CHANNEL)
     stream.raw(wrapped_packet(vm.channel_image(random_matrix(rng, 64)), 44, rng))
-    stream.samples(random_vectors(rng, 16, 64))
+    stream.samples(random_vectors(rng, 12, 64))
     stream.channel(random_matrix(rng, 64))
-    stream.samples(random_vectors(rng, 16, 64))
+    stream.samples(random_vectors(rng, 12, 64))
     return emit("buffers", stream)
 
 
@@ -368,7 +371,7 @@ def random_sequence(rng, stream):
     ants_limit = rng.choice((rng.randint(1, 8), rng.randint(1, max_ants), max_ants))
     bits = rng.randint(2, 15)
     max_passes = rng.choice((1, 2, 3, 4, 8))
-    max_groups = 2 * max_passes
+    max_groups = 3 * max_passes
     matched_ants = max(1, min(ants_limit, vm.SRAM_DEPTH // max_groups))
 
     descriptors = []
@@ -410,7 +413,7 @@ def random_sequence(rng, stream):
                        layout["ch_base"], ch_stride, **placement())
         for descriptor in descriptors:
             if descriptor.op == vm.OP_MATCHED:
-                vectors = random_vectors(rng, 8 * descriptor.passes, descriptor.ants, bits)
+                vectors = random_vectors(rng, vm.VECTORS_PER_PASS * descriptor.passes, descriptor.ants, bits)
                 stream.samples(vectors, layout["smp_base"], layout["smp_kstride"], layout["smp_gstride"],
                                **placement())
 
@@ -458,13 +461,41 @@ def case_random(rng):
     return emit("random", stream)
 
 
+def case_mf_passes(rng):
+    stream = Stream()
+    shapes = [(64, 1, {}), (8, 3, dict(conj_data=True)), (1, 2, dict(conj_own=False, swap_data=True, neg=True))]
+    descriptors = [vm.Descriptor(op=vm.OP_MATCHED, ants=ants, passes=passes, shift=typical_shift(15, ants),
+                                 release_h=True, release_y=True, **bits) for ants, passes, bits in shapes]
+
+    # SMP_KSTRIDE 12 wraps for 64 antennas but puts each antenna on its own multiple of four, so the
+    # three groups of 64 antennas and the nine groups of 8 both fit without overlap.
+    layout = dict(smp_base=3, smp_kstride=12, smp_gstride=1)
+    stream.sequence(descriptors, repeats=1, **layout)
+    for ants, passes, _ in shapes:
+        stream.channel(random_matrix(rng, ants))
+        stream.samples(random_vectors(rng, vm.VECTORS_PER_PASS * passes, ants), **layout, base=3)
+    return emit("mf_passes", stream)
+
+
+def case_mf_rate(rng):
+    stream = Stream()
+    ants, passes = 42, 2
+    matched = vm.Descriptor(op=vm.OP_MATCHED, ants=ants, passes=passes, shift=typical_shift(15, ants),
+                            release_h=True, release_y=True)
+    stream.sequence([matched], smp_kstride=3 * passes, smp_gstride=1)
+    stream.channel(random_matrix(rng, ants))
+    stream.samples(random_vectors(rng, vm.VECTORS_PER_PASS * passes, ants), smp_kstride=3 * passes,
+                   smp_gstride=1, mark=True)
+    return emit("mf_rate", stream, marked_blocks=[0])
+
+
 # MAIN
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = [case_workload, case_conflicts, case_backpressure, case_config_during_sequence, case_reset,
              case_extremes, case_alternating, case_mf_small, case_after_reset_back_to_back, case_buffers,
-             case_random]
+             case_random, case_mf_passes, case_mf_rate]
     written = []
     for seed, case in enumerate(cases, start=1):
         files, _ = case(random.Random(seed * 7919))
