@@ -41,7 +41,7 @@ Numbers used below:
 
 The Gram matrix sets the bandwidth. Its 136 distinct values fit in the 192
 accumulators of one pass over H, and two SRAM words a cycle (one pair) carry
-a 64-antenna channel matrix in 256 cycles, so one Gram matrix takes about 315
+a 64-antenna channel matrix in 256 cycles, so one Gram matrix takes about 319
 cycles. Two values a cycle would take 512.
 
 Clock, reset and modes
@@ -436,13 +436,18 @@ term                                               cycles
 ================================================== =======
 load slots, 64 antennas x 4 cycles                 256
 drain slot and flush slot                          8
-last readouts (36 steps after the first flush)     32
+last readouts after the first flush (see below)    36
 operation to tile register                         5
 tile stages to ``res_*`` (T to T+7)                7
 row, spine, collector, ``m_axis`` register         4
 input buffer and loaded flag                       3
-total                                              about 315
+total                                              about 319
 ================================================== =======
+
+The readout walker takes a group two cycles after its first flush cycle (the
+group queue, then the walker), and its 36 steps then lose three cycles to
+output FIFO credits, since 64 results cover 16 full steps and a credit takes
+about 18 cycles to return. The bench run ``workload`` measured 319.
 
 Matched-filter rate
 -------------------
@@ -456,7 +461,8 @@ bus on each spine, so the broadcast keeps two words.
 A descriptor reads one sample pair, so 3PK is at most 256 words. The bench
 measures a matched filter of K = 42 and P = 2 (24 vectors, 252 words) the same
 way as the Gram matrix, from the last beat of its sample packet. The count is
-7KP for the load slots, 8 for the drain and flush slots, 44 for the last
-pass's readouts after its first flush and 19 for the pipeline, input buffer
-and loaded flag, about 7KP + 71 (659). The bench requires at most 7KP + 80
-cycles (668).
+7KP for the load slots, 8 for the drain and flush slots, 49 for the last
+pass's 48 readout steps after its first flush (one cycle for the group queue
+and four for credits, less the four flush cycles) and 19 for the pipeline,
+input buffer and loaded flag, about 7KP + 76 (664). The bench requires at
+most 7KP + 80 cycles (668).

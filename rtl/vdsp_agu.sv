@@ -31,6 +31,8 @@ module vdsp_agu
   output logic [7:0] smp_addr
 );
 
+  localparam int PASS_GROUPS = 3;   // sample groups of a matched-filter pass
+
   // The enables carry the late issue decision; the values only depend on the
   // walker position, which is known early in the cycle.
   logic restart;
@@ -105,8 +107,7 @@ module vdsp_agu
   logic       smp_antenna_clk;
   logic       smp_addr_clk;
 
-  // A pass covers MACS_PER_TILE sample groups.
-  assign smp_pass_next = smp_pass + 8'(smp_gstride * MACS_PER_TILE);
+  assign smp_pass_next = smp_pass + 8'(smp_gstride * PASS_GROUPS);
   assign smp_antenna_next = smp_antenna + smp_kstride;
 
   vdsp_clock_gate u_smp_pass_gate (

@@ -2,13 +2,13 @@
 package vdsp_pkg;
 
   // SIZES
-  localparam int MACS_PER_TILE = 2;
+  localparam int MACS_PER_TILE = 3;
   localparam int TILES = 16;
   localparam int LANES = 4;
   localparam int BANK_ENTRIES = 16;
   localparam int ACCS_PER_MAC = 4;
   localparam int ACC_WIDTH = 40;
-  localparam int RESULT_ENTRIES = 8;
+  localparam int RESULT_ENTRIES = 16;
   localparam int SRAM_DEPTH = 256;
   localparam int SRAM_ADDR_WIDTH = 8;
   localparam int DESCRIPTORS = 8;
@@ -26,8 +26,7 @@ package vdsp_pkg;
     logic       rd_half;        // bank half of the multiply operands
     logic       clear;
     logic       keep;
-    logic       upper;          // keep only columns at or above tile_id
-    logic [1:0] keep_base;      // column block of the evicted values
+    logic       gram;           // Gram load, read, exchange and keep rules
     logic       conj_own;
     logic       conj_data;
     logic       swap_data;
@@ -35,7 +34,7 @@ package vdsp_pkg;
     logic       wr_en;          // bank load from the lanes
     logic       wr_half;
     logic [1:0] wr_quad;
-    logic       own_cap;        // own value capture
+    logic       own_cap;        // own value capture, A and B
     logic [1:0] own_grp;
     logic       own_swap;
   } bc_op_t;

@@ -15,7 +15,6 @@ module vdsp_readout
   input  logic                             keep_issue,
   input  logic                             group_push,
   input  logic                             group_gram,
-  input  logic [1:0]                       group_base,
   input  logic                             group_last,
 
   // output FIFO
@@ -30,8 +29,8 @@ module vdsp_readout
   output logic                             block_last
 );
 
-  localparam int GROUP_VALUES = 4 * MACS_PER_TILE;
   localparam int SPINE_TILES = TILES / 2;
+  localparam int COUNT_WIDTH = $clog2(RESULT_ENTRIES + 1);
   localparam int QUEUE_DEPTH = 2;
   localparam int KEPT_MAX = MACS_PER_TILE;
 
@@ -41,29 +40,26 @@ module vdsp_readout
   localparam logic [1:0][SPINE_TILES-1:0][3:0] WALK_ORDER = {EAST_ORDER, WEST_ORDER};
 
   typedef struct packed {
-    logic       gram;
-    logic [1:0] base;
-    logic       last;
+    logic gram;
+    logic last;
   } group_t;
 
   // Values of one group in a tile's result buffer.
-  function automatic logic [3:0] group_count(input logic gram, input logic [1:0] base, input int tile);
-    int first_column;
-    first_column = GROUP_VALUES * int'(base);
-    if (!gram || tile <= first_column)
-      return 4'(GROUP_VALUES);
-    else if (tile >= first_column + GROUP_VALUES)
-      return 4'd0;
+  function automatic logic [3:0] group_count(input logic gram, input int tile);
+    if (!gram)
+      return 4'd12;
+    else if (tile < TILES / 2)
+      return 4'd9;
     else
-      return 4'(first_column + GROUP_VALUES - tile);
+      return 4'd8;
   endfunction
 
   // RESULT BUFFER COUNTS
   // Each count keeps registered flags for the checks of the next cycle, so
   // the issue decisions only read flags.
-  logic [TILES-1:0][3:0]        occupancy;
-  logic [TILES-1:0][2:1]        has_values;   // at least 1 or 2 values
-  logic [TILES-1:0][KEPT_MAX:1] has_room;     // room for 1 to MACS_PER_TILE values
+  logic [TILES-1:0][COUNT_WIDTH-1:0] occupancy;
+  logic [TILES-1:0][2:1]             has_values;   // at least 1 or 2 values
+  logic [TILES-1:0][KEPT_MAX:1]      has_room;     // room for 1 to KEPT_MAX values
 
   always_comb begin
     room_ok = 1'b1;
@@ -83,7 +79,6 @@ module vdsp_readout
   logic                     queue_clk;
 
   assign pushed.gram = group_gram;
-  assign pushed.base = group_base;
   assign pushed.last = group_last;
 
   always_ff @(posedge clk) begin
@@ -115,7 +110,6 @@ module vdsp_readout
   logic                             active;
   group_t                           group;
   logic [1:0][SPINE_TILES-1:0]      position;   // one-hot place in walk order
-  logic [1:0][SPINE_TILES-1:0]      present;    // tiles of the walk holding values of the group
   logic [1:0][3:0]                  remain;     // values left in the current tile
   logic [1:0]                       two;        // the chunk holds two values
   logic [1:0]                       tile_end;   // the chunk ends the tile
@@ -139,17 +133,15 @@ module vdsp_readout
       chunk[s] = two[s] ? 2'd2 : 2'd1;
       tile[s] = '0;
       have[s] = 1'b0;
-      last_tile[s] = 1'b1;
+      last_tile[s] = position[s][SPINE_TILES-1];
       next_count[s] = '0;
       for (int p = 0; p < SPINE_TILES; p++) begin
         if (position[s][p]) begin
           tile[s] = tile[s] | WALK_ORDER[s][p];
           have[s] = have[s] || (two[s] ? has_values[WALK_ORDER[s][p]][2] : has_values[WALK_ORDER[s][p]][1]);
         end
-        if (position[s][p] && p < SPINE_TILES - 1) begin
-          last_tile[s] = !present[s][(p+1) % SPINE_TILES];
-          next_count[s] = next_count[s] | group_count(group.gram, group.base, int'(WALK_ORDER[s][(p+1) % SPINE_TILES]));
-        end
+        if (position[s][p] && p < SPINE_TILES - 1)
+          next_count[s] = next_count[s] | group_count(group.gram, int'(WALK_ORDER[s][(p+1) % SPINE_TILES]));
       end
       count[s] = done[s] ? 2'd0 : chunk[s];
       spine_done_after[s] = done[s] || (tile_end[s] && last_tile[s]);
@@ -187,7 +179,6 @@ module vdsp_readout
       active <= 1'b0;
       group <= '0;
       position <= '0;
-      present <= '0;
       remain <= '0;
       two <= '0;
       tile_end <= '0;
@@ -198,14 +189,12 @@ module vdsp_readout
       group <= queue[0];
       for (int s = 0; s < 2; s++) begin
         logic [3:0] first_count;
-        first_count = group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][0]));
+        first_count = group_count(queue[0].gram, int'(WALK_ORDER[s][0]));
         position[s] <= SPINE_TILES'(1);
-        for (int p = 0; p < SPINE_TILES; p++)
-          present[s][p] <= group_count(queue[0].gram, queue[0].base, int'(WALK_ORDER[s][p])) != 4'd0;
         remain[s] <= first_count;
         two[s] <= first_count >= 4'd2;
         tile_end[s] <= first_count <= 4'd2;
-        done[s] <= first_count == 4'd0;
+        done[s] <= 1'b0;
       end
     end
     else begin
@@ -234,12 +223,12 @@ module vdsp_readout
   // COUNT UPDATE
   // All four outcomes are formed ahead and the two issue decisions choose
   // among them last.
-  logic [TILES-1:0][1:0]        read;
-  logic [TILES-1:0]             read_match;
-  logic [TILES-1:0][3:0]        occupancy_next;
-  logic [TILES-1:0][2:1]        has_values_next;
-  logic [TILES-1:0][KEPT_MAX:1] has_room_next;
-  logic                         occupancy_clk;
+  logic [TILES-1:0][1:0]             read;
+  logic [TILES-1:0]                  read_match;
+  logic [TILES-1:0][COUNT_WIDTH-1:0] occupancy_next;
+  logic [TILES-1:0][2:1]             has_values_next;
+  logic [TILES-1:0][KEPT_MAX:1]      has_room_next;
+  logic                              occupancy_clk;
 
   always_comb begin
     read = '0;
@@ -256,19 +245,19 @@ module vdsp_readout
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      logic [3:0][3:0]        outcome;
-      logic [3:0][2:1]        outcome_values;
-      logic [3:0][KEPT_MAX:1] outcome_room;
-      logic [1:0]             choice;
+      logic [3:0][COUNT_WIDTH-1:0] outcome;
+      logic [3:0][2:1]             outcome_values;
+      logic [3:0][KEPT_MAX:1]      outcome_room;
+      logic [1:0]                  choice;
       outcome[0] = occupancy[t];
-      outcome[1] = occupancy[t] - 4'(read[t]);
-      outcome[2] = occupancy[t] + 4'(cand_kept[t]);
-      outcome[3] = occupancy[t] + 4'(cand_kept[t]) - 4'(read[t]);
+      outcome[1] = occupancy[t] - COUNT_WIDTH'(read[t]);
+      outcome[2] = occupancy[t] + COUNT_WIDTH'(cand_kept[t]);
+      outcome[3] = occupancy[t] + COUNT_WIDTH'(cand_kept[t]) - COUNT_WIDTH'(read[t]);
       for (int o = 0; o < 4; o++) begin
         for (int k = 1; k <= 2; k++)
-          outcome_values[o][k] = outcome[o] >= 4'(k);
+          outcome_values[o][k] = outcome[o] >= COUNT_WIDTH'(k);
         for (int k = 1; k <= KEPT_MAX; k++)
-          outcome_room[o][k] = outcome[o] <= 4'(RESULT_ENTRIES - k);
+          outcome_room[o][k] = outcome[o] <= COUNT_WIDTH'(RESULT_ENTRIES - k);
       end
       choice = {keep_issue, ro_issue && read_match[t]};
       occupancy_next[t] = outcome[choice];
@@ -327,7 +316,7 @@ module vdsp_readout
   for (genvar t = 0; t < TILES; t++) begin : g_check
     occupancy_bounded: assert property (
       @(posedge clk) disable iff (rst_n !== 1'b1)
-      ##2 (occupancy[t] <= 4'(RESULT_ENTRIES))
+      ##2 (occupancy[t] <= COUNT_WIDTH'(RESULT_ENTRIES))
     );
   end
 

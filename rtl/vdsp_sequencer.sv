@@ -49,9 +49,7 @@ module vdsp_sequencer
   output logic                         op_block_last
 );
 
-  localparam int M = MACS_PER_TILE;
-  localparam int PHASES = 4 / M;
-  localparam int KEPT_WIDTH = $clog2(M + 1);
+  localparam int KEPT_WIDTH = $clog2(MACS_PER_TILE + 1);
 
   typedef enum logic [1:0] {
     WALK_IDLE,
@@ -69,7 +67,7 @@ module vdsp_sequencer
   walk_t       walk;
   slot_t       slot;
   logic        first_slot;
-  logic [3:0]  pass;                 // Gram phase or matched-filter pass
+  logic [3:0]  pass;                 // matched-filter pass
   logic [5:0]  antenna;
   logic [2:0]  cycle;
   logic        half;                 // bank half of the loading slot
@@ -113,27 +111,17 @@ module vdsp_sequencer
   logic       slot_end;
   logic       antenna_end;
   logic       pass_end;
-  logic [1:0] gram_first_group;
-  logic [1:0] gram_quad;
-  logic [1:0] keep_group;
-  logic [1:0] keep_base;
 
   assign gen_valid = walk == WALK_RUN;
   assign load_slot = slot == SLOT_LOAD;
   assign compute_slot = (load_slot && !first_slot) || slot == SLOT_DRAIN;
   assign flush_slot = slot == SLOT_FLUSH;
   assign lane_cycle = !cycle[2];
-  assign pass_last = desc_mf ? desc_pass_last : 4'(PHASES - 1);
-  assign cycle_last = (load_slot && desc_mf) ? 3'(3 + M) : 3'd3;
+  assign pass_last = desc_mf ? desc_pass_last : 4'd0;
+  assign cycle_last = (load_slot && desc_mf) ? 3'd6 : 3'd3;
   assign slot_end = cycle == cycle_last;
   assign antenna_end = antenna == desc_antenna_last;
   assign pass_end = pass == pass_last;
-
-  // Gram phase n loads lane groups M(PHASES-1-n) to M(PHASES-1-n)+M-1.
-  assign gram_first_group = 2'(M * (PHASES - 1)) - 2'(M) * pass[1:0];
-  assign gram_quad = cycle[1:0] - gram_first_group;
-  assign keep_group = flush_slot ? pass_last[1:0] : prev_pass[1:0] - 2'd1;
-  assign keep_base = desc_mf ? 2'd0 : 2'(PHASES - 1) - keep_group;
 
   // OPERATION OF THE WALKER POSITION
   bc_op_t                            gen_op;
@@ -151,15 +139,14 @@ module vdsp_sequencer
     gen_op.rd_half = !half;
     gen_op.clear = (compute_slot && lane_cycle && prev_first_antenna) || flush_slot;
     gen_op.keep = (compute_slot && lane_cycle && prev_first_antenna && prev_pass != 4'd0) || flush_slot;
-    gen_op.upper = !desc_mf;
-    gen_op.keep_base = keep_base;
+    gen_op.gram = !desc_mf;
     gen_op.conj_own = desc_conj_own;
     gen_op.conj_data = desc_conj_data;
     gen_op.swap_data = desc_swap_data;
     gen_op.neg = desc_neg;
-    gen_op.wr_en = load_slot && (desc_mf ? !lane_cycle : lane_cycle && gram_quad < 2'(M));
+    gen_op.wr_en = load_slot && (!desc_mf || !lane_cycle);
     gen_op.wr_half = half;
-    gen_op.wr_quad = desc_mf ? cycle[1:0] : gram_quad;
+    gen_op.wr_quad = cycle[1:0];
     gen_op.own_cap = load_slot && lane_cycle;
     gen_op.own_grp = cycle[1:0];
     gen_op.own_swap = compute_slot && cycle == 3'd0;
@@ -170,14 +157,16 @@ module vdsp_sequencer
   assign gen_first = first_slot && cycle == 3'd0;
   assign gen_last_read = load_slot && antenna_end && pass_end && slot_end;
 
-  // Values that each tile keeps, by the same rule as the tile.
+  // Values that each tile keeps, by the same rule as the tile. A Gram
+  // matrix keeps CMAC 1 only in accumulator 0 of tiles 0 to 7.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      gen_kept[t] = '0;
-      for (int m = 0; m < M; m++) begin
-        if (gen_op.keep && (!gen_op.upper || 4 * M * int'(keep_base) + M * int'(cycle[1:0]) + m >= t))
-          gen_kept[t] = gen_kept[t] + KEPT_WIDTH'(1);
-      end
+      if (!gen_op.keep)
+        gen_kept[t] = '0;
+      else if (desc_mf || (cycle[1:0] == 2'd0 && t < TILES / 2))
+        gen_kept[t] = KEPT_WIDTH'(3);
+      else
+        gen_kept[t] = KEPT_WIDTH'(2);
     end
   end
 
@@ -403,8 +392,7 @@ module vdsp_sequencer
     .room_ok       (room_ok),
     .keep_issue    (cissue && cand_op.keep),
     .group_push    (cissue && cand_op.keep && cand_op.acc_sel == 2'd0),
-    .group_gram    (cand_op.upper),
-    .group_base    (cand_op.keep_base),
+    .group_gram    (cand_op.gram),
     .group_last    (!cand_op.mac_en),
     .credit_return (credit_return),
     .ro_issue      (ro_issue),

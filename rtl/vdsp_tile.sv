@@ -45,14 +45,23 @@ module vdsp_tile
     lane <= bc_data;
   end
 
+  // TILE NUMBER
+  // The number is tied at the top. A register at the pin keeps the port's
+  // budget off the operand paths that decode it.
+  logic [3:0] tile_number;
+
+  always_ff @(posedge clk) begin
+    tile_number <= tile_id;
+  end
+
   // READOUT MATCH
   logic       west_named;
   logic       east_named;
   logic [1:0] readout_request;
   logic [1:0] readout_count [1:6];
 
-  assign west_named = op_valid && op.ro_west_tile == tile_id && op.ro_west_count != 2'd0;
-  assign east_named = op_valid && op.ro_east_tile == tile_id && op.ro_east_count != 2'd0;
+  assign west_named = op_valid && op.ro_west_tile == tile_number && op.ro_west_count != 2'd0;
+  assign east_named = op_valid && op.ro_east_tile == tile_number && op.ro_east_count != 2'd0;
 
   always_comb begin
     if (west_named)
@@ -88,11 +97,13 @@ module vdsp_tile
   );
 
   // BANK WRITE (T+1)
-  logic [M-1:0][31:0] bank_read;
+  logic [1:0][31:0] bank_read;
 
   vdsp_regbank bank (
     .clk          (clk),
     .scan_en      (scan_en),
+    .tile_id      (tile_number),
+    .gram         (op.gram),
     .write_enable (op_valid && op.wr_en),
     .write_half   (op.wr_half),
     .write_quad   (op.wr_quad),
@@ -102,21 +113,40 @@ module vdsp_tile
     .read_data    (bank_read)
   );
 
-  // OWN VALUE (T+1)
-  logic [31:0] own_next;
-  logic [31:0] own_current;
-  logic        own_next_clk;
+  // OWN VALUES (T+1)
+  // Own A is user t and own B user t+8. Both sit on lane t mod 4, in the
+  // lane groups that differ in their top bit.
+  logic [31:0] own_lane;
+  logic [31:0] own_a_next;
+  logic [31:0] own_b_next;
+  logic [31:0] own_a_current;
+  logic [31:0] own_b_current;
+  logic        own_a_clk;
+  logic        own_b_clk;
   logic        own_current_clk;
 
-  vdsp_clock_gate own_next_gate (
+  assign own_lane = lane[tile_number[1:0]];
+
+  vdsp_clock_gate own_a_gate (
     .clk         (clk),
-    .enable      (op_valid && op.own_cap && op.own_grp == tile_id[3:2]),
+    .enable      (op_valid && op.own_cap && op.own_grp == tile_number[3:2]),
     .test_enable (scan_en),
-    .gated_clk   (own_next_clk)
+    .gated_clk   (own_a_clk)
   );
 
-  always_ff @(posedge own_next_clk) begin
-    own_next <= lane[tile_id[1:0]];
+  vdsp_clock_gate own_b_gate (
+    .clk         (clk),
+    .enable      (op_valid && op.own_cap && op.own_grp == {~tile_number[3], tile_number[2]}),
+    .test_enable (scan_en),
+    .gated_clk   (own_b_clk)
+  );
+
+  always_ff @(posedge own_a_clk) begin
+    own_a_next <= own_lane;
+  end
+
+  always_ff @(posedge own_b_clk) begin
+    own_b_next <= own_lane;
   end
 
   vdsp_clock_gate own_current_gate (
@@ -127,29 +157,64 @@ module vdsp_tile
   );
 
   always_ff @(posedge own_current_clk) begin
-    own_current <= own_next;
+    own_a_current <= own_a_next;
+    own_b_current <= own_b_next;
   end
 
-  // OPERANDS (T+1)
-  // The own operand is shared by the CMACs. Each CMAC registers its data
-  // operand as Booth digits. Operand signs go one bit per product in CMAC
-  // order: own.I x data.I and own.Q x data.Q (real), own.I x data.Q and
-  // own.Q x data.I (imaginary).
+  // OPERAND ROUTING (T)
+  // CMACs 0 and 2 multiply own A, CMAC 1 own B. CMACs 0 and 1 share read
+  // port 0 and CMAC 2 reads port 1.
   logic               multiply;
-  logic [31:0]        own_operand;
-  logic [M-1:0][31:0] data_swapped;
-  logic [3:0]         negate;
-  logic               operand_clk;
+  logic [M-1:0]       exchange;
+  logic [M-1:0][31:0] own_selected;
+  logic [M-1:0][31:0] bank_operand;
+  logic [M-1:0][31:0] data_routed;
+  logic [M-1:0][31:0] own_routed;
+  logic [M-1:0][3:0]  negate;
+  logic [4:0]         wrap_low;
+  logic [4:0]         wrap_high;
 
   assign multiply = op_valid && op.mac_en;
-  assign negate[0] = op.neg;
-  assign negate[1] = ~(op.conj_own ^ op.conj_data) ^ op.neg;
-  assign negate[2] = op.conj_data ^ op.neg;
-  assign negate[3] = op.conj_own ^ op.neg;
 
-  for (genvar m = 0; m < M; m++) begin : swap
-    assign data_swapped[m] = op.swap_data ? {bank_read[m][15:0], bank_read[m][31:16]} : bank_read[m];
+  // A Gram pair whose second user wraps past 15 belongs to the value whose
+  // row is the bank operand, so that CMAC exchanges the operand roles.
+  // CMAC 1 keeps only G[t][t+8], whose row is the bank operand too.
+  assign wrap_low = 5'(tile_number) + 5'(op.acc_sel);
+  assign wrap_high = wrap_low + 5'd4;
+  assign exchange[0] = op.gram && wrap_low[4];
+  assign exchange[1] = op.gram;
+  assign exchange[2] = op.gram && wrap_high[4];
+
+  assign own_selected[0] = op.own_swap ? own_a_next : own_a_current;
+  assign own_selected[1] = op.own_swap ? own_b_next : own_b_current;
+  assign own_selected[2] = op.own_swap ? own_a_next : own_a_current;
+  assign bank_operand[0] = bank_read[0];
+  assign bank_operand[1] = bank_read[0];
+  assign bank_operand[2] = bank_read[1];
+
+  // Operand signs go one bit per product in CMAC order: own.I x data.I and
+  // own.Q x data.Q (real), own.I x data.Q and own.Q x data.I (imaginary).
+  for (genvar m = 0; m < M; m++) begin : route
+    logic conj_first;
+    logic conj_second;
+    logic swap_bank;
+    logic swap_own;
+
+    assign conj_first = exchange[m] ? op.conj_data : op.conj_own;
+    assign conj_second = exchange[m] ? op.conj_own : op.conj_data;
+    assign swap_bank = op.swap_data && !exchange[m];
+    assign swap_own = op.swap_data && exchange[m];
+    assign negate[m][0] = op.neg;
+    assign negate[m][1] = ~(conj_first ^ conj_second) ^ op.neg;
+    assign negate[m][2] = conj_second ^ op.neg;
+    assign negate[m][3] = conj_first ^ op.neg;
+    assign data_routed[m] = swap_bank ? {bank_operand[m][15:0], bank_operand[m][31:16]} : bank_operand[m];
+    assign own_routed[m] = swap_own ? {own_selected[m][15:0], own_selected[m][31:16]} : own_selected[m];
   end
+
+  // MULTIPLIER INPUT REGISTERS (T+1)
+  logic [M-1:0][31:0] own_operand;
+  logic               operand_clk;
 
   vdsp_clock_gate operand_gate (
     .clk         (clk),
@@ -159,7 +224,7 @@ module vdsp_tile
   );
 
   always_ff @(posedge operand_clk) begin
-    own_operand <= op.own_swap ? own_next : own_current;
+    own_operand <= own_routed;
   end
 
   // CONTROL PIPELINE (T+1 to T+4)
@@ -191,18 +256,20 @@ module vdsp_tile
   logic     compress_setting_clk;
   logic     product_setting_clk;
 
-  // Keep acts only together with clear. Under the upper rule a CMAC keeps
-  // its value only where the column is at or above the tile.
-  logic [M-1:0][4:0] column;
+  // Keep acts only together with clear. A Gram matrix keeps CMAC 1's
+  // accumulator 0 on tiles 0 to 7 only.
+  logic [M-1:0] keeps;
+
+  assign keeps[0] = 1'b1;
+  assign keeps[1] = !op.gram || (op.acc_sel == 2'd0 && !tile_number[3]);
+  assign keeps[2] = 1'b1;
 
   always_comb begin
     next_step.multiply = multiply;
     for (int c = 0; c < ACCS_PER_MAC; c++)
       next_step.accumulate[c] = op_valid && (op.mac_en || op.clear) && op.acc_sel == 2'(c);
-    for (int m = 0; m < M; m++) begin
-      column[m] = 5'(4*M) * 5'(op.keep_base) + 5'(M) * 5'(op.acc_sel) + 5'(m);
-      next_step.keep[m] = op_valid && op.clear && op.keep && (!op.upper || column[m] >= 5'(tile_id));
-    end
+    for (int m = 0; m < M; m++)
+      next_step.keep[m] = op_valid && op.clear && op.keep && keeps[m];
     next_setting.clear = op.clear;
     next_setting.shift = op.shift;
   end
@@ -275,9 +342,9 @@ module vdsp_tile
       .clk            (clk),
       .scan_en        (scan_en),
       .multiply       (multiply),
-      .data           (data_swapped[m]),
-      .negate         (negate),
-      .own            (own_operand),
+      .data           (data_routed[m]),
+      .negate         (negate[m]),
+      .own            (own_operand[m]),
       .operand_valid  (operand_step.multiply),
       .partial_valid  (partial_step.multiply),
       .compress_valid (compress_step.multiply),
