@@ -54,7 +54,9 @@
       "+test=after_reset_back_to_back",
       "+test=buffers +seed=8",
       "+test=random +seed=11",
-      "+test=reset +seed=13"
+      "+test=reset +seed=13",
+      "+test=mf_passes +seed=9",
+      "+test=mf_rate"
     ],
     "timescale": "1ns/1ps"
   },
