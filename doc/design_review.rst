@@ -72,8 +72,8 @@ Findings
      - Three CMACs a tile need 24 bank entries and 12 result entries for
        throughput in proportion, against the 16-entry bank.
      - medium
-     - The schedule supports one and two CMACs. The trial synthesis records
-       both cell counts and the choice.
+     - Reversed by DR-16. The two-CMAC schedule was built first and the trial
+       synthesis recorded one and two CMACs.
      - trial synthesis record in runs
    * - DR-8
      - The SRAMs' typical view has 50 ps hold (55 ps derated), which an LVT
@@ -154,3 +154,64 @@ A second reading of the plan found five more cases. Each held for the plan.
      - In mode ``shift`` ``scan_en`` is left free with its port budget, so its
        paths are timed at 10 ns at SS and FF at both levels.
      - ``shift`` mode in sign-off timing at both levels
+
+Review of the three-CMAC amendment
+----------------------------------
+
+The trial synthesis counted 6,916 cells a tile with one CMAC and 12,591 with
+two, against the requirements' estimate of 26,000, and the requirements accept
+one to three. The amended plan was read again against the requirements and
+the whole plan. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-16
+     - DR-7 held only for the row-per-tile schedule, in which every CMAC reads
+       its own bank entry with one own value. The tile was built below the
+       size that its parameter allows.
+     - high
+     - ``MACS_PER_TILE`` = 3 with own values A and B, read port 0 shared by
+       CMACs 0 and 1, operand role exchange, the one-pass Gram schedule and
+       the 12-vector matched-filter pass. The Gram goal is 373 cycles and the
+       planned size about 18,500 cells a tile. The plan's read order for a
+       Gram matrix is kept, at the cost of a two-bit adder in each tile,
+       because a read by lane would make every tile's result order depend on
+       its number.
+     - trial synthesis record in runs (three counts); ``workload``
+       (``FIGURE gram_cycles``, at most 373, kept counts nine on tiles 0 to 7
+       and eight on 8 to 15); ``mf_passes``; the model's tests
+   * - DR-17
+     - A 12-vector pass over 64 antennas does 12,288 MACs in 64 slots of seven
+       cycles, 27.4 a cycle, because each slot carries the channel row and
+       three sample groups.
+     - medium
+     - None in the hardware. The specification states the matched filter's
+       rate, since a third broadcast word would add 128 pins a tile and a bus
+       on each spine.
+     - ``mf_rate`` (``FIGURE mf_cycles``, at most 7KP + 80 for K = 42 and
+       P = 2)
+   * - DR-18
+     - The overview argued from 128 accumulators and two passes of about 547
+       cycles, above the new limit of 373.
+     - low
+     - The overview argues from 192 accumulators and one pass. Two values a
+       cycle would take 512 cycles, so the broadcast carries two SRAM words.
+     - ``workload`` (``FIGURE gram_cycles``)
+   * - DR-19
+     - "Operand register" named both the tile's input register and the
+       register after the bank read, so a check of the five-cycle bound could
+       measure 7 to 13 cycles from the SRAM address to the multiplier.
+     - low
+     - The five-cycle bound ends at the tile's input register. The register
+       after the bank read is the multiplier input register, and the slot that
+       a value waits in the bank is part of the schedule.
+     - the bench's check, in every run, that each operation reaches every
+       tile's input register five cycles after the issue register that holds
+       its read address
