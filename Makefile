@@ -58,7 +58,7 @@ TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/scan.tcl flow/common/rep
 TILE_STAGES := synth floorplan scan gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
 
-.PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift gds views picture final signoff trial-m1 clean)
+.PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift gds views picture final signoff clean)
 vdsp_tile: vdsp_tile-shift vdsp_tile-final vdsp_tile-picture
 
 vdsp_tile-clean:
@@ -73,18 +73,6 @@ $(TILE)/synth.v: $(TILE)/stamps/synth.sum
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
 	SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
 	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
-
-# Trial of one CMAC a tile, from a scratch copy of the package
-TILE_TRIAL := build/flow/vdsp_tile_m1
-vdsp_tile-trial-m1: $(TILE_TRIAL)/synth.v
-$(TILE_TRIAL)/synth.v: $(TILE)/stamps/synth.sum
-	@mkdir -p $(@D)/logs $(@D)/reports
-	sed 's/\(MACS_PER_TILE *= *\)2;/\11;/' rtl/vdsp_pkg.sv > $(@D)/vdsp_pkg.sv
-	grep -q 'MACS_PER_TILE = 1;' $(@D)/vdsp_pkg.sv
-	SYNTH_TOP=vdsp_tile SYNTH_RTL="$(@D)/vdsp_pkg.sv $(filter-out rtl/vdsp_pkg.sv,$(TILE_RTL))" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
-	$(call timed,synth-m1) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
 # Layout stages, each from the database of the one before: floorplan,
 # scan flop swap, first global placement, scan chains by place, detailed
@@ -112,6 +100,12 @@ $(eval $(call tile_stage,clock,$(TILE)/place.odb))
 $(eval $(call tile_stage,grt,$(TILE)/clock.odb))
 $(eval $(call tile_stage,route,$(TILE)/grt.odb))
 $(eval $(call tile_stage,finish,$(TILE)/route.odb,final))
+
+# The sign-off configuration's feed points follow the tile's M6 supply
+# pins. Rewrite them whenever the outline changes, and commit the result.
+.PHONY: vdsp_tile-feeds
+vdsp_tile-feeds: $(TILE)/final.odb
+	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile.toml
 
 # Layout of the routed tile: the kit's cell layouts merged with the final
 # DEF
@@ -157,6 +151,28 @@ $(TILE)/stamps/picture_final.sum $(TILE)/final.png: PICTURE_RESOLUTION := 0.1
 $(TILE)/%.png: $(TILE)/stamps/picture_%.sum
 	PICTURE_DEF=$(TILE)/$*.def PICTURE_FILE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	$(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture_$*.log
+
+# LEAKAGE RECOVERY
+# An ECO on the frozen, routed tile: cells swap to RVT by slack, and the
+# layout keeps every wire. It has its own sign-off configuration.
+TILE_ECO := build/vdsp_tile_eco
+.PHONY: vdsp_tile-eco vdsp_tile-eco-signoff
+vdsp_tile-eco: $(TILE_ECO)/final.gds
+$(TILE_ECO)/stamps/leakage.sum: $(TILE)/final.odb flow/vdsp_tile/leakage.tcl flow/common/leakage.tcl $(TILE_PNR_INPUTS) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_CORNERS)
+$(TILE_ECO)/final.odb: $(TILE_ECO)/stamps/leakage.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	STAGE_INPUT=$(TILE)/final.odb STAGE_SPEF=$(TILE)/final.spef STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
+	TILE_CORNERS="$(TILE_CORNERS)" TILE_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
+	$(call timed,leakage) $(PNR_RUN) flow/vdsp_tile/leakage.tcl 2>&1 | tee $(@D)/logs/leakage.log
+$(TILE_ECO)/stamps/gds.sum: $(TILE_ECO)/final.odb flow/vdsp_tile/gds.py FORCE
+	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
+$(TILE_ECO)/final.gds: $(TILE_ECO)/stamps/gds.sum
+	GDS_DEF=$(TILE_ECO)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_tile $(call timed,gds) $(GDS_RUN) flow/vdsp_tile/gds.py 2>&1 | tee $(TILE_ECO)/logs/gds.log
+vdsp_tile-eco-signoff: vdsp_tile-eco
+	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
+	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	signoff run signoff/vdsp_tile_eco.toml --out $(SIGNOFF_OUT)/vdsp_tile_eco
 
 # From a clean build to the layout, its views and its picture
 vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png

@@ -37,196 +37,729 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # 0.17 W of the workload. Each bump's 20 um pad lands on the M9 straps of
 # its net beneath it, and each strap under a pad is fed at three points
 # along it.
+# Bump sources: written by flow/vdsp_cluster/bumps.py from the floorplan's M9 straps
 [power]
 sources.VDD = [
-  ["M9", 23.060, 30.200], ["M9", 23.060, 38.200], ["M9", 23.060, 46.200],
-  ["M9", 28.460, 30.200], ["M9", 28.460, 38.200], ["M9", 28.460, 46.200],
-  ["M9", 33.860, 30.200], ["M9", 33.860, 38.200], ["M9", 33.860, 46.200],
-  ["M9", 39.260, 30.200], ["M9", 39.260, 38.200], ["M9", 39.260, 46.200],
-  ["M9", 23.060, 110.200], ["M9", 23.060, 118.200], ["M9", 23.060, 126.200],
-  ["M9", 28.460, 110.200], ["M9", 28.460, 118.200], ["M9", 28.460, 126.200],
-  ["M9", 33.860, 110.200], ["M9", 33.860, 118.200], ["M9", 33.860, 126.200],
-  ["M9", 39.260, 110.200], ["M9", 39.260, 118.200], ["M9", 39.260, 126.200],
-  ["M9", 23.060, 190.200], ["M9", 23.060, 198.200], ["M9", 23.060, 206.200],
-  ["M9", 28.460, 190.200], ["M9", 28.460, 198.200], ["M9", 28.460, 206.200],
-  ["M9", 33.860, 190.200], ["M9", 33.860, 198.200], ["M9", 33.860, 206.200],
-  ["M9", 39.260, 190.200], ["M9", 39.260, 198.200], ["M9", 39.260, 206.200],
-  ["M9", 23.060, 270.200], ["M9", 23.060, 278.200], ["M9", 23.060, 286.200],
-  ["M9", 28.460, 270.200], ["M9", 28.460, 278.200], ["M9", 28.460, 286.200],
-  ["M9", 33.860, 270.200], ["M9", 33.860, 278.200], ["M9", 33.860, 286.200],
-  ["M9", 39.260, 270.200], ["M9", 39.260, 278.200], ["M9", 39.260, 286.200],
-  ["M9", 66.260, 70.200], ["M9", 66.260, 78.200], ["M9", 66.260, 86.200],
-  ["M9", 71.660, 70.200], ["M9", 71.660, 78.200], ["M9", 71.660, 86.200],
-  ["M9", 77.060, 70.200], ["M9", 77.060, 78.200], ["M9", 77.060, 86.200],
-  ["M9", 66.260, 150.200], ["M9", 66.260, 158.200], ["M9", 66.260, 166.200],
-  ["M9", 71.660, 150.200], ["M9", 71.660, 158.200], ["M9", 71.660, 166.200],
-  ["M9", 77.060, 150.200], ["M9", 77.060, 158.200], ["M9", 77.060, 166.200],
-  ["M9", 66.260, 230.200], ["M9", 66.260, 238.200], ["M9", 66.260, 246.200],
-  ["M9", 71.660, 230.200], ["M9", 71.660, 238.200], ["M9", 71.660, 246.200],
-  ["M9", 77.060, 230.200], ["M9", 77.060, 238.200], ["M9", 77.060, 246.200],
-  ["M9", 66.260, 310.200], ["M9", 66.260, 318.200], ["M9", 66.260, 326.200],
-  ["M9", 71.660, 310.200], ["M9", 71.660, 318.200], ["M9", 71.660, 326.200],
-  ["M9", 77.060, 310.200], ["M9", 77.060, 318.200], ["M9", 77.060, 326.200],
-  ["M9", 104.060, 30.200], ["M9", 104.060, 38.200], ["M9", 104.060, 46.200],
-  ["M9", 109.460, 30.200], ["M9", 109.460, 38.200], ["M9", 109.460, 46.200],
-  ["M9", 114.860, 30.200], ["M9", 114.860, 38.200], ["M9", 114.860, 46.200],
-  ["M9", 104.060, 110.200], ["M9", 104.060, 118.200], ["M9", 104.060, 126.200],
-  ["M9", 109.460, 110.200], ["M9", 109.460, 118.200], ["M9", 109.460, 126.200],
-  ["M9", 114.860, 110.200], ["M9", 114.860, 118.200], ["M9", 114.860, 126.200],
-  ["M9", 104.060, 190.200], ["M9", 104.060, 198.200], ["M9", 104.060, 206.200],
-  ["M9", 109.460, 190.200], ["M9", 109.460, 198.200], ["M9", 109.460, 206.200],
-  ["M9", 114.860, 190.200], ["M9", 114.860, 198.200], ["M9", 114.860, 206.200],
-  ["M9", 104.060, 270.200], ["M9", 104.060, 278.200], ["M9", 104.060, 286.200],
-  ["M9", 109.460, 270.200], ["M9", 109.460, 278.200], ["M9", 109.460, 286.200],
-  ["M9", 114.860, 270.200], ["M9", 114.860, 278.200], ["M9", 114.860, 286.200],
-  ["M9", 141.860, 70.200], ["M9", 141.860, 78.200], ["M9", 141.860, 86.200],
-  ["M9", 147.260, 70.200], ["M9", 147.260, 78.200], ["M9", 147.260, 86.200],
-  ["M9", 152.660, 70.200], ["M9", 152.660, 78.200], ["M9", 152.660, 86.200],
-  ["M9", 158.060, 70.200], ["M9", 158.060, 78.200], ["M9", 158.060, 86.200],
-  ["M9", 141.860, 150.200], ["M9", 141.860, 158.200], ["M9", 141.860, 166.200],
-  ["M9", 147.260, 150.200], ["M9", 147.260, 158.200], ["M9", 147.260, 166.200],
-  ["M9", 152.660, 150.200], ["M9", 152.660, 158.200], ["M9", 152.660, 166.200],
-  ["M9", 158.060, 150.200], ["M9", 158.060, 158.200], ["M9", 158.060, 166.200],
-  ["M9", 141.860, 230.200], ["M9", 141.860, 238.200], ["M9", 141.860, 246.200],
-  ["M9", 147.260, 230.200], ["M9", 147.260, 238.200], ["M9", 147.260, 246.200],
-  ["M9", 152.660, 230.200], ["M9", 152.660, 238.200], ["M9", 152.660, 246.200],
-  ["M9", 158.060, 230.200], ["M9", 158.060, 238.200], ["M9", 158.060, 246.200],
-  ["M9", 141.860, 310.200], ["M9", 141.860, 318.200], ["M9", 141.860, 326.200],
-  ["M9", 147.260, 310.200], ["M9", 147.260, 318.200], ["M9", 147.260, 326.200],
-  ["M9", 152.660, 310.200], ["M9", 152.660, 318.200], ["M9", 152.660, 326.200],
-  ["M9", 158.060, 310.200], ["M9", 158.060, 318.200], ["M9", 158.060, 326.200],
-  ["M9", 185.060, 30.200], ["M9", 185.060, 38.200], ["M9", 185.060, 46.200],
-  ["M9", 190.460, 30.200], ["M9", 190.460, 38.200], ["M9", 190.460, 46.200],
-  ["M9", 195.860, 30.200], ["M9", 195.860, 38.200], ["M9", 195.860, 46.200],
-  ["M9", 185.060, 110.200], ["M9", 185.060, 118.200], ["M9", 185.060, 126.200],
-  ["M9", 190.460, 110.200], ["M9", 190.460, 118.200], ["M9", 190.460, 126.200],
-  ["M9", 195.860, 110.200], ["M9", 195.860, 118.200], ["M9", 195.860, 126.200],
-  ["M9", 185.060, 190.200], ["M9", 185.060, 198.200], ["M9", 185.060, 206.200],
-  ["M9", 190.460, 190.200], ["M9", 190.460, 198.200], ["M9", 190.460, 206.200],
-  ["M9", 195.860, 190.200], ["M9", 195.860, 198.200], ["M9", 195.860, 206.200],
-  ["M9", 185.060, 270.200], ["M9", 185.060, 278.200], ["M9", 185.060, 286.200],
-  ["M9", 190.460, 270.200], ["M9", 190.460, 278.200], ["M9", 190.460, 286.200],
-  ["M9", 195.860, 270.200], ["M9", 195.860, 278.200], ["M9", 195.860, 286.200],
-  ["M9", 222.860, 70.200], ["M9", 222.860, 78.200], ["M9", 222.860, 86.200],
-  ["M9", 228.260, 70.200], ["M9", 228.260, 78.200], ["M9", 228.260, 86.200],
-  ["M9", 233.660, 70.200], ["M9", 233.660, 78.200], ["M9", 233.660, 86.200],
-  ["M9", 239.060, 70.200], ["M9", 239.060, 78.200], ["M9", 239.060, 86.200],
-  ["M9", 222.860, 150.200], ["M9", 222.860, 158.200], ["M9", 222.860, 166.200],
-  ["M9", 228.260, 150.200], ["M9", 228.260, 158.200], ["M9", 228.260, 166.200],
-  ["M9", 233.660, 150.200], ["M9", 233.660, 158.200], ["M9", 233.660, 166.200],
-  ["M9", 239.060, 150.200], ["M9", 239.060, 158.200], ["M9", 239.060, 166.200],
-  ["M9", 222.860, 230.200], ["M9", 222.860, 238.200], ["M9", 222.860, 246.200],
-  ["M9", 228.260, 230.200], ["M9", 228.260, 238.200], ["M9", 228.260, 246.200],
-  ["M9", 233.660, 230.200], ["M9", 233.660, 238.200], ["M9", 233.660, 246.200],
-  ["M9", 239.060, 230.200], ["M9", 239.060, 238.200], ["M9", 239.060, 246.200],
-  ["M9", 222.860, 310.200], ["M9", 222.860, 318.200], ["M9", 222.860, 326.200],
-  ["M9", 228.260, 310.200], ["M9", 228.260, 318.200], ["M9", 228.260, 326.200],
-  ["M9", 233.660, 310.200], ["M9", 233.660, 318.200], ["M9", 233.660, 326.200],
-  ["M9", 239.060, 310.200], ["M9", 239.060, 318.200], ["M9", 239.060, 326.200],
-  ["M9", 266.060, 30.200], ["M9", 266.060, 38.200], ["M9", 266.060, 46.200],
-  ["M9", 271.460, 30.200], ["M9", 271.460, 38.200], ["M9", 271.460, 46.200],
-  ["M9", 276.860, 30.200], ["M9", 276.860, 38.200], ["M9", 276.860, 46.200],
-  ["M9", 266.060, 110.200], ["M9", 266.060, 118.200], ["M9", 266.060, 126.200],
-  ["M9", 271.460, 110.200], ["M9", 271.460, 118.200], ["M9", 271.460, 126.200],
-  ["M9", 276.860, 110.200], ["M9", 276.860, 118.200], ["M9", 276.860, 126.200],
-  ["M9", 266.060, 190.200], ["M9", 266.060, 198.200], ["M9", 266.060, 206.200],
-  ["M9", 271.460, 190.200], ["M9", 271.460, 198.200], ["M9", 271.460, 206.200],
-  ["M9", 276.860, 190.200], ["M9", 276.860, 198.200], ["M9", 276.860, 206.200],
-  ["M9", 266.060, 270.200], ["M9", 266.060, 278.200], ["M9", 266.060, 286.200],
-  ["M9", 271.460, 270.200], ["M9", 271.460, 278.200], ["M9", 271.460, 286.200],
-  ["M9", 276.860, 270.200], ["M9", 276.860, 278.200], ["M9", 276.860, 286.200],
+  ["M9", 33.860, 18.145],
+  ["M9", 33.860, 26.145],
+  ["M9", 33.860, 34.145],
+  ["M9", 39.260, 18.145],
+  ["M9", 39.260, 26.145],
+  ["M9", 39.260, 34.145],
+  ["M9", 44.660, 18.145],
+  ["M9", 44.660, 26.145],
+  ["M9", 44.660, 34.145],
+  ["M9", 109.460, 18.145],
+  ["M9", 109.460, 26.145],
+  ["M9", 109.460, 34.145],
+  ["M9", 114.860, 18.145],
+  ["M9", 114.860, 26.145],
+  ["M9", 114.860, 34.145],
+  ["M9", 120.260, 18.145],
+  ["M9", 120.260, 26.145],
+  ["M9", 120.260, 34.145],
+  ["M9", 190.460, 18.145],
+  ["M9", 190.460, 26.145],
+  ["M9", 190.460, 34.145],
+  ["M9", 195.860, 18.145],
+  ["M9", 195.860, 26.145],
+  ["M9", 195.860, 34.145],
+  ["M9", 201.260, 18.145],
+  ["M9", 201.260, 26.145],
+  ["M9", 201.260, 34.145],
+  ["M9", 271.460, 18.145],
+  ["M9", 271.460, 26.145],
+  ["M9", 271.460, 34.145],
+  ["M9", 276.860, 18.145],
+  ["M9", 276.860, 26.145],
+  ["M9", 276.860, 34.145],
+  ["M9", 282.260, 18.145],
+  ["M9", 282.260, 26.145],
+  ["M9", 282.260, 34.145],
+  ["M9", 71.660, 58.145],
+  ["M9", 71.660, 66.145],
+  ["M9", 71.660, 74.145],
+  ["M9", 77.060, 58.145],
+  ["M9", 77.060, 66.145],
+  ["M9", 77.060, 74.145],
+  ["M9", 82.460, 58.145],
+  ["M9", 82.460, 66.145],
+  ["M9", 82.460, 74.145],
+  ["M9", 152.660, 58.145],
+  ["M9", 152.660, 66.145],
+  ["M9", 152.660, 74.145],
+  ["M9", 158.060, 58.145],
+  ["M9", 158.060, 66.145],
+  ["M9", 158.060, 74.145],
+  ["M9", 163.460, 58.145],
+  ["M9", 163.460, 66.145],
+  ["M9", 163.460, 74.145],
+  ["M9", 233.660, 58.145],
+  ["M9", 233.660, 66.145],
+  ["M9", 233.660, 74.145],
+  ["M9", 239.060, 58.145],
+  ["M9", 239.060, 66.145],
+  ["M9", 239.060, 74.145],
+  ["M9", 244.460, 58.145],
+  ["M9", 244.460, 66.145],
+  ["M9", 244.460, 74.145],
+  ["M9", 309.260, 58.145],
+  ["M9", 309.260, 66.145],
+  ["M9", 309.260, 74.145],
+  ["M9", 314.660, 58.145],
+  ["M9", 314.660, 66.145],
+  ["M9", 314.660, 74.145],
+  ["M9", 320.060, 58.145],
+  ["M9", 320.060, 66.145],
+  ["M9", 320.060, 74.145],
+  ["M9", 33.860, 98.145],
+  ["M9", 33.860, 106.145],
+  ["M9", 33.860, 114.145],
+  ["M9", 39.260, 98.145],
+  ["M9", 39.260, 106.145],
+  ["M9", 39.260, 114.145],
+  ["M9", 44.660, 98.145],
+  ["M9", 44.660, 106.145],
+  ["M9", 44.660, 114.145],
+  ["M9", 109.460, 98.145],
+  ["M9", 109.460, 106.145],
+  ["M9", 109.460, 114.145],
+  ["M9", 114.860, 98.145],
+  ["M9", 114.860, 106.145],
+  ["M9", 114.860, 114.145],
+  ["M9", 120.260, 98.145],
+  ["M9", 120.260, 106.145],
+  ["M9", 120.260, 114.145],
+  ["M9", 190.460, 98.145],
+  ["M9", 190.460, 106.145],
+  ["M9", 190.460, 114.145],
+  ["M9", 195.860, 98.145],
+  ["M9", 195.860, 106.145],
+  ["M9", 195.860, 114.145],
+  ["M9", 201.260, 98.145],
+  ["M9", 201.260, 106.145],
+  ["M9", 201.260, 114.145],
+  ["M9", 271.460, 98.145],
+  ["M9", 271.460, 106.145],
+  ["M9", 271.460, 114.145],
+  ["M9", 276.860, 98.145],
+  ["M9", 276.860, 106.145],
+  ["M9", 276.860, 114.145],
+  ["M9", 282.260, 98.145],
+  ["M9", 282.260, 106.145],
+  ["M9", 282.260, 114.145],
+  ["M9", 71.660, 138.145],
+  ["M9", 71.660, 146.145],
+  ["M9", 71.660, 154.145],
+  ["M9", 77.060, 138.145],
+  ["M9", 77.060, 146.145],
+  ["M9", 77.060, 154.145],
+  ["M9", 82.460, 138.145],
+  ["M9", 82.460, 146.145],
+  ["M9", 82.460, 154.145],
+  ["M9", 152.660, 138.145],
+  ["M9", 152.660, 146.145],
+  ["M9", 152.660, 154.145],
+  ["M9", 158.060, 138.145],
+  ["M9", 158.060, 146.145],
+  ["M9", 158.060, 154.145],
+  ["M9", 163.460, 138.145],
+  ["M9", 163.460, 146.145],
+  ["M9", 163.460, 154.145],
+  ["M9", 233.660, 138.145],
+  ["M9", 233.660, 146.145],
+  ["M9", 233.660, 154.145],
+  ["M9", 239.060, 138.145],
+  ["M9", 239.060, 146.145],
+  ["M9", 239.060, 154.145],
+  ["M9", 244.460, 138.145],
+  ["M9", 244.460, 146.145],
+  ["M9", 244.460, 154.145],
+  ["M9", 309.260, 138.145],
+  ["M9", 309.260, 146.145],
+  ["M9", 309.260, 154.145],
+  ["M9", 314.660, 138.145],
+  ["M9", 314.660, 146.145],
+  ["M9", 314.660, 154.145],
+  ["M9", 320.060, 138.145],
+  ["M9", 320.060, 146.145],
+  ["M9", 320.060, 154.145],
+  ["M9", 33.860, 178.145],
+  ["M9", 33.860, 186.145],
+  ["M9", 33.860, 194.145],
+  ["M9", 39.260, 178.145],
+  ["M9", 39.260, 186.145],
+  ["M9", 39.260, 194.145],
+  ["M9", 44.660, 178.145],
+  ["M9", 44.660, 186.145],
+  ["M9", 44.660, 194.145],
+  ["M9", 109.460, 178.145],
+  ["M9", 109.460, 186.145],
+  ["M9", 109.460, 194.145],
+  ["M9", 114.860, 178.145],
+  ["M9", 114.860, 186.145],
+  ["M9", 114.860, 194.145],
+  ["M9", 120.260, 178.145],
+  ["M9", 120.260, 186.145],
+  ["M9", 120.260, 194.145],
+  ["M9", 190.460, 178.145],
+  ["M9", 190.460, 186.145],
+  ["M9", 190.460, 194.145],
+  ["M9", 195.860, 178.145],
+  ["M9", 195.860, 186.145],
+  ["M9", 195.860, 194.145],
+  ["M9", 201.260, 178.145],
+  ["M9", 201.260, 186.145],
+  ["M9", 201.260, 194.145],
+  ["M9", 271.460, 178.145],
+  ["M9", 271.460, 186.145],
+  ["M9", 271.460, 194.145],
+  ["M9", 276.860, 178.145],
+  ["M9", 276.860, 186.145],
+  ["M9", 276.860, 194.145],
+  ["M9", 282.260, 178.145],
+  ["M9", 282.260, 186.145],
+  ["M9", 282.260, 194.145],
+  ["M9", 71.660, 218.145],
+  ["M9", 71.660, 226.145],
+  ["M9", 71.660, 234.145],
+  ["M9", 77.060, 218.145],
+  ["M9", 77.060, 226.145],
+  ["M9", 77.060, 234.145],
+  ["M9", 82.460, 218.145],
+  ["M9", 82.460, 226.145],
+  ["M9", 82.460, 234.145],
+  ["M9", 152.660, 218.145],
+  ["M9", 152.660, 226.145],
+  ["M9", 152.660, 234.145],
+  ["M9", 158.060, 218.145],
+  ["M9", 158.060, 226.145],
+  ["M9", 158.060, 234.145],
+  ["M9", 163.460, 218.145],
+  ["M9", 163.460, 226.145],
+  ["M9", 163.460, 234.145],
+  ["M9", 233.660, 218.145],
+  ["M9", 233.660, 226.145],
+  ["M9", 233.660, 234.145],
+  ["M9", 239.060, 218.145],
+  ["M9", 239.060, 226.145],
+  ["M9", 239.060, 234.145],
+  ["M9", 244.460, 218.145],
+  ["M9", 244.460, 226.145],
+  ["M9", 244.460, 234.145],
+  ["M9", 309.260, 218.145],
+  ["M9", 309.260, 226.145],
+  ["M9", 309.260, 234.145],
+  ["M9", 314.660, 218.145],
+  ["M9", 314.660, 226.145],
+  ["M9", 314.660, 234.145],
+  ["M9", 320.060, 218.145],
+  ["M9", 320.060, 226.145],
+  ["M9", 320.060, 234.145],
+  ["M9", 33.860, 258.145],
+  ["M9", 33.860, 266.145],
+  ["M9", 33.860, 274.145],
+  ["M9", 39.260, 258.145],
+  ["M9", 39.260, 266.145],
+  ["M9", 39.260, 274.145],
+  ["M9", 44.660, 258.145],
+  ["M9", 44.660, 266.145],
+  ["M9", 44.660, 274.145],
+  ["M9", 109.460, 258.145],
+  ["M9", 109.460, 266.145],
+  ["M9", 109.460, 274.145],
+  ["M9", 114.860, 258.145],
+  ["M9", 114.860, 266.145],
+  ["M9", 114.860, 274.145],
+  ["M9", 120.260, 258.145],
+  ["M9", 120.260, 266.145],
+  ["M9", 120.260, 274.145],
+  ["M9", 190.460, 258.145],
+  ["M9", 190.460, 266.145],
+  ["M9", 190.460, 274.145],
+  ["M9", 195.860, 258.145],
+  ["M9", 195.860, 266.145],
+  ["M9", 195.860, 274.145],
+  ["M9", 201.260, 258.145],
+  ["M9", 201.260, 266.145],
+  ["M9", 201.260, 274.145],
+  ["M9", 271.460, 258.145],
+  ["M9", 271.460, 266.145],
+  ["M9", 271.460, 274.145],
+  ["M9", 276.860, 258.145],
+  ["M9", 276.860, 266.145],
+  ["M9", 276.860, 274.145],
+  ["M9", 282.260, 258.145],
+  ["M9", 282.260, 266.145],
+  ["M9", 282.260, 274.145],
+  ["M9", 71.660, 298.145],
+  ["M9", 71.660, 306.145],
+  ["M9", 71.660, 314.145],
+  ["M9", 77.060, 298.145],
+  ["M9", 77.060, 306.145],
+  ["M9", 77.060, 314.145],
+  ["M9", 82.460, 298.145],
+  ["M9", 82.460, 306.145],
+  ["M9", 82.460, 314.145],
+  ["M9", 152.660, 298.145],
+  ["M9", 152.660, 306.145],
+  ["M9", 152.660, 314.145],
+  ["M9", 158.060, 298.145],
+  ["M9", 158.060, 306.145],
+  ["M9", 158.060, 314.145],
+  ["M9", 163.460, 298.145],
+  ["M9", 163.460, 306.145],
+  ["M9", 163.460, 314.145],
+  ["M9", 233.660, 298.145],
+  ["M9", 233.660, 306.145],
+  ["M9", 233.660, 314.145],
+  ["M9", 239.060, 298.145],
+  ["M9", 239.060, 306.145],
+  ["M9", 239.060, 314.145],
+  ["M9", 244.460, 298.145],
+  ["M9", 244.460, 306.145],
+  ["M9", 244.460, 314.145],
+  ["M9", 309.260, 298.145],
+  ["M9", 309.260, 306.145],
+  ["M9", 309.260, 314.145],
+  ["M9", 314.660, 298.145],
+  ["M9", 314.660, 306.145],
+  ["M9", 314.660, 314.145],
+  ["M9", 320.060, 298.145],
+  ["M9", 320.060, 306.145],
+  ["M9", 320.060, 314.145],
+  ["M9", 33.860, 338.145],
+  ["M9", 33.860, 346.145],
+  ["M9", 33.860, 354.145],
+  ["M9", 39.260, 338.145],
+  ["M9", 39.260, 346.145],
+  ["M9", 39.260, 354.145],
+  ["M9", 44.660, 338.145],
+  ["M9", 44.660, 346.145],
+  ["M9", 44.660, 354.145],
+  ["M9", 109.460, 338.145],
+  ["M9", 109.460, 346.145],
+  ["M9", 109.460, 354.145],
+  ["M9", 114.860, 338.145],
+  ["M9", 114.860, 346.145],
+  ["M9", 114.860, 354.145],
+  ["M9", 120.260, 338.145],
+  ["M9", 120.260, 346.145],
+  ["M9", 120.260, 354.145],
+  ["M9", 190.460, 338.145],
+  ["M9", 190.460, 346.145],
+  ["M9", 190.460, 354.145],
+  ["M9", 195.860, 338.145],
+  ["M9", 195.860, 346.145],
+  ["M9", 195.860, 354.145],
+  ["M9", 201.260, 338.145],
+  ["M9", 201.260, 346.145],
+  ["M9", 201.260, 354.145],
+  ["M9", 271.460, 338.145],
+  ["M9", 271.460, 346.145],
+  ["M9", 271.460, 354.145],
+  ["M9", 276.860, 338.145],
+  ["M9", 276.860, 346.145],
+  ["M9", 276.860, 354.145],
+  ["M9", 282.260, 338.145],
+  ["M9", 282.260, 346.145],
+  ["M9", 282.260, 354.145],
+  ["M9", 71.660, 378.145],
+  ["M9", 71.660, 386.145],
+  ["M9", 71.660, 394.145],
+  ["M9", 77.060, 378.145],
+  ["M9", 77.060, 386.145],
+  ["M9", 77.060, 394.145],
+  ["M9", 82.460, 378.145],
+  ["M9", 82.460, 386.145],
+  ["M9", 82.460, 394.145],
+  ["M9", 152.660, 378.145],
+  ["M9", 152.660, 386.145],
+  ["M9", 152.660, 394.145],
+  ["M9", 158.060, 378.145],
+  ["M9", 158.060, 386.145],
+  ["M9", 158.060, 394.145],
+  ["M9", 163.460, 378.145],
+  ["M9", 163.460, 386.145],
+  ["M9", 163.460, 394.145],
+  ["M9", 233.660, 378.145],
+  ["M9", 233.660, 386.145],
+  ["M9", 233.660, 394.145],
+  ["M9", 239.060, 378.145],
+  ["M9", 239.060, 386.145],
+  ["M9", 239.060, 394.145],
+  ["M9", 244.460, 378.145],
+  ["M9", 244.460, 386.145],
+  ["M9", 244.460, 394.145],
+  ["M9", 309.260, 378.145],
+  ["M9", 309.260, 386.145],
+  ["M9", 309.260, 394.145],
+  ["M9", 314.660, 378.145],
+  ["M9", 314.660, 386.145],
+  ["M9", 314.660, 394.145],
+  ["M9", 320.060, 378.145],
+  ["M9", 320.060, 386.145],
+  ["M9", 320.060, 394.145],
 ]
 sources.VSS = [
-  ["M9", 25.760, 70.200], ["M9", 25.760, 78.200], ["M9", 25.760, 86.200],
-  ["M9", 31.160, 70.200], ["M9", 31.160, 78.200], ["M9", 31.160, 86.200],
-  ["M9", 36.560, 70.200], ["M9", 36.560, 78.200], ["M9", 36.560, 86.200],
-  ["M9", 25.760, 150.200], ["M9", 25.760, 158.200], ["M9", 25.760, 166.200],
-  ["M9", 31.160, 150.200], ["M9", 31.160, 158.200], ["M9", 31.160, 166.200],
-  ["M9", 36.560, 150.200], ["M9", 36.560, 158.200], ["M9", 36.560, 166.200],
-  ["M9", 25.760, 230.200], ["M9", 25.760, 238.200], ["M9", 25.760, 246.200],
-  ["M9", 31.160, 230.200], ["M9", 31.160, 238.200], ["M9", 31.160, 246.200],
-  ["M9", 36.560, 230.200], ["M9", 36.560, 238.200], ["M9", 36.560, 246.200],
-  ["M9", 25.760, 310.200], ["M9", 25.760, 318.200], ["M9", 25.760, 326.200],
-  ["M9", 31.160, 310.200], ["M9", 31.160, 318.200], ["M9", 31.160, 326.200],
-  ["M9", 36.560, 310.200], ["M9", 36.560, 318.200], ["M9", 36.560, 326.200],
-  ["M9", 63.560, 30.200], ["M9", 63.560, 38.200], ["M9", 63.560, 46.200],
-  ["M9", 68.960, 30.200], ["M9", 68.960, 38.200], ["M9", 68.960, 46.200],
-  ["M9", 74.360, 30.200], ["M9", 74.360, 38.200], ["M9", 74.360, 46.200],
-  ["M9", 63.560, 110.200], ["M9", 63.560, 118.200], ["M9", 63.560, 126.200],
-  ["M9", 68.960, 110.200], ["M9", 68.960, 118.200], ["M9", 68.960, 126.200],
-  ["M9", 74.360, 110.200], ["M9", 74.360, 118.200], ["M9", 74.360, 126.200],
-  ["M9", 63.560, 190.200], ["M9", 63.560, 198.200], ["M9", 63.560, 206.200],
-  ["M9", 68.960, 190.200], ["M9", 68.960, 198.200], ["M9", 68.960, 206.200],
-  ["M9", 74.360, 190.200], ["M9", 74.360, 198.200], ["M9", 74.360, 206.200],
-  ["M9", 63.560, 270.200], ["M9", 63.560, 278.200], ["M9", 63.560, 286.200],
-  ["M9", 68.960, 270.200], ["M9", 68.960, 278.200], ["M9", 68.960, 286.200],
-  ["M9", 74.360, 270.200], ["M9", 74.360, 278.200], ["M9", 74.360, 286.200],
-  ["M9", 101.360, 70.200], ["M9", 101.360, 78.200], ["M9", 101.360, 86.200],
-  ["M9", 106.760, 70.200], ["M9", 106.760, 78.200], ["M9", 106.760, 86.200],
-  ["M9", 112.160, 70.200], ["M9", 112.160, 78.200], ["M9", 112.160, 86.200],
-  ["M9", 117.560, 70.200], ["M9", 117.560, 78.200], ["M9", 117.560, 86.200],
-  ["M9", 101.360, 150.200], ["M9", 101.360, 158.200], ["M9", 101.360, 166.200],
-  ["M9", 106.760, 150.200], ["M9", 106.760, 158.200], ["M9", 106.760, 166.200],
-  ["M9", 112.160, 150.200], ["M9", 112.160, 158.200], ["M9", 112.160, 166.200],
-  ["M9", 117.560, 150.200], ["M9", 117.560, 158.200], ["M9", 117.560, 166.200],
-  ["M9", 101.360, 230.200], ["M9", 101.360, 238.200], ["M9", 101.360, 246.200],
-  ["M9", 106.760, 230.200], ["M9", 106.760, 238.200], ["M9", 106.760, 246.200],
-  ["M9", 112.160, 230.200], ["M9", 112.160, 238.200], ["M9", 112.160, 246.200],
-  ["M9", 117.560, 230.200], ["M9", 117.560, 238.200], ["M9", 117.560, 246.200],
-  ["M9", 101.360, 310.200], ["M9", 101.360, 318.200], ["M9", 101.360, 326.200],
-  ["M9", 106.760, 310.200], ["M9", 106.760, 318.200], ["M9", 106.760, 326.200],
-  ["M9", 112.160, 310.200], ["M9", 112.160, 318.200], ["M9", 112.160, 326.200],
-  ["M9", 117.560, 310.200], ["M9", 117.560, 318.200], ["M9", 117.560, 326.200],
-  ["M9", 144.560, 30.200], ["M9", 144.560, 38.200], ["M9", 144.560, 46.200],
-  ["M9", 149.960, 30.200], ["M9", 149.960, 38.200], ["M9", 149.960, 46.200],
-  ["M9", 155.360, 30.200], ["M9", 155.360, 38.200], ["M9", 155.360, 46.200],
-  ["M9", 144.560, 110.200], ["M9", 144.560, 118.200], ["M9", 144.560, 126.200],
-  ["M9", 149.960, 110.200], ["M9", 149.960, 118.200], ["M9", 149.960, 126.200],
-  ["M9", 155.360, 110.200], ["M9", 155.360, 118.200], ["M9", 155.360, 126.200],
-  ["M9", 144.560, 190.200], ["M9", 144.560, 198.200], ["M9", 144.560, 206.200],
-  ["M9", 149.960, 190.200], ["M9", 149.960, 198.200], ["M9", 149.960, 206.200],
-  ["M9", 155.360, 190.200], ["M9", 155.360, 198.200], ["M9", 155.360, 206.200],
-  ["M9", 144.560, 270.200], ["M9", 144.560, 278.200], ["M9", 144.560, 286.200],
-  ["M9", 149.960, 270.200], ["M9", 149.960, 278.200], ["M9", 149.960, 286.200],
-  ["M9", 155.360, 270.200], ["M9", 155.360, 278.200], ["M9", 155.360, 286.200],
-  ["M9", 182.360, 70.200], ["M9", 182.360, 78.200], ["M9", 182.360, 86.200],
-  ["M9", 187.760, 70.200], ["M9", 187.760, 78.200], ["M9", 187.760, 86.200],
-  ["M9", 193.160, 70.200], ["M9", 193.160, 78.200], ["M9", 193.160, 86.200],
-  ["M9", 198.560, 70.200], ["M9", 198.560, 78.200], ["M9", 198.560, 86.200],
-  ["M9", 182.360, 150.200], ["M9", 182.360, 158.200], ["M9", 182.360, 166.200],
-  ["M9", 187.760, 150.200], ["M9", 187.760, 158.200], ["M9", 187.760, 166.200],
-  ["M9", 193.160, 150.200], ["M9", 193.160, 158.200], ["M9", 193.160, 166.200],
-  ["M9", 198.560, 150.200], ["M9", 198.560, 158.200], ["M9", 198.560, 166.200],
-  ["M9", 182.360, 230.200], ["M9", 182.360, 238.200], ["M9", 182.360, 246.200],
-  ["M9", 187.760, 230.200], ["M9", 187.760, 238.200], ["M9", 187.760, 246.200],
-  ["M9", 193.160, 230.200], ["M9", 193.160, 238.200], ["M9", 193.160, 246.200],
-  ["M9", 198.560, 230.200], ["M9", 198.560, 238.200], ["M9", 198.560, 246.200],
-  ["M9", 182.360, 310.200], ["M9", 182.360, 318.200], ["M9", 182.360, 326.200],
-  ["M9", 187.760, 310.200], ["M9", 187.760, 318.200], ["M9", 187.760, 326.200],
-  ["M9", 193.160, 310.200], ["M9", 193.160, 318.200], ["M9", 193.160, 326.200],
-  ["M9", 198.560, 310.200], ["M9", 198.560, 318.200], ["M9", 198.560, 326.200],
-  ["M9", 225.560, 30.200], ["M9", 225.560, 38.200], ["M9", 225.560, 46.200],
-  ["M9", 230.960, 30.200], ["M9", 230.960, 38.200], ["M9", 230.960, 46.200],
-  ["M9", 236.360, 30.200], ["M9", 236.360, 38.200], ["M9", 236.360, 46.200],
-  ["M9", 225.560, 110.200], ["M9", 225.560, 118.200], ["M9", 225.560, 126.200],
-  ["M9", 230.960, 110.200], ["M9", 230.960, 118.200], ["M9", 230.960, 126.200],
-  ["M9", 236.360, 110.200], ["M9", 236.360, 118.200], ["M9", 236.360, 126.200],
-  ["M9", 225.560, 190.200], ["M9", 225.560, 198.200], ["M9", 225.560, 206.200],
-  ["M9", 230.960, 190.200], ["M9", 230.960, 198.200], ["M9", 230.960, 206.200],
-  ["M9", 236.360, 190.200], ["M9", 236.360, 198.200], ["M9", 236.360, 206.200],
-  ["M9", 225.560, 270.200], ["M9", 225.560, 278.200], ["M9", 225.560, 286.200],
-  ["M9", 230.960, 270.200], ["M9", 230.960, 278.200], ["M9", 230.960, 286.200],
-  ["M9", 236.360, 270.200], ["M9", 236.360, 278.200], ["M9", 236.360, 286.200],
-  ["M9", 263.360, 70.200], ["M9", 263.360, 78.200], ["M9", 263.360, 86.200],
-  ["M9", 268.760, 70.200], ["M9", 268.760, 78.200], ["M9", 268.760, 86.200],
-  ["M9", 274.160, 70.200], ["M9", 274.160, 78.200], ["M9", 274.160, 86.200],
-  ["M9", 263.360, 150.200], ["M9", 263.360, 158.200], ["M9", 263.360, 166.200],
-  ["M9", 268.760, 150.200], ["M9", 268.760, 158.200], ["M9", 268.760, 166.200],
-  ["M9", 274.160, 150.200], ["M9", 274.160, 158.200], ["M9", 274.160, 166.200],
-  ["M9", 263.360, 230.200], ["M9", 263.360, 238.200], ["M9", 263.360, 246.200],
-  ["M9", 268.760, 230.200], ["M9", 268.760, 238.200], ["M9", 268.760, 246.200],
-  ["M9", 274.160, 230.200], ["M9", 274.160, 238.200], ["M9", 274.160, 246.200],
-  ["M9", 263.360, 310.200], ["M9", 263.360, 318.200], ["M9", 263.360, 326.200],
-  ["M9", 268.760, 310.200], ["M9", 268.760, 318.200], ["M9", 268.760, 326.200],
-  ["M9", 274.160, 310.200], ["M9", 274.160, 318.200], ["M9", 274.160, 326.200],
+  ["M9", 74.360, 18.145],
+  ["M9", 74.360, 26.145],
+  ["M9", 74.360, 34.145],
+  ["M9", 79.760, 18.145],
+  ["M9", 79.760, 26.145],
+  ["M9", 79.760, 34.145],
+  ["M9", 85.160, 18.145],
+  ["M9", 85.160, 26.145],
+  ["M9", 85.160, 34.145],
+  ["M9", 149.960, 18.145],
+  ["M9", 149.960, 26.145],
+  ["M9", 149.960, 34.145],
+  ["M9", 155.360, 18.145],
+  ["M9", 155.360, 26.145],
+  ["M9", 155.360, 34.145],
+  ["M9", 160.760, 18.145],
+  ["M9", 160.760, 26.145],
+  ["M9", 160.760, 34.145],
+  ["M9", 230.960, 18.145],
+  ["M9", 230.960, 26.145],
+  ["M9", 230.960, 34.145],
+  ["M9", 236.360, 18.145],
+  ["M9", 236.360, 26.145],
+  ["M9", 236.360, 34.145],
+  ["M9", 241.760, 18.145],
+  ["M9", 241.760, 26.145],
+  ["M9", 241.760, 34.145],
+  ["M9", 311.960, 18.145],
+  ["M9", 311.960, 26.145],
+  ["M9", 311.960, 34.145],
+  ["M9", 317.360, 18.145],
+  ["M9", 317.360, 26.145],
+  ["M9", 317.360, 34.145],
+  ["M9", 322.760, 18.145],
+  ["M9", 322.760, 26.145],
+  ["M9", 322.760, 34.145],
+  ["M9", 31.160, 58.145],
+  ["M9", 31.160, 66.145],
+  ["M9", 31.160, 74.145],
+  ["M9", 36.560, 58.145],
+  ["M9", 36.560, 66.145],
+  ["M9", 36.560, 74.145],
+  ["M9", 41.960, 58.145],
+  ["M9", 41.960, 66.145],
+  ["M9", 41.960, 74.145],
+  ["M9", 112.160, 58.145],
+  ["M9", 112.160, 66.145],
+  ["M9", 112.160, 74.145],
+  ["M9", 117.560, 58.145],
+  ["M9", 117.560, 66.145],
+  ["M9", 117.560, 74.145],
+  ["M9", 122.960, 58.145],
+  ["M9", 122.960, 66.145],
+  ["M9", 122.960, 74.145],
+  ["M9", 193.160, 58.145],
+  ["M9", 193.160, 66.145],
+  ["M9", 193.160, 74.145],
+  ["M9", 198.560, 58.145],
+  ["M9", 198.560, 66.145],
+  ["M9", 198.560, 74.145],
+  ["M9", 203.960, 58.145],
+  ["M9", 203.960, 66.145],
+  ["M9", 203.960, 74.145],
+  ["M9", 274.160, 58.145],
+  ["M9", 274.160, 66.145],
+  ["M9", 274.160, 74.145],
+  ["M9", 279.560, 58.145],
+  ["M9", 279.560, 66.145],
+  ["M9", 279.560, 74.145],
+  ["M9", 284.960, 58.145],
+  ["M9", 284.960, 66.145],
+  ["M9", 284.960, 74.145],
+  ["M9", 74.360, 98.145],
+  ["M9", 74.360, 106.145],
+  ["M9", 74.360, 114.145],
+  ["M9", 79.760, 98.145],
+  ["M9", 79.760, 106.145],
+  ["M9", 79.760, 114.145],
+  ["M9", 85.160, 98.145],
+  ["M9", 85.160, 106.145],
+  ["M9", 85.160, 114.145],
+  ["M9", 149.960, 98.145],
+  ["M9", 149.960, 106.145],
+  ["M9", 149.960, 114.145],
+  ["M9", 155.360, 98.145],
+  ["M9", 155.360, 106.145],
+  ["M9", 155.360, 114.145],
+  ["M9", 160.760, 98.145],
+  ["M9", 160.760, 106.145],
+  ["M9", 160.760, 114.145],
+  ["M9", 230.960, 98.145],
+  ["M9", 230.960, 106.145],
+  ["M9", 230.960, 114.145],
+  ["M9", 236.360, 98.145],
+  ["M9", 236.360, 106.145],
+  ["M9", 236.360, 114.145],
+  ["M9", 241.760, 98.145],
+  ["M9", 241.760, 106.145],
+  ["M9", 241.760, 114.145],
+  ["M9", 311.960, 98.145],
+  ["M9", 311.960, 106.145],
+  ["M9", 311.960, 114.145],
+  ["M9", 317.360, 98.145],
+  ["M9", 317.360, 106.145],
+  ["M9", 317.360, 114.145],
+  ["M9", 322.760, 98.145],
+  ["M9", 322.760, 106.145],
+  ["M9", 322.760, 114.145],
+  ["M9", 31.160, 138.145],
+  ["M9", 31.160, 146.145],
+  ["M9", 31.160, 154.145],
+  ["M9", 36.560, 138.145],
+  ["M9", 36.560, 146.145],
+  ["M9", 36.560, 154.145],
+  ["M9", 41.960, 138.145],
+  ["M9", 41.960, 146.145],
+  ["M9", 41.960, 154.145],
+  ["M9", 112.160, 138.145],
+  ["M9", 112.160, 146.145],
+  ["M9", 112.160, 154.145],
+  ["M9", 117.560, 138.145],
+  ["M9", 117.560, 146.145],
+  ["M9", 117.560, 154.145],
+  ["M9", 122.960, 138.145],
+  ["M9", 122.960, 146.145],
+  ["M9", 122.960, 154.145],
+  ["M9", 193.160, 138.145],
+  ["M9", 193.160, 146.145],
+  ["M9", 193.160, 154.145],
+  ["M9", 198.560, 138.145],
+  ["M9", 198.560, 146.145],
+  ["M9", 198.560, 154.145],
+  ["M9", 203.960, 138.145],
+  ["M9", 203.960, 146.145],
+  ["M9", 203.960, 154.145],
+  ["M9", 274.160, 138.145],
+  ["M9", 274.160, 146.145],
+  ["M9", 274.160, 154.145],
+  ["M9", 279.560, 138.145],
+  ["M9", 279.560, 146.145],
+  ["M9", 279.560, 154.145],
+  ["M9", 284.960, 138.145],
+  ["M9", 284.960, 146.145],
+  ["M9", 284.960, 154.145],
+  ["M9", 74.360, 178.145],
+  ["M9", 74.360, 186.145],
+  ["M9", 74.360, 194.145],
+  ["M9", 79.760, 178.145],
+  ["M9", 79.760, 186.145],
+  ["M9", 79.760, 194.145],
+  ["M9", 85.160, 178.145],
+  ["M9", 85.160, 186.145],
+  ["M9", 85.160, 194.145],
+  ["M9", 149.960, 178.145],
+  ["M9", 149.960, 186.145],
+  ["M9", 149.960, 194.145],
+  ["M9", 155.360, 178.145],
+  ["M9", 155.360, 186.145],
+  ["M9", 155.360, 194.145],
+  ["M9", 160.760, 178.145],
+  ["M9", 160.760, 186.145],
+  ["M9", 160.760, 194.145],
+  ["M9", 230.960, 178.145],
+  ["M9", 230.960, 186.145],
+  ["M9", 230.960, 194.145],
+  ["M9", 236.360, 178.145],
+  ["M9", 236.360, 186.145],
+  ["M9", 236.360, 194.145],
+  ["M9", 241.760, 178.145],
+  ["M9", 241.760, 186.145],
+  ["M9", 241.760, 194.145],
+  ["M9", 311.960, 178.145],
+  ["M9", 311.960, 186.145],
+  ["M9", 311.960, 194.145],
+  ["M9", 317.360, 178.145],
+  ["M9", 317.360, 186.145],
+  ["M9", 317.360, 194.145],
+  ["M9", 322.760, 178.145],
+  ["M9", 322.760, 186.145],
+  ["M9", 322.760, 194.145],
+  ["M9", 31.160, 218.145],
+  ["M9", 31.160, 226.145],
+  ["M9", 31.160, 234.145],
+  ["M9", 36.560, 218.145],
+  ["M9", 36.560, 226.145],
+  ["M9", 36.560, 234.145],
+  ["M9", 41.960, 218.145],
+  ["M9", 41.960, 226.145],
+  ["M9", 41.960, 234.145],
+  ["M9", 112.160, 218.145],
+  ["M9", 112.160, 226.145],
+  ["M9", 112.160, 234.145],
+  ["M9", 117.560, 218.145],
+  ["M9", 117.560, 226.145],
+  ["M9", 117.560, 234.145],
+  ["M9", 122.960, 218.145],
+  ["M9", 122.960, 226.145],
+  ["M9", 122.960, 234.145],
+  ["M9", 193.160, 218.145],
+  ["M9", 193.160, 226.145],
+  ["M9", 193.160, 234.145],
+  ["M9", 198.560, 218.145],
+  ["M9", 198.560, 226.145],
+  ["M9", 198.560, 234.145],
+  ["M9", 203.960, 218.145],
+  ["M9", 203.960, 226.145],
+  ["M9", 203.960, 234.145],
+  ["M9", 274.160, 218.145],
+  ["M9", 274.160, 226.145],
+  ["M9", 274.160, 234.145],
+  ["M9", 279.560, 218.145],
+  ["M9", 279.560, 226.145],
+  ["M9", 279.560, 234.145],
+  ["M9", 284.960, 218.145],
+  ["M9", 284.960, 226.145],
+  ["M9", 284.960, 234.145],
+  ["M9", 74.360, 258.145],
+  ["M9", 74.360, 266.145],
+  ["M9", 74.360, 274.145],
+  ["M9", 79.760, 258.145],
+  ["M9", 79.760, 266.145],
+  ["M9", 79.760, 274.145],
+  ["M9", 85.160, 258.145],
+  ["M9", 85.160, 266.145],
+  ["M9", 85.160, 274.145],
+  ["M9", 149.960, 258.145],
+  ["M9", 149.960, 266.145],
+  ["M9", 149.960, 274.145],
+  ["M9", 155.360, 258.145],
+  ["M9", 155.360, 266.145],
+  ["M9", 155.360, 274.145],
+  ["M9", 160.760, 258.145],
+  ["M9", 160.760, 266.145],
+  ["M9", 160.760, 274.145],
+  ["M9", 230.960, 258.145],
+  ["M9", 230.960, 266.145],
+  ["M9", 230.960, 274.145],
+  ["M9", 236.360, 258.145],
+  ["M9", 236.360, 266.145],
+  ["M9", 236.360, 274.145],
+  ["M9", 241.760, 258.145],
+  ["M9", 241.760, 266.145],
+  ["M9", 241.760, 274.145],
+  ["M9", 311.960, 258.145],
+  ["M9", 311.960, 266.145],
+  ["M9", 311.960, 274.145],
+  ["M9", 317.360, 258.145],
+  ["M9", 317.360, 266.145],
+  ["M9", 317.360, 274.145],
+  ["M9", 322.760, 258.145],
+  ["M9", 322.760, 266.145],
+  ["M9", 322.760, 274.145],
+  ["M9", 31.160, 298.145],
+  ["M9", 31.160, 306.145],
+  ["M9", 31.160, 314.145],
+  ["M9", 36.560, 298.145],
+  ["M9", 36.560, 306.145],
+  ["M9", 36.560, 314.145],
+  ["M9", 41.960, 298.145],
+  ["M9", 41.960, 306.145],
+  ["M9", 41.960, 314.145],
+  ["M9", 112.160, 298.145],
+  ["M9", 112.160, 306.145],
+  ["M9", 112.160, 314.145],
+  ["M9", 117.560, 298.145],
+  ["M9", 117.560, 306.145],
+  ["M9", 117.560, 314.145],
+  ["M9", 122.960, 298.145],
+  ["M9", 122.960, 306.145],
+  ["M9", 122.960, 314.145],
+  ["M9", 193.160, 298.145],
+  ["M9", 193.160, 306.145],
+  ["M9", 193.160, 314.145],
+  ["M9", 198.560, 298.145],
+  ["M9", 198.560, 306.145],
+  ["M9", 198.560, 314.145],
+  ["M9", 203.960, 298.145],
+  ["M9", 203.960, 306.145],
+  ["M9", 203.960, 314.145],
+  ["M9", 274.160, 298.145],
+  ["M9", 274.160, 306.145],
+  ["M9", 274.160, 314.145],
+  ["M9", 279.560, 298.145],
+  ["M9", 279.560, 306.145],
+  ["M9", 279.560, 314.145],
+  ["M9", 284.960, 298.145],
+  ["M9", 284.960, 306.145],
+  ["M9", 284.960, 314.145],
+  ["M9", 74.360, 338.145],
+  ["M9", 74.360, 346.145],
+  ["M9", 74.360, 354.145],
+  ["M9", 79.760, 338.145],
+  ["M9", 79.760, 346.145],
+  ["M9", 79.760, 354.145],
+  ["M9", 85.160, 338.145],
+  ["M9", 85.160, 346.145],
+  ["M9", 85.160, 354.145],
+  ["M9", 149.960, 338.145],
+  ["M9", 149.960, 346.145],
+  ["M9", 149.960, 354.145],
+  ["M9", 155.360, 338.145],
+  ["M9", 155.360, 346.145],
+  ["M9", 155.360, 354.145],
+  ["M9", 160.760, 338.145],
+  ["M9", 160.760, 346.145],
+  ["M9", 160.760, 354.145],
+  ["M9", 230.960, 338.145],
+  ["M9", 230.960, 346.145],
+  ["M9", 230.960, 354.145],
+  ["M9", 236.360, 338.145],
+  ["M9", 236.360, 346.145],
+  ["M9", 236.360, 354.145],
+  ["M9", 241.760, 338.145],
+  ["M9", 241.760, 346.145],
+  ["M9", 241.760, 354.145],
+  ["M9", 311.960, 338.145],
+  ["M9", 311.960, 346.145],
+  ["M9", 311.960, 354.145],
+  ["M9", 317.360, 338.145],
+  ["M9", 317.360, 346.145],
+  ["M9", 317.360, 354.145],
+  ["M9", 322.760, 338.145],
+  ["M9", 322.760, 346.145],
+  ["M9", 322.760, 354.145],
+  ["M9", 31.160, 378.145],
+  ["M9", 31.160, 386.145],
+  ["M9", 31.160, 394.145],
+  ["M9", 36.560, 378.145],
+  ["M9", 36.560, 386.145],
+  ["M9", 36.560, 394.145],
+  ["M9", 41.960, 378.145],
+  ["M9", 41.960, 386.145],
+  ["M9", 41.960, 394.145],
+  ["M9", 112.160, 378.145],
+  ["M9", 112.160, 386.145],
+  ["M9", 112.160, 394.145],
+  ["M9", 117.560, 378.145],
+  ["M9", 117.560, 386.145],
+  ["M9", 117.560, 394.145],
+  ["M9", 122.960, 378.145],
+  ["M9", 122.960, 386.145],
+  ["M9", 122.960, 394.145],
+  ["M9", 193.160, 378.145],
+  ["M9", 193.160, 386.145],
+  ["M9", 193.160, 394.145],
+  ["M9", 198.560, 378.145],
+  ["M9", 198.560, 386.145],
+  ["M9", 198.560, 394.145],
+  ["M9", 203.960, 378.145],
+  ["M9", 203.960, 386.145],
+  ["M9", 203.960, 394.145],
+  ["M9", 274.160, 378.145],
+  ["M9", 274.160, 386.145],
+  ["M9", 274.160, 394.145],
+  ["M9", 279.560, 378.145],
+  ["M9", 279.560, 386.145],
+  ["M9", 279.560, 394.145],
+  ["M9", 284.960, 378.145],
+  ["M9", 284.960, 386.145],
+  ["M9", 284.960, 394.145],
 ]

@@ -71,6 +71,12 @@ $(eval $(call cluster_stage,route,$(CLUSTER)/grt.odb))
 $(eval $(call cluster_stage,finish,$(CLUSTER)/route.odb,,final))
 $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
 
+# The sign-off configuration's bump sources follow the floorplan's M9
+# straps. Rewrite them whenever the floorplan changes, and commit the result.
+.PHONY: vdsp_cluster-bumps
+vdsp_cluster-bumps: $(CLUSTER)/floorplan.odb
+	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster.toml
+
 # Layout of the routed top: the kit's cell layouts and the tile's GDS merged
 # with the final DEF. The kit has no layout of the SRAM, which stays a
 # black box.

@@ -35,11 +35,19 @@ set_case_analysis 0 [get_ports scan_en]
 # The top's M7 straps land on the M6 supply pins every 10.8 um for each
 # net, VDD and VSS 5.4 um apart. Their phase depends on the tile's column;
 # these sources take VDD from 5.4 um and VSS from 10.8 um off the west edge.
-set feeds {VDD {5.4 16.2 27.0 37.8 48.6 59.4} VSS {10.8 21.6 32.4 43.2 54.0}}
 set corner [lindex $corners 0]
 set supply [dict get {slow 0.63 typical 0.70 fast 0.77} $corner]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+set die_width [expr {double([[$block getDieArea] xMax]) / $unit}]
+set feeds {}
+foreach {net first} {VDD 5.4 VSS 10.8} {
+  set columns {}
+  for {set x $first} {$x < $die_width - 1.0} {set x [expr {$x + 10.8}]} {
+    lappend columns $x
+  }
+  lappend feeds $net $columns
+}
 foreach {net columns} $feeds {
   set sources $::env(REPORTS_DIR)/final_${net}_sources.txt
   set file [open $sources w]

@@ -5,8 +5,11 @@ source flow/common/reports.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
+# M1 carries the ways into the cells' pins alone: the deck's V0.M1.AUX.3
+# flags router wires on M1 that merge with a pin around its V0.
 set routing_adjustment 0.25
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment M1 1.0
 global_route -congestion_report_file $::env(REPORTS_DIR)/grt_congestion.rpt -verbose
 
 # TIMING REPAIR

@@ -1,0 +1,34 @@
+# Port budgets count from the registers' mean arrival behind the tree
+set ::clock_tree_built 1
+source flow/vdsp_tile/setup.tcl
+source flow/common/reports.tcl
+source flow/common/leakage.tcl
+set_propagated_clock [all_clocks]
+
+# FROZEN LAYOUT
+# The routed tile's own extraction times the swaps. A flavour swap keeps
+# each cell's outline and pins, so no wire moves and the extraction stays
+# valid.
+foreach corner $corners {
+  read_spef -corner $corner $::env(STAGE_SPEF)
+}
+set mix $::env(REPORTS_DIR)/leakage_vt_mix.txt
+file delete $mix
+write_vt_mix $mix before
+report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_before.rpt
+
+# SWAP BY SLACK
+# Setup keeps 10 ps at SS and hold 5 ps at FF, as the layout stages do.
+recover_leakage 10.0 $hold_margin [lindex $corners 0] [lindex $corners end]
+check_slvt_share
+write_vt_mix $mix after
+report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
+
+set final [file rootname $::env(STAGE_OUTPUT)]
+write_db $::env(STAGE_OUTPUT)
+write_def $final.def
+write_verilog $final.v
+
+# REPORTS
+read_extracted_parasitics $final.spef
+write_stage_reports leakage $::env(REPORTS_DIR)
