@@ -582,8 +582,7 @@ module vdsp_cluster
   // BROADCAST TIMING
   // The issue register and the SRAM address register load at one edge, and
   // every tile's input register takes the word at the fifth edge after it.
-  // Each check reads the state 2 cycles after its start, so that a
-  // power-up state that reset has not yet reached is never judged.
+  // Each check judges only states that reset has reached.
   logic [3:0] sram_reading;
 
   assign sram_reading = sram_ce & ~sram_we;
@@ -596,7 +595,7 @@ module vdsp_cluster
   for (genvar t = 0; t < TILES; t++) begin : g_broadcast_check
     tile_takes_issue: assert property (
       @(posedge clk) disable iff (rst_n_q !== 1'b1)
-      ##8 (tile_valid[t] == $past(op_valid, 4) && (tile_valid[t] == 1'b0 || tile_op[t] == $past(op, 4)))
+      $past(rst_n_q === 1'b1, 8) |-> (tile_valid[t] == $past(op_valid, 4) && (tile_valid[t] == 1'b0 || tile_op[t] == $past(op, 4)))
     );
   end
 

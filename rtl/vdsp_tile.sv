@@ -406,8 +406,8 @@ module vdsp_tile
   // after the flush leaves the input register.
   gram_flush_kept: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    (op_valid && op.gram && op.clear && op.keep && op.mac_en == 1'b0)
-      |-> ##6 ($countones(shifted_valid) == (($past(op.acc_sel, 6) == 2'd0 && tile_number[3] == 1'b0) ? 3 : 2))
+    $past(op_valid && op.gram && op.clear && op.keep && op.mac_en == 1'b0, 6)
+      |-> ($countones(shifted_valid) == (($past(op.acc_sel, 6) == 2'd0 && tile_number[3] == 1'b0) ? 3 : 2))
   );
 
   // RESULT BUFFER (T+7)
