@@ -50,13 +50,11 @@
       "+test=config_during_sequence +seed=2",
       "+test=reset +seed=7",
       "+test=extremes +seed=4",
-      "+test=alternating +seed=6",
-      "+test=mf_small",
+      "+test=mf_small +seed=6",
       "+test=after_reset_back_to_back",
       "+test=buffers +seed=8",
       "+test=random +seed=11",
       "+test=reset +seed=13",
-      "+test=mf_passes +seed=9",
       "+test=mf_rate"
     ],
     "timescale": "1ns/1ps",

@@ -51,7 +51,7 @@ Findings
      - high
      - Result registers and every merge stage load on a result and on the cycle
        after it, so they return to zero, and they are reset.
-     - ``alternating``; the four-state reset simulation
+     - ``extremes`` (its alternating reads); the four-state reset simulation
    * - DR-5
      - A reset while a result buffer held entries never reached its pointers,
        because no valid opened their clock gate.
@@ -186,7 +186,8 @@ the whole plan. No requirement was eased.
        its number.
      - trial synthesis record in runs (three counts); ``workload``
        (``FIGURE gram_cycles``, at most 373, kept counts nine on tiles 0 to 7
-       and eight on 8 to 15); ``mf_passes``; the model's tests
+       and eight on 8 to 15, asserted in the tile); ``mf_small`` (matched
+       filters of one and several passes); the model's tests
    * - DR-17
      - A 12-vector pass over 64 antennas does 12,288 MACs in 64 slots of seven
        cycles, 27.4 a cycle, because each slot carries the channel row and

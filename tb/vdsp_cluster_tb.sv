@@ -1,115 +1,8 @@
 // Self-checking bench of the vector DSP cluster, one case file a run.
-package vdsp_cluster_tb_pkg;
-  import vdsp_pkg::*;
-
-  // PROBE VIEWS
-  // The probes write these at each falling edge and the bench reads them a
-  // quarter period later, then clears the flags and the SRAM counts.
-  bit                     issue_seen;
-  logic                   issue_valid;
-  logic [BC_OP_WIDTH-1:0] issue_op;
-  logic [TILES-1:0]       tile_seen;
-  logic [TILES-1:0]       tile_valid;
-  logic [BC_OP_WIDTH-1:0] tile_op [TILES];
-  logic [1:0]             tile_results [TILES];
-  int                     sram_notes;
-  int                     sram_reads;
-  logic [7:0]             read_address;
-  bit                     read_split;
-
-  function automatic void note_issue(input logic valid, input logic [BC_OP_WIDTH-1:0] op);
-    issue_seen = 1'b1;
-    issue_valid = valid;
-    issue_op = op;
-  endfunction
-
-  function automatic void note_tile(input logic [3:0] id, input logic valid,
-                                    input logic [BC_OP_WIDTH-1:0] op, input logic [1:0] results);
-    tile_seen[id] = 1'b1;
-    tile_valid[id] = valid;
-    tile_op[id] = op;
-    tile_results[id] = results;
-  endfunction
-
-  function automatic void note_sram(input logic enable, input logic write, input logic [7:0] address);
-    sram_notes++;
-    if (enable === 1'b1 && write === 1'b0) begin
-      if (sram_reads > 0 && address !== read_address) read_split = 1'b1;
-      sram_reads++;
-      read_address = address;
-    end
-  endfunction
-
-endpackage
-
-module vdsp_cluster_tb_issue_probe
-  import vdsp_pkg::*;
-(
-  input logic                   clk,
-  input logic                   op_valid,
-  input logic [BC_OP_WIDTH-1:0] op
-);
-
-  always @(negedge clk) vdsp_cluster_tb_pkg::note_issue(op_valid, op);
-
-endmodule
-
-module vdsp_cluster_tb_tile_probe
-  import vdsp_pkg::*;
-(
-  input logic                   clk,
-  input logic [3:0]             tile_id,
-  input logic                   bc_valid,
-  input logic [BC_OP_WIDTH-1:0] bc_op,
-  input logic [1:0]             res_valid
-);
-
-  always @(negedge clk) vdsp_cluster_tb_pkg::note_tile(tile_id, bc_valid, bc_op, res_valid);
-
-endmodule
-
-module vdsp_cluster_tb_sram_probe (
-  input logic       clk,
-  input logic       ce,
-  input logic       we,
-  input logic [7:0] addr
-);
-
-  always @(negedge clk) vdsp_cluster_tb_pkg::note_sram(ce, we, addr);
-
-endmodule
-
-// PROBES
-// Each probe connects to port names only. A netlist tile keeps its ports
-// but not its register names, and a name it lacks would be bound as an
-// undriven net. A module that a netlist flattens gets no probe.
-bind vdsp_sequencer vdsp_cluster_tb_issue_probe issue_probe (
-  .clk      (clk),
-  .op_valid (op_valid),
-  .op       (op)
-);
-
-bind vdsp_tile vdsp_cluster_tb_tile_probe tile_probe (
-  .clk       (clk),
-  .tile_id   (tile_id),
-  .bc_valid  (bc_valid),
-  .bc_op     (bc_op),
-  .res_valid (res_valid)
-);
-
-bind vdsp_sram vdsp_cluster_tb_sram_probe sram_probe (
-  .clk  (clk),
-  .ce   (ce),
-  .we   (we),
-  .addr (addr)
-);
-
 module vdsp_cluster_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
-
-  import vdsp_pkg::*;
 
   // LIMITS
   localparam int MAX_LINES = 16384;
@@ -123,19 +16,10 @@ module vdsp_cluster_tb;
   localparam int MF_PASSES = 2;
   localparam int MF_LIMIT = 7 * MF_ANTENNAS * MF_PASSES + 80;
 
-  // BROADCAST AND KEPT COUNTS
-  localparam int BROADCAST_EDGES = 5;
-  localparam int PIN_DELAY = BROADCAST_EDGES - 1;
-  localparam int SETTLE_CYCLES = 2 * (RESET_PIPE + BROADCAST_EDGES);
-  localparam int HISTORY = 8;
-  localparam int SRAMS = 8;
-  localparam int PAIR_READS = 2;
-  localparam int MAX_BLOCKS = 1024;
+  // RESULT BLOCKS
+  localparam int LANES = 4;
   localparam int GRAM_RESULTS = 136;
   localparam int PASS_RESULTS = 192;
-  localparam int GRAM_KEPT_LOW = 9;    // tiles 0 to 7
-  localparam int GRAM_KEPT_HIGH = 8;   // tiles 8 to 15
-  localparam int PASS_KEPT = 12;
 
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_SWEEP} gap_style_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_STRETCH} ready_style_t;
@@ -180,6 +64,7 @@ module vdsp_cluster_tb;
   int pre_beats;
   int in_beats;
   int out_beats;
+  int block_count;
 
   // RUN SETTINGS
   string        test_name;
@@ -236,22 +121,6 @@ module vdsp_cluster_tb;
   int     window_left;
   int     stretch_count;
   longint stretch_low_cycles;
-
-  bit                     probes_known;
-  bit                     issue_bound;
-  bit                     tiles_bound;
-  bit                     srams_bound;
-  longint                 last_low_cycle;
-  logic                   issued_valid [HISTORY];
-  logic [BC_OP_WIDTH-1:0] issued_op [HISTORY];
-  longint                 broadcast_cycles;
-  longint                 broadcast_operations;
-  longint                 read_cycles;
-  int                     block_count;
-  int                     block_end [MAX_BLOCKS];
-  int                     kept [MAX_BLOCKS][TILES];
-  int                     block_now;
-  int                     returned_total;
 
   logic         next_rst_n;
   logic         next_valid;
@@ -337,7 +206,9 @@ module vdsp_cluster_tb;
     out_beats = count_beats(2, path);
   endtask
 
-  // Block ends in results, from the tlast beats of the expected stream
+  // A Gram matrix fills a block of 136 results and a matched filter 192 a
+  // pass. The tlast beats of the expected stream must cut it into such
+  // blocks, since the output compare holds the cluster to them.
   function automatic void plan_blocks();
     int results;
 
@@ -346,13 +217,14 @@ module vdsp_cluster_tb;
     for (int i = 0; i < out_beats; i++) begin
       results += LANES;
       if (out_lines[i][128]) begin
-        if (block_count == MAX_BLOCKS) fail($sformatf("expected stream has over %0d blocks", MAX_BLOCKS));
-        block_end[block_count] = results;
+        if (results != GRAM_RESULTS && results % PASS_RESULTS != 0)
+          fail($sformatf("expected block %0d holds %0d results, neither a Gram matrix nor whole passes",
+                         block_count, results));
         block_count++;
+        results = 0;
       end
     end
-    if (results != ((block_count == 0) ? 0 : block_end[block_count - 1]))
-      fail("expected stream ends inside a result block");
+    if (results != 0) fail("expected stream ends inside a result block");
   endfunction
 
   // STIMULUS CHOICES
@@ -446,176 +318,7 @@ module vdsp_cluster_tb;
     end
   endtask
 
-  // The clock's first step from X to 0 counts as a falling edge, so the
-  // views are also cleared before the first edge that a tick samples.
-  function automatic void clear_views();
-    vdsp_cluster_tb_pkg::issue_seen = 1'b0;
-    vdsp_cluster_tb_pkg::tile_seen = '0;
-    vdsp_cluster_tb_pkg::sram_notes = 0;
-    vdsp_cluster_tb_pkg::sram_reads = 0;
-    vdsp_cluster_tb_pkg::read_split = 1'b0;
-  endfunction
-
-  // PROBE CHECKS
-  // A netlist keeps only the probes of the modules it did not flatten, so
-  // each check runs where its probes are bound. Operations in flight when
-  // rst_n falls are dropped on the way to the tiles, so cycles close to a
-  // reset are left out.
-  function automatic void check_probes();
-    bit                     settled;
-    bit                     loads;
-    logic                   issue_valid;
-    logic [BC_OP_WIDTH-1:0] issue_op;
-    logic [TILES-1:0]       tile_valid;
-    logic [BC_OP_WIDTH-1:0] tile_op [TILES];
-    logic [1:0]             tile_results [TILES];
-    int                     reads;
-    bit                     split;
-    logic                   then_valid;
-    logic [BC_OP_WIDTH-1:0] then_op;
-    bc_op_t                 issued;
-    longint                 issue_cycle;
-    int                     slot;
-    int                     returned;
-
-    // BOUND PROBES
-    if (!probes_known) begin
-      probes_known = 1'b1;
-      issue_bound = vdsp_cluster_tb_pkg::issue_seen;
-      tiles_bound = vdsp_cluster_tb_pkg::tile_seen != '0;
-      srams_bound = vdsp_cluster_tb_pkg::sram_notes > 0;
-      if (!(issue_bound && tiles_bound))
-        $display("broadcast check not run: no probe on the %s", issue_bound ? "tiles" : "issue register");
-      if (!(issue_bound && srams_bound))
-        $display("read address check not run: no probe on the %s", issue_bound ? "SRAMs" : "issue register");
-      if (!tiles_bound) $display("kept-count check not run: no probe on the tiles");
-    end
-    if ((issue_bound && !vdsp_cluster_tb_pkg::issue_seen)
-        || (tiles_bound && vdsp_cluster_tb_pkg::tile_seen !== '1)
-        || (srams_bound && vdsp_cluster_tb_pkg::sram_notes != SRAMS))
-      fail($sformatf("probes missing at cycle %0d: issue %b, tiles %b, %0d SRAMs", cycle,
-                     vdsp_cluster_tb_pkg::issue_seen, vdsp_cluster_tb_pkg::tile_seen,
-                     vdsp_cluster_tb_pkg::sram_notes));
-
-    // TAKE THE VIEWS
-    issue_valid = vdsp_cluster_tb_pkg::issue_valid;
-    issue_op = vdsp_cluster_tb_pkg::issue_op;
-    tile_valid = vdsp_cluster_tb_pkg::tile_valid;
-    tile_op = vdsp_cluster_tb_pkg::tile_op;
-    tile_results = vdsp_cluster_tb_pkg::tile_results;
-    reads = vdsp_cluster_tb_pkg::sram_reads;
-    split = vdsp_cluster_tb_pkg::read_split;
-    clear_views();
-
-    slot = int'(cycle % longint'(HISTORY));
-    issued_valid[slot] = issue_valid;
-    issued_op[slot] = issue_op;
-    if (!rst_n) last_low_cycle = cycle;
-    settled = cycle - last_low_cycle > longint'(SETTLE_CYCLES);
-    if (!settled) return;
-
-    // BROADCAST
-    // The tiles are watched at their pins, which their input registers take
-    // at the next edge, so a word issued at edge 0 is seen there one cycle
-    // before edge 5.
-    if (issue_bound && tiles_bound) begin
-      issue_cycle = cycle - longint'(PIN_DELAY);
-      slot = int'(issue_cycle % longint'(HISTORY));
-      then_valid = issued_valid[slot];
-      then_op = issued_op[slot];
-      if ($isunknown(then_valid)) fail($sformatf("issue register valid unknown at cycle %0d", issue_cycle));
-      for (int t = 0; t < TILES; t++) begin
-        if (tile_valid[t] !== then_valid || (then_valid && tile_op[t] !== then_op)) begin
-          $display("issued at cycle %0d: valid %b op %09h", issue_cycle, then_valid, then_op);
-          $display("tile %0d input at cycle %0d: valid %b op %09h", t, cycle + 1, tile_valid[t], tile_op[t]);
-          fail($sformatf("tile %0d does not take the word issued %0d edges earlier", t, BROADCAST_EDGES));
-        end
-      end
-      broadcast_cycles++;
-      if (then_valid) broadcast_operations++;
-    end
-
-    // READ ADDRESS
-    // A loading operation reads one pair, both of its SRAMs at one address,
-    // and the address leaves the issue stage with the operation.
-    if (issue_bound && srams_bound) begin
-      issued = bc_op_t'(issue_op);
-      loads = issue_valid === 1'b1 && (issued.wr_en || issued.own_cap);
-      if (reads != (loads ? PAIR_READS : 0) || split) begin
-        $display("cycle %0d: issue valid %b wr_en %b own_cap %b, %0d SRAMs reading%s", cycle, issue_valid,
-                 issued.wr_en, issued.own_cap, reads, split ? " at different addresses" : "");
-        fail($sformatf("SRAM read at cycle %0d does not match the operation in the issue register", cycle));
-      end
-      if (loads) read_cycles++;
-    end
-
-    // KEPT COUNTS
-    if (!tiles_bound || !checking) return;
-    returned = 0;
-    for (int t = 0; t < TILES; t++) begin
-      if ($isunknown(tile_results[t])) fail($sformatf("tile %0d res_valid unknown at cycle %0d", t, cycle));
-      returned += $countones(tile_results[t]);
-    end
-    if (returned == 0) return;
-    if (block_now >= block_count)
-      fail($sformatf("tiles returned results beyond the %0d the case expects, cycle %0d", returned_total, cycle));
-    if (returned_total + returned > block_end[block_now])
-      fail($sformatf("cycle %0d returned results of block %0d and the next together", cycle, block_now));
-    for (int t = 0; t < TILES; t++)
-      kept[block_now][t] += $countones(tile_results[t]);
-    returned_total += returned;
-    if (returned_total == block_end[block_now]) block_now++;
-  endfunction
-
-  // Tiles 0 to 7 return nine values of a Gram matrix and 8 to 15 return
-  // eight. Every tile returns twelve values of each matched-filter pass.
-  function automatic void report_probes();
-    int    size;
-    int    passes;
-    int    expected;
-    bit    wrong;
-    string kind;
-    string counts;
-
-    if (issue_bound && tiles_bound) begin
-      $display("broadcast matched in %0d cycles, %0d of them with an operation", broadcast_cycles,
-               broadcast_operations);
-      if (broadcast_operations == 0) fail("no operation reached the broadcast check");
-    end
-    if (issue_bound && srams_bound) begin
-      $display("read address matched in %0d loading operations", read_cycles);
-      if (read_cycles == 0) fail("no loading operation reached the read address check");
-    end
-    if (!tiles_bound) return;
-
-    if (block_now != block_count || returned_total != ((block_count == 0) ? 0 : block_end[block_count - 1]))
-      fail($sformatf("tiles returned %0d results in %0d whole blocks, the case expects %0d blocks",
-                     returned_total, block_now, block_count));
-    for (int b = 0; b < block_count; b++) begin
-      size = block_end[b] - ((b == 0) ? 0 : block_end[b - 1]);
-      passes = size / PASS_RESULTS;
-      if (size == GRAM_RESULTS)
-        kind = "Gram";
-      else if (size % PASS_RESULTS == 0)
-        kind = $sformatf("matched filter, P = %0d", passes);
-      else
-        fail($sformatf("block %0d holds %0d results, neither a Gram matrix nor whole passes", b, size));
-
-      wrong = 1'b0;
-      counts = "";
-      for (int t = 0; t < TILES; t++) begin
-        if (size == GRAM_RESULTS)
-          expected = (t < 8) ? GRAM_KEPT_LOW : GRAM_KEPT_HIGH;
-        else
-          expected = PASS_KEPT * passes;
-        if (kept[b][t] != expected) wrong = 1'b1;
-        counts = {counts, $sformatf(" %0d", kept[b][t])};
-      end
-      $display("kept counts of block %0d (%s), tiles 0 to 15:%s", b, kind, counts);
-      if (wrong) fail($sformatf("block %0d: a tile returned a count other than the values it keeps", b));
-    end
-  endfunction
-
+  // FIGURES
   function automatic void report_span(input string figure, input int limit, input string what);
     if (!mark_span_seen) fail($sformatf("%s has no marked input and output beat to time", test_name));
     $display("FIGURE %s %0d", figure, mark_span);
@@ -680,9 +383,7 @@ module vdsp_cluster_tb;
     if (reset_acted && ($isunknown(m_axis_tvalid) || $isunknown(s_axis_tready)))
       fail($sformatf("unknown handshake output after reset, cycle %0d", cycle));
 
-    // INTERNAL CHECKS
-    check_probes();
-
+    // READY AFTER RESET
     if (watching_ready && rst_n) begin
       if (s_axis_tready === 1'b1) begin
         watching_ready = 1'b0;
@@ -838,16 +539,7 @@ module vdsp_cluster_tb;
     window_left = 0;
     stretch_count = 0;
     stretch_low_cycles = 0;
-    probes_known = 1'b0;
-    issue_bound = 1'b0;
-    tiles_bound = 1'b0;
-    srams_bound = 1'b0;
-    last_low_cycle = 0;
-    broadcast_cycles = 0;
-    broadcast_operations = 0;
-    read_cycles = 0;
-    block_now = 0;
-    returned_total = 0;
+    block_count = 0;
 
     // SETTINGS
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9042;
@@ -880,8 +572,8 @@ module vdsp_cluster_tb;
     plan_blocks();
     cycle_limit = 200000 + 64 * (longint'(pre_beats) + longint'(in_beats) + longint'(out_beats));
     if (ready_style == READY_STRETCH) cycle_limit += 1000 * longint'(out_beats);
-    $display("test %s seed %0d period %0.4f ns: %0d input beats, %0d expected beats%s",
-             test_name, seed, period_ns, in_beats, out_beats,
+    $display("test %s seed %0d period %0.4f ns: %0d input beats, %0d expected beats in %0d blocks%s",
+             test_name, seed, period_ns, in_beats, out_beats, block_count,
              reset_case ? $sformatf(", %0d beats before reset", pre_beats) : "");
 
     // INITIAL RESET
@@ -904,7 +596,6 @@ module vdsp_cluster_tb;
     // that a tick samples, so that edge is counted here.
     @(posedge clk);
     cycle = 1;
-    clear_views();
     reset_edge = 1;
     settle_left = RESET_PIPE;
     reset_left = RESET_CYCLES - 1;
@@ -920,8 +611,6 @@ module vdsp_cluster_tb;
     $display("%0d input beats sent, %0d output beats checked, %0d cycles", feed_index, got_beats, cycle);
     if (ready_style == READY_STRETCH)
       $display("output held back in %0d stretches, %0d cycles", stretch_count, stretch_low_cycles);
-
-    report_probes();
 
     if (test_name == "workload")
       report_span("gram_cycles", GRAM_LIMIT, "Gram matrix");

@@ -259,6 +259,7 @@ def case_extremes(rng):
     stream.channel(extreme_matrix(rng, 8)[7:8])
     stream.samples(extreme_vectors(rng, 12, 1))
 
+    add_alternating(rng, stream)
     files, model = emit("extremes", stream)
     check_extremes(model)
     return files, model
@@ -295,11 +296,17 @@ def case_reset(rng):
     return emit("reset", stream, pre=pre)
 
 
-def case_alternating(rng):
-    stream = Stream()
+def add_alternating(rng, stream):
     stream.sequence([vm.Descriptor(ants=1, shift=15), vm.Descriptor(ants=2, shift=16)], repeats=8)
     for index in range(16):
         stream.channel(random_matrix(rng, 1 + index % 2))
+
+
+# The bench plays this traffic at the end of extremes. The reset check plays
+# it alone, as a short case.
+def case_alternating(rng):
+    stream = Stream()
+    add_alternating(rng, stream)
     return emit("alternating", stream)
 
 
@@ -317,6 +324,8 @@ def case_mf_small(rng):
     for _ in range(2):
         stream.channel(random_matrix(rng, 3))
         stream.samples(random_vectors(rng, 48, 3), 5, 1, 3, base=5)
+
+    add_mf_passes(rng, stream)
     return emit("mf_small", stream)
 
 
@@ -461,8 +470,7 @@ def case_random(rng):
     return emit("random", stream)
 
 
-def case_mf_passes(rng):
-    stream = Stream()
+def add_mf_passes(rng, stream):
     shapes = [(64, 1, {}), (8, 3, dict(conj_data=True)), (1, 2, dict(conj_own=False, swap_data=True, neg=True))]
     descriptors = [vm.Descriptor(op=vm.OP_MATCHED, ants=ants, passes=passes, shift=typical_shift(15, ants),
                                  release_h=True, release_y=True, **bits) for ants, passes, bits in shapes]
@@ -474,7 +482,6 @@ def case_mf_passes(rng):
     for ants, passes, _ in shapes:
         stream.channel(random_matrix(rng, ants))
         stream.samples(random_vectors(rng, vm.VECTORS_PER_PASS * passes, ants), **layout, base=3)
-    return emit("mf_passes", stream)
 
 
 def case_mf_rate(rng):
@@ -493,11 +500,13 @@ def case_mf_rate(rng):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    cases = [case_workload, case_conflicts, case_backpressure, case_config_during_sequence, case_reset,
-             case_extremes, case_alternating, case_mf_small, case_after_reset_back_to_back, case_buffers,
-             case_random, case_mf_passes, case_mf_rate]
+    # Each case keeps its own seed, so that a case dropped or added leaves
+    # the data of the others alone.
+    cases = [(1, case_workload), (2, case_conflicts), (3, case_backpressure), (4, case_config_during_sequence),
+             (5, case_reset), (6, case_extremes), (7, case_alternating), (8, case_mf_small),
+             (9, case_after_reset_back_to_back), (10, case_buffers), (11, case_random), (13, case_mf_rate)]
     written = []
-    for seed, case in enumerate(cases, start=1):
+    for seed, case in cases:
         files, _ = case(random.Random(seed * 7919))
         written += files
     names = {name for name, _ in written}
