@@ -16,8 +16,10 @@ if {$setup_slack < -0.01 * $period} {
 }
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -bottom_routing_layer $bottom_layer \
+# Wires start on M2, as on the global routes: the deck's V0.M1.AUX.3 flags
+# router wires on M1 that merge with a cell pin around its V0.
+set top_layer [lindex [split $signal_layers -] end]
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $top_layer -verbose 1
 check_slvt_share
 
