@@ -87,3 +87,17 @@ sources.VSS = [
   ["M6", 10.8, 71.793], ["M6", 21.6, 71.793], ["M6", 32.4, 71.793], ["M6", 43.2, 71.793], ["M6", 54.0, 71.793], ["M6", 64.8, 71.793], ["M6", 75.6, 71.793],
   ["M6", 10.8, 77.193], ["M6", 21.6, 77.193], ["M6", 32.4, 77.193], ["M6", 43.2, 77.193], ["M6", 54.0, 77.193], ["M6", 64.8, 77.193], ["M6", 75.6, 77.193],
 ]
+
+# The tile driven directly, since a keep may carry a shift of its own, which
+# the cluster's sequencer never sends
+[[extra_bench]]
+top = "vdsp_tile_tb"
+files = ["tb/vdsp_tile_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
+# The recovery's own target: the frozen tile leaked 0.0098 mW at TT over
+# the workload in its sign-off preview, and the swap must take a fifth off.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0078
