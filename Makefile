@@ -266,5 +266,6 @@ signoff:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
+	$(MAKE) vdsp_tile-eco-signoff
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
-	  check-reset-netlist check-flat-timing check-vt
+	  check-reset-netlist check-flat-timing check-vt check-vt-eco

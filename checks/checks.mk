@@ -40,7 +40,7 @@ cluster_chains = $(FLOORPLAN_CHECK) vdsp_cluster $(CHECK_CLUSTER_DEF) --chains -
   --tile-chains "$$($(tile_chains))" $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF) | sed -n 's/^chains //p' | tr ' ' ,
 
 .PHONY: check-scan-tile check-scan-cluster check-reset check-reset-netlist check-flat-timing check-vt \
-  check-vt-leakage check-selftest
+  check-vt-leakage check-vt-eco check-selftest
 
 # SCAN SHIFT
 check-scan-tile:
@@ -107,6 +107,12 @@ check-vt-leakage:
 	@mkdir -p $(CHECKS)
 	python3 checks/vt_mix.py vdsp_tile/$(CHECK_STAGE)=$(CHECK_TILE_DEF) vdsp_cluster/$(CHECK_STAGE)=$(CHECK_CLUSTER_DEF) \
 	  $(CHECK_MACROS) --min-rvt 30 --report $(CHECKS)/vt_leakage.txt
+
+# The tile's leakage recovery, on its own database
+check-vt-eco:
+	@mkdir -p $(CHECKS)
+	python3 checks/vt_mix.py vdsp_tile/frozen=$(TILE)/final.def vdsp_tile/eco=$(TILE_ECO)/final.def $(CHECK_MACROS) \
+	  --min-rvt 30 --report $(CHECKS)/vt_eco.txt
 
 # SELF-TEST
 # Each check must fail, and for the planted reason, on a bad copy of its

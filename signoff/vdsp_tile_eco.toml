@@ -13,7 +13,7 @@ gds = "build/vdsp_tile_eco/final.gds"
 [frozen]
 start = "build/vdsp_tile/final.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "via"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V0", "V1", "V2", "V3", "V4", "V5"]
 reason = "the leakage recovery swaps cells to RVT by slack and moves no cell or wire"
 
 [[mode]]
