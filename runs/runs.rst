@@ -1,8 +1,15 @@
 Runs
 ====
 
-The RTL is frozen at commit ``97230c2``: runs 4 to 8 are on that RTL, and a
-later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
+14 are on that RTL, and a later RTL change needs a reason from a report, a
+review or a failing test.
+
+The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
+design. It was lifted for DR-16 of the design review: the trial synthesis
+counted 12,591 cells a tile with two CMACs against an estimate of 26,000,
+three CMACs fit the 16-entry bank with two own values and a shared read
+port, and the requirements accept three. The Gram goal became 373 cycles.
 
 One line per run that decided something. Slack is worst setup slack at SS
 (5% derate, 27 ps uncertainty) and hold is worst hold slack at FF, both in
