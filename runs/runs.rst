@@ -110,3 +110,63 @@ in um2 without taps and fill.
      - 0
      - 3,684
      - Top to GDS and sign-off
+   * - 9
+     - tile
+     - synthesis, three CMACs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,012
+     - Trial synthesis
+   * - 10
+     - tile
+     - sign-off preview (FAIL, drc)
+     - +14.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,576
+     - Three-CMAC tile to GDS and sign-off
+   * - 11
+     - tile
+     - sign-off (PASS)
+     - +15.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,576
+     - Three-CMAC tile to GDS and sign-off
+   * - 12
+     - cluster
+     - placement
+     - +36.2
+     - 0
+     - -1.0
+     - not run
+     - not run
+     - 106,201
+     - Three-CMAC top to GDS and sign-off
+   * - 13
+     - cluster
+     - sign-off (PASS)
+     - +86.4
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,740
+     - Three-CMAC top to GDS and sign-off
+   * - 14
+     - tile
+     - leakage recovery, partial sign-off
+     - +12.8
+     - 0
+     - +8.5
+     - --
+     - --
+     - 3,576
+     - Leakage recovery on the tile
