@@ -106,6 +106,7 @@ $(eval $(call tile_stage,finish,$(TILE)/route.odb,final))
 .PHONY: vdsp_tile-feeds
 vdsp_tile-feeds: $(TILE)/final.odb
 	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile.toml
+	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile_eco.toml
 
 # Layout of the routed tile: the kit's cell layouts merged with the final
 # DEF
@@ -169,6 +170,20 @@ $(TILE_ECO)/stamps/gds.sum: $(TILE_ECO)/final.odb flow/vdsp_tile/gds.py FORCE
 	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
 $(TILE_ECO)/final.gds: $(TILE_ECO)/stamps/gds.sum
 	GDS_DEF=$(TILE_ECO)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_tile $(call timed,gds) $(GDS_RUN) flow/vdsp_tile/gds.py 2>&1 | tee $(TILE_ECO)/logs/gds.log
+# Views of the recovered tile, for the top's own recovery
+TILE_ECO_VIEWS := $(TILE_ECO)/views/vdsp_tile.lef $(TILE_ECO)/views/vdsp_tile_ss.lib $(TILE_ECO)/views/vdsp_tile_tt.lib \
+  $(TILE_ECO)/views/vdsp_tile_ff.lib
+.PHONY: vdsp_tile-eco-views
+vdsp_tile-eco-views: $(TILE_ECO_VIEWS)
+$(TILE_ECO)/stamps/views.sum: $(TILE_ECO)/final.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),PNR_RUN PLATFORM_DIR TILE_VIEW_CORNERS)
+$(TILE_ECO_VIEWS) &: $(TILE_ECO)/stamps/views.sum
+	@mkdir -p $(TILE_ECO)/views
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  STAGE_INPUT=$(TILE_ECO)/final.odb VIEWS_DIR=$(TILE_ECO)/views TILE_CORNERS=$$corner TILE_SDC="$(TILE_FUNC_SDC)" \
+	  $(PNR_RUN) flow/vdsp_tile/views.tcl || exit 1; \
+	done 2>&1 | tee $(TILE_ECO)/logs/views.log
+
 vdsp_tile-eco-signoff: vdsp_tile-eco
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi

@@ -76,6 +76,7 @@ $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.
 .PHONY: vdsp_cluster-bumps
 vdsp_cluster-bumps: $(CLUSTER)/floorplan.odb
 	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster.toml
+	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster_eco.toml
 
 # Layout of the routed top: the kit's cell layouts and the tile's GDS merged
 # with the final DEF. The kit has no layout of the SRAM, which stays a
@@ -136,3 +137,33 @@ vdsp_cluster-final: $(CLUSTER)/final.gds $(CLUSTER_VIEWS) $(CLUSTER)/final.png
 
 vdsp_cluster-signoff: $(CLUSTER)/final.gds $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_cluster.toml --out $(SIGNOFF_OUT)/vdsp_cluster
+
+# LEAKAGE RECOVERY
+# An ECO on the frozen, routed top with the recovered tile as its macro:
+# the top's own cells swap to RVT by slack, and the layout keeps every wire.
+CLUSTER_ECO := build/vdsp_cluster_eco
+CLUSTER_ECO_ENV = CLUSTER_CORNERS="slow fast" TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
+  TILE_LIB_SLOW=$(TILE_ECO)/views/vdsp_tile_ss.lib TILE_LIB_TYPICAL=$(TILE_ECO)/views/vdsp_tile_tt.lib \
+  TILE_LIB_FAST=$(TILE_ECO)/views/vdsp_tile_ff.lib
+.PHONY: vdsp_cluster-eco vdsp_cluster-eco-signoff
+vdsp_cluster-eco: $(CLUSTER_ECO)/final.gds
+$(CLUSTER_ECO)/stamps/leakage.sum: $(CLUSTER)/final.odb $(CLUSTER)/final.spef flow/vdsp_cluster/leakage.tcl \
+  flow/common/leakage.tcl $(CLUSTER_PNR_INPUTS) $(TILE_ECO_VIEWS) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
+$(CLUSTER_ECO)/final.odb: $(CLUSTER_ECO)/stamps/leakage.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	STAGE_INPUT=$(CLUSTER)/final.odb STAGE_SPEF=$(CLUSTER)/final.spef STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
+	CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" $(CLUSTER_ECO_ENV) \
+	$(call timed,leakage) $(CLUSTER_PNR_RUN) flow/vdsp_cluster/leakage.tcl 2>&1 | tee $(@D)/logs/leakage.log
+$(CLUSTER_ECO)/stamps/gds.sum: $(CLUSTER_ECO)/final.odb flow/vdsp_cluster/gds.py $(TILE_ECO)/final.gds \
+  $(TILE_ECO)/views/vdsp_tile.lef $(SRAM_LEF) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
+$(CLUSTER_ECO)/final.gds: $(CLUSTER_ECO)/stamps/gds.sum
+	GDS_DEF=$(CLUSTER_ECO)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_cluster \
+	GDS_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" GDS_MACRO_GDS=$(TILE_ECO)/final.gds \
+	GDS_BLACK_BOXES=fakeram_256x64 $(call timed,gds) $(GDS_RUN) flow/vdsp_cluster/gds.py 2>&1 | tee $(CLUSTER_ECO)/logs/gds.log
+vdsp_cluster-eco-signoff: vdsp_cluster-eco
+	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
+	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	signoff run signoff/vdsp_cluster_eco.toml --out $(SIGNOFF_OUT)/vdsp_cluster_eco
+

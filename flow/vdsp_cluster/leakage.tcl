@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source flow/vdsp_cluster/setup.tcl
+source flow/common/reports.tcl
+source flow/common/scan.tcl
+source flow/common/arrivals.tcl
+source flow/common/leakage.tcl
+set_propagated_clock [all_clocks]
+
+# FROZEN LAYOUT
+# The routed top's own extraction times the swaps, with the recovered
+# tile's views. A flavour swap keeps each cell's outline and pins, so no
+# wire moves and the extraction stays valid.
+read_spef $::env(STAGE_SPEF)
+set mix $::env(REPORTS_DIR)/leakage_vt_mix.txt
+file delete $mix
+write_vt_mix $mix before
+report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_before.rpt
+
+# SWAP BY SLACK
+# Setup keeps 20 ps at SS for the paths into the tiles, which flat timing
+# judges again. Hold at FF may not fall below what the frozen top has, since
+# the SRAMs' typical-only view leaves sign-off's hold some picoseconds under
+# this one.
+recover_leakage 20.0 1000.0 [lindex $corners 0] [lindex $corners end]
+write_vt_mix $mix after
+report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
+
+set final [file rootname $::env(STAGE_OUTPUT)]
+write_db $::env(STAGE_OUTPUT)
+write_def $final.def
+write_verilog $final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $final.spef
+read_spef $final.spef
+write_clock_arrivals leakage $::env(REPORTS_DIR) {slow fast} $sram_master
+write_stage_reports leakage $::env(REPORTS_DIR)
