@@ -282,5 +282,6 @@ signoff:
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
 	$(MAKE) vdsp_tile-eco-signoff
+	$(MAKE) vdsp_cluster-eco-signoff
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-vt check-vt-eco

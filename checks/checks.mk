@@ -108,10 +108,11 @@ check-vt-leakage:
 	python3 checks/vt_mix.py vdsp_tile/$(CHECK_STAGE)=$(CHECK_TILE_DEF) vdsp_cluster/$(CHECK_STAGE)=$(CHECK_CLUSTER_DEF) \
 	  $(CHECK_MACROS) --min-rvt 30 --report $(CHECKS)/vt_leakage.txt
 
-# The tile's leakage recovery, on its own database
+# The leakage recovery of both levels, each on its own database
 check-vt-eco:
 	@mkdir -p $(CHECKS)
-	python3 checks/vt_mix.py vdsp_tile/frozen=$(TILE)/final.def vdsp_tile/eco=$(TILE_ECO)/final.def $(CHECK_MACROS) \
+	python3 checks/vt_mix.py vdsp_tile/frozen=$(TILE)/final.def vdsp_tile/eco=$(TILE_ECO)/final.def \
+	  vdsp_cluster/frozen=$(CLUSTER)/final.def vdsp_cluster/eco=$(CLUSTER_ECO)/final.def $(CHECK_MACROS) \
 	  --min-rvt 30 --report $(CHECKS)/vt_eco.txt
 
 # SELF-TEST
