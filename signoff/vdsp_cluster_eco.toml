@@ -773,3 +773,10 @@ sources.VSS = [
   ["M9", 284.960, 386.145],
   ["M9", 284.960, 394.145],
 ]
+
+# The recovery's own target: the frozen top leaked 1.039 mW at TT over the
+# workload in its recorded run, most of it in the SRAMs and tiles, and the
+# recovery may not raise it.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.039
