@@ -27,3 +27,17 @@ vdsp_tile,setup_slack_ns,0.015534
 vdsp_tile,synth_cells,18952
 vdsp_tile,timed_endpoints,21555
 vdsp_tile,wire_length_um,98913.2
+vdsp_tile_eco,bench_gram_cycles,319
+vdsp_tile_eco,bench_mf_cycles,664
+vdsp_tile_eco,cell_area_um2,3575.74
+vdsp_tile_eco,core_area_um2,5727.4
+vdsp_tile_eco,die_area_um2,6059.01
+vdsp_tile_eco,excepted_endpoints,0
+vdsp_tile_eco,exceptions,1
+vdsp_tile_eco,hold_slack_ns,0.008471
+vdsp_tile_eco,period_ns,0.9042
+vdsp_tile_eco,power_mw,6.26824
+vdsp_tile_eco,setup_slack_ns,0.012823
+vdsp_tile_eco,synth_cells,18952
+vdsp_tile_eco,timed_endpoints,21555
+vdsp_tile_eco,wire_length_um,98913.2
