@@ -1,5 +1,5 @@
-Leakage recovery on the tile
-============================
+Leakage recovery
+================
 
 ``make vdsp_tile-eco`` runs ``flow/vdsp_tile/leakage.tcl`` on the frozen,
 routed tile of run 11 (``build/vdsp_tile/final.odb`` with its own
@@ -19,16 +19,15 @@ are found and left as they were. The stage took about three minutes.
 The recovery's sign-off configuration, ``signoff/vdsp_tile_eco.toml``, holds
 the same limits, a ``[frozen]`` table (ports, logic, placement, clock tree,
 pins, outline, and every wire and via on M1 to M6 and V0 to V5) and its own
-target, leakage at TT of at most 0.0078 mW. A partial run
-(``--only frozen,power,goals,slack,equiv``) gave:
+target, leakage at TT of at most 0.0078 mW. Its whole run with
+``--record`` (19 minutes, on the tile of the clean rebuild, run 15) gave:
 
 .. code-block:: text
 
    PASS  frozen       18 of 18 items passed
-   PASS  equiv        5 of 5 items passed
-   PASS  slack        30 of 30 items passed
-   PASS  power        3 of 3 items passed
    PASS  goals        1 of 1 items passed
+   figures: ... power_mw=6.2682 period_ns=0.9042 setup_slack_ns=0.012823 hold_slack_ns=0.008471
+   SIGNOFF PASS vdsp_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 ================ ============ ============
 figure           frozen       recovered
@@ -44,6 +43,25 @@ nets rerouted    --           0
 ================ ============ ============
 
 The RVT share already met the requirements' 30% before the recovery, so the
-stage is run for leakage, as far as slack allows. The whole sign-off run of
-the recovered tile is part of ``make signoff``. The top has no recovery
-stage yet; its own cells are 89.3% RVT in the frozen layout.
+stage is run for leakage, as far as slack allows.
+
+The top's stage, ``flow/vdsp_cluster/leakage.tcl`` (``make
+vdsp_cluster-eco``), does the same on the frozen top with the recovered
+tile's views as its macro, keeping 20 ps of setup at SS for the paths into
+the tiles and the frozen top's hold at FF, since hold into the typical-only
+SRAMs reads a few picoseconds lower at sign-off than in the flow. Its
+layout merges the recovered tile's GDS.
+
+.. code-block:: text
+
+   Leakage recovery: setup floor 20.0 ps at slow, hold floor 8.3 ps at fast
+   Leakage recovery: 1202 of 1243 candidates swapped to RVT, setup 20.1 ps, hold 8.3 ps
+   before   LVT   8.7%  RVT  91.3%  SLVT   0.0%
+   after    LVT   3.4%  RVT  96.6%  SLVT   0.0%
+
+A partial sign-off run of the recovered top (``--only
+frozen,power,slack,equiv``) passed all four: 24 frozen items, 1,202 cells
+resized and none moved or rerouted, setup +19.3 ps and hold +4.9 ps, and
+leakage 1.037 mW against the frozen top's 1.039 mW. The top's own cells were
+91% RVT before, and most of its leakage lies in the SRAMs and tiles, so the
+top's stage gains little. Its target is only that leakage does not rise.

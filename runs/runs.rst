@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-14 are on that RTL, and a later RTL change needs a reason from a report, a
+17 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -169,4 +169,34 @@ in um2 without taps and fill.
      - --
      - --
      - 3,576
-     - Leakage recovery on the tile
+     - Leakage recovery
+   * - 15
+     - both
+     - make signoff, clean rebuild (tile PASS, top PASS)
+     - +15.5 / +86.4
+     - 0
+     - +8.3 / +4.9
+     - 0
+     - 0
+     - 3,576 / 3,740
+     - Clean rebuild and sign-off
+   * - 16
+     - tile
+     - recovered, sign-off (PASS)
+     - +12.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,576
+     - Leakage recovery
+   * - 17
+     - cluster
+     - recovered, partial sign-off
+     - +19.3
+     - 0
+     - +4.9
+     - --
+     - --
+     - 3,740
+     - Leakage recovery
