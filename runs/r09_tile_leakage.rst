@@ -65,3 +65,7 @@ resized and none moved or rerouted, setup +19.3 ps and hold +4.9 ps, and
 leakage 1.037 mW against the frozen top's 1.039 mW. The top's own cells were
 91% RVT before, and most of its leakage lies in the SRAMs and tiles, so the
 top's stage gains little. Its target is only that leakage does not rise.
+The recovered top's whole run with ``--record`` then took 46 minutes and
+ended ``SIGNOFF PASS vdsp_cluster_eco: 30 passed; not applicable: antenna,
+rebuilt, faults, record``, with setup +19.3 ps, hold +4.9 ps, drop 1.36%
+and 174.8 mW.

@@ -192,11 +192,11 @@ in um2 without taps and fill.
      - Leakage recovery
    * - 17
      - cluster
-     - recovered, partial sign-off
+     - recovered, sign-off (PASS)
      - +19.3
      - 0
      - +4.9
-     - --
-     - --
+     - 0
+     - 0
      - 3,740
      - Leakage recovery

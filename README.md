@@ -15,9 +15,8 @@ each give SIGNOFF PASS in whole sign-off runs with their figures recorded in
 `runs/signoff.csv`, and again in `make signoff` from a clean build, where
 the project's own checks pass on the routed layouts too. The leakage
 recovery has run on the frozen databases of both levels: the recovered tile
-gives SIGNOFF PASS in its own whole run, and the recovered top passed
-`frozen`, `equiv`, `slack` and `power` in a partial run. Its whole run is
-not yet recorded here.
+gives SIGNOFF PASS in its own whole run, and so does the recovered top
+(setup +19.3 ps, hold +4.9 ps, drop 1.36%), both recorded.
 
 ## Targets and results
 
@@ -53,7 +52,7 @@ CMACs (design review DR-17).
 
 - The top's recovery saves little: its own cells were 91% RVT before it,
   and most of its leakage lies in the SRAMs and tiles (1.039 to 1.037 mW at
-  TT in the partial run). The tile's recovery cut its leakage from 0.0098 to
+  TT in its recorded run). The tile's recovery cut its leakage from 0.0098 to
   0.0061 mW.
 - One control mutant survives in the sequencer (`first_slot` held at 0 after
   a descriptor's first cycle). Its extra products fall into accumulators
@@ -73,7 +72,7 @@ CMACs (design review DR-17).
   status 0: tile and top SIGNOFF PASS, every own check passing, and the
   recovered tile OPEN only on `record`, whose row came from its first
   recorded run afterwards. The top's recovery joined `make signoff` during
-  that run and has not yet been through it.
+  that run and has been through its own recorded run only.
 
 ## Layout of the repository
 
@@ -101,7 +100,7 @@ sign-off command `signoff`, which judges every level. The test command is
 which runs the model's tests, the testbench with coverage and mutants on
 the RTL, the tile's flow through placement and scan stitching with its
 checks, the equivalence proof of that netlist, and the early sign-off of
-both levels. It took 18 minutes in a clean clone while a sign-off run shared
+both levels. It took 18 to 19 minutes in a clean clone while a sign-off run shared
 the machine. `make vdsp_tile-final` and `make vdsp_cluster-final` build a
 level to GDS and hand-off views, and `make vdsp_tile-eco` runs the tile's
 leakage recovery on its frozen layout. `make signoff` rebuilds both levels
