@@ -238,10 +238,10 @@ vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
 	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF)
 
 # CONTINUOUS INTEGRATION
-# The bench with coverage and mutants and the model's tests run beside the
-# tile's flow through its first placement and scan stitching; then the
-# floorplan check, the equivalence proof and the early sign-off of both
-# levels.
+# After the model's tests, the bench with coverage and mutants runs beside
+# the tile's flow through placement and scan stitching, the floorplan check
+# and the equivalence proof; the early sign-off of both levels then needs the
+# tile's routed views, so the tile is laid out to them too.
 SIGNOFF_OUT := build/signoff
 .PHONY: ci ci-model ci-function ci-early ci-selftest
 ci: ci-model
@@ -258,9 +258,18 @@ ci-model:
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 
+# The tile's bench runs beside the cluster's, whose mutants take longest
 ci-function:
-	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_cluster
-	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile
+	mkdir -p build; \
+	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile \
+	  > build/ci-function-tile.log 2>&1 & tile=$$!; \
+	cluster_status=0; \
+	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/ci_cluster \
+	  || cluster_status=$$?; \
+	tile_status=0; wait $$tile || tile_status=$$?; \
+	cat build/ci-function-tile.log; \
+	echo "cluster bench: exit $$cluster_status; tile bench: exit $$tile_status"; \
+	test $$cluster_status -eq 0 && test $$tile_status -eq 0
 
 ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_tile.toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile_early
