@@ -1,12 +1,17 @@
 #!/usr/bin/env bash
 # Proves a netlist of the layout equal to the RTL, scan held off.
-# usage: tools/equiv.sh TOP NETLIST WORK_DIR LIBS -- RTL_FILES
+# usage: tools/equiv.sh TOP NETLIST WORK_DIR STAGES_DIR LIBS -- RTL_FILES
+# STAGES_DIR holds synthesis's inner stages of the same RTL, which the
+# checker takes as hints: with them the tile's proof takes seconds, without
+# them it took up to 14 minutes.
 set -euo pipefail
 
 top=$1
 netlist=$2
 work=$(realpath -m "$3")
-shift 3
+stages=$4
+shift 4
+test -f "$stages/hints.lec" || { echo "no synthesis stages in $stages"; exit 1; }
 libs=()
 while [ "$1" != "--" ]; do
   libs+=("$1")
@@ -60,11 +65,13 @@ coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R']
+hints: ['in/stages']
 budget_wall_s: 900
 threads: 8
 report_json: 'report.json'
 JOB
 
+cp -r "$stages" "$work/in/stages"
 cd "$work"
 eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
 tail -5 eqcheck.log

@@ -33,7 +33,9 @@ foreach sdc $::env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages go to SYNTH_STAGES: they guide the equivalence proof
+# (tools/equiv.sh) and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 set reports $::env(SYNTH_REPORTS)
