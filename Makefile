@@ -71,7 +71,7 @@ $(TILE)/synth.v: $(TILE)/stamps/synth.sum
 	@mkdir -p $(@D)/logs $(@D)/reports
 	SYNTH_TOP=vdsp_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)" \
-	SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages \
 	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
 # Layout stages, each from the database of the one before: floorplan,
@@ -209,13 +209,14 @@ ci-flow: $(TILE)/gpl.odb
 	  -- $(foreach stage,synth floorplan scan gpl,$(TILE)/logs/$(stage).log)
 
 # NETLIST AND EQUIVALENCE
-# The stitched netlist is proved equal to the RTL with scan held off
+# The stitched netlist is proved equal to the RTL with scan held off,
+# guided by the inner stages of its synthesis
 TILE_EQ_LIBS := $(call KIT_SLOW_LIBS,L) $(call KIT_SLOW_LIBS,R)
 .PHONY: vdsp_tile-equiv
 $(TILE)/stitch.v: $(TILE)/stitch.odb flow/common/netlist.tcl
 	STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/common/netlist.tcl > $(TILE)/logs/netlist.log 2>&1
 vdsp_tile-equiv: $(TILE)/stitch.v
-	tools/equiv.sh vdsp_tile $< $(TILE)/equiv $(TILE_EQ_LIBS) -- $(TILE_RTL)
+	tools/equiv.sh vdsp_tile $< $(TILE)/equiv $(TILE)/stages $(TILE_EQ_LIBS) -- $(TILE_RTL)
 
 # FLOORPLAN AND SCAN TARGETS
 # The starting utilization is judged once the scan flops are in, since the

@@ -38,7 +38,7 @@ $(CLUSTER)/synth.v: $(CLUSTER)/stamps/synth.sum
 	@mkdir -p $(@D)/logs $(@D)/reports
 	SYNTH_TOP=vdsp_cluster SYNTH_RTL="$(CLUSTER_RTL)" SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB) $(TILE_VIEW_SLOW)" \
 	SYNTH_LEFS="$(SYNTH_LEFS) $(SRAM_LEF) $(TILE_VIEW_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC="$(CLUSTER_FUNC_SDC)" SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ \
+	SYNTH_SDC="$(CLUSTER_FUNC_SDC)" SYNTH_REPORTS=$(@D)/reports SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages \
 	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
 # LAYOUT STAGES
