@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-17 are on that RTL, and a later RTL change needs a reason from a report, a
+18 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -200,3 +200,13 @@ in um2 without taps and fill.
      - 0
      - 3,740
      - Leakage recovery
+   * - 18
+     - both
+     - make signoff, clean rebuild with both recoveries (all four PASS)
+     - +15.5 / +86.4
+     - 0
+     - +8.3 / +4.9
+     - 0
+     - 0
+     - 3,576 / 3,740
+     - Second clean rebuild and sign-off
