@@ -12,11 +12,12 @@ descriptor sequencer.
 
 Both levels are signed off at their targets. `vdsp_tile` and `vdsp_cluster`
 each give SIGNOFF PASS in whole sign-off runs with their figures recorded in
-`runs/signoff.csv`, and again in `make signoff` from a clean build, where
-the project's own checks pass on the routed layouts too. The leakage
-recovery has run on the frozen databases of both levels: the recovered tile
-gives SIGNOFF PASS in its own whole run, and so does the recovered top
-(setup +19.3 ps, hold +4.9 ps, drop 1.36%), both recorded.
+`runs/signoff.csv`. The leakage recovery has run on the frozen databases of
+both levels, and the recovered tile and top give SIGNOFF PASS as well
+(top: setup +19.3 ps, hold +4.9 ps, drop 1.36%). The last `make signoff`
+(run 18) rebuilt everything from a clean build and ended with all four
+SIGNOFF PASS, `record` included, and every own check passing on the routed
+layouts.
 
 ## Targets and results
 
@@ -68,11 +69,10 @@ CMACs (design review DR-17).
   toward the mutant score.
 - The locked planned sizes (52,000 cells a tile, 32,000 of the top) are
   twice the requirements' estimates; nothing fails under them.
-- `make signoff` from a clean build ran for 73 minutes and ended with exit
-  status 0: tile and top SIGNOFF PASS, every own check passing, and the
-  recovered tile OPEN only on `record`, whose row came from its first
-  recorded run afterwards. The top's recovery joined `make signoff` during
-  that run and has been through its own recorded run only.
+- The first `make signoff` (run 15) left the recovered tile OPEN on
+  `record` alone, since it had no recorded row yet, and did not include the
+  top's recovery. The second (run 18, 116 minutes) included both and ended
+  with every level SIGNOFF PASS.
 
 ## Layout of the repository
 
@@ -98,13 +98,16 @@ sign-off command `signoff`, which judges every level. The test command is
     make ci
 
 which runs the model's tests, the testbench with coverage and mutants on
-the RTL, the tile's flow through placement and scan stitching with its
-checks, the equivalence proof of that netlist, and the early sign-off of
-both levels. It took 18 to 19 minutes in a clean clone while a sign-off run shared
-the machine. `make vdsp_tile-final` and `make vdsp_cluster-final` build a
-level to GDS and hand-off views, and `make vdsp_tile-eco` runs the tile's
-leakage recovery on its frozen layout. `make signoff` rebuilds both levels
-and the tile's recovery from a clean build and runs their sign-off and the
-project's own checks (outside CI). `make vdsp_tile-feeds` and
+the RTL (the tile's bench beside the cluster's), the tile's flow through
+placement and scan stitching with its checks, the equivalence proof of that
+netlist (guided by synthesis's inner stages), and the early sign-off of both
+levels, for which the tile is routed to its hand-off views. It took 11 min
+38 s in a clean clone at commit `454f875` on an otherwise idle machine
+(17 min beside a sign-off run); the cluster's mutants are its longest part.
+`make vdsp_tile-final` and `make vdsp_cluster-final` build a
+level to GDS and hand-off views, and `make vdsp_tile-eco` and
+`make vdsp_cluster-eco` run the leakage recovery on a frozen layout.
+`make signoff` rebuilds both levels and both recoveries from a clean build
+and runs their sign-off and the project's own checks (outside CI). `make vdsp_tile-feeds` and
 `make vdsp_cluster-bumps` rewrite the sign-off configurations' supply
 sources after an outline changes.
