@@ -21,3 +21,9 @@ uncertainty_ns = [0.008, 0.027]
 
 [routing]
 top_layer = "M6"
+
+# The tile's outline at 58% starting utilization, from the trial synthesis
+# of the frozen three-CMAC RTL (18,952 cells, 77.4 x 78.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6061
