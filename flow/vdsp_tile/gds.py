@@ -72,4 +72,8 @@ print(f"GDS: {copied} pin shapes copied to drawn metal, {errors} faults")
 
 if errors:
     sys.exit(1)
-merged.write(output)
+
+# No date in the header, so that the same layout streams to the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(output, save_options)
