@@ -62,7 +62,7 @@ TILE_CORNERS := slow fast
 vdsp_tile: vdsp_tile-shift vdsp_tile-final vdsp_tile-picture
 
 vdsp_tile-clean:
-	rm -rf $(TILE)
+	rm -rf $(TILE) $(TILE_ECO)
 
 vdsp_tile-synth: $(TILE)/synth.v
 $(TILE)/stamps/synth.sum: $(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC) FORCE
@@ -172,7 +172,8 @@ $(TILE_ECO)/final.gds: $(TILE_ECO)/stamps/gds.sum
 	GDS_DEF=$(TILE_ECO)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_tile $(call timed,gds) $(GDS_RUN) flow/vdsp_tile/gds.py 2>&1 | tee $(TILE_ECO)/logs/gds.log
 # Views of the recovered tile, for the top's own recovery
 TILE_ECO_VIEWS := $(TILE_ECO)/views/vdsp_tile.lef $(TILE_ECO)/views/vdsp_tile_ss.lib $(TILE_ECO)/views/vdsp_tile_tt.lib \
-  $(TILE_ECO)/views/vdsp_tile_ff.lib
+  $(TILE_ECO)/views/vdsp_tile_ff.lib $(TILE_ECO)/views/vdsp_tile.v $(TILE_ECO)/views/vdsp_tile.sdc \
+  $(TILE_ECO)/views/vdsp_tile_ss.spef $(TILE_ECO)/views/vdsp_tile_tt.spef $(TILE_ECO)/views/vdsp_tile_ff.spef
 .PHONY: vdsp_tile-eco-views
 vdsp_tile-eco-views: $(TILE_ECO_VIEWS)
 $(TILE_ECO)/stamps/views.sum: $(TILE_ECO)/final.odb flow/vdsp_tile/views.tcl $(TILE_PNR_INPUTS) FORCE
@@ -187,7 +188,7 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/stamps/views.sum
 vdsp_tile-eco-signoff: vdsp_tile-eco
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
-	signoff run signoff/vdsp_tile_eco.toml --out $(SIGNOFF_OUT)/vdsp_tile_eco
+	signoff run signoff/vdsp_tile_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_tile_eco
 
 # From a clean build to the layout, its views and its picture
 vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png
@@ -231,6 +232,7 @@ vdsp_tile-check: $(TILE)/scan.odb $(TILE)/stitch.odb
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --setup flow/vdsp_cluster/setup.tcl \
@@ -284,14 +286,18 @@ ci-selftest: $(TILE)/stitch.odb
 
 # RELEASE SIGN-OFF
 # Every level from a clean build to GDS, its whole sign-off run, and the
-# project's own checks on the routed layouts. Outside CI: it takes about an
-# hour.
+# project's own checks on the routed layouts, then the hand-off set. The
+# recovered levels, which are the accepted design, are judged against the
+# release bars. Outside CI: it takes about two hours.
+SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
+	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE)
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
-	$(MAKE) vdsp_tile-eco-signoff
-	$(MAKE) vdsp_cluster-eco-signoff
+	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release
+	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
-	  check-reset-netlist check-flat-timing check-vt check-vt-eco
+	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
+	$(MAKE) handoff leakage-report

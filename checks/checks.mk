@@ -40,7 +40,7 @@ cluster_chains = $(FLOORPLAN_CHECK) vdsp_cluster $(CHECK_CLUSTER_DEF) --chains -
   --tile-chains "$$($(tile_chains))" $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF) | sed -n 's/^chains //p' | tr ' ' ,
 
 .PHONY: check-scan-tile check-scan-cluster check-reset check-reset-netlist check-flat-timing check-vt \
-  check-vt-leakage check-vt-eco check-selftest
+  check-vt-leakage check-vt-eco check-flat-timing-eco check-selftest
 
 # SCAN SHIFT
 check-scan-tile:
@@ -114,6 +114,13 @@ check-vt-eco:
 	python3 checks/vt_mix.py vdsp_tile/frozen=$(TILE)/final.def vdsp_tile/eco=$(TILE_ECO)/final.def \
 	  vdsp_cluster/frozen=$(CLUSTER)/final.def vdsp_cluster/eco=$(CLUSTER_ECO)/final.def $(CHECK_MACROS) \
 	  --min-rvt 30 --report $(CHECKS)/vt_eco.txt
+
+# Flat timing of the recovered pair: the recovered top with the recovered
+# tile's routed netlist and parasitics in each copy
+check-flat-timing-eco: $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.odb
+	$(MAKE) check-flat-timing CHECKS=$(CHECKS)/eco CHECK_TILE_NETLIST=$(TILE_ECO)/views/vdsp_tile.v \
+	  CHECK_TILE_SPEF=$(TILE_ECO)/views/vdsp_tile_CORNER.spef CHECK_CLUSTER_NETLIST=$(CLUSTER_ECO)/final.v \
+	  CHECK_CLUSTER_SPEF=$(CLUSTER_ECO)/final.spef
 
 # SELF-TEST
 # Each check must fail, and for the planted reason, on a bad copy of its

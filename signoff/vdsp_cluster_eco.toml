@@ -27,3 +27,12 @@ lib = { slow = "build/vdsp_tile_eco/views/vdsp_tile_ss.lib", typical = "build/vd
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.039
+
+# The committed views of the recovered top equal the ones just built
+[[rebuilt]]
+committed = "views/vdsp_cluster/vdsp_cluster.lef"
+built = "build/vdsp_cluster_eco/views/vdsp_cluster.lef"
+
+[[rebuilt]]
+committed = "views/vdsp_cluster/*.lib"
+built = "build/vdsp_cluster_eco/views/*.lib"

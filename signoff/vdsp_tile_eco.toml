@@ -19,3 +19,12 @@ reason = "the leakage recovery swaps cells to RVT by slack and moves no cell or 
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0078
+
+# The committed views of the recovered tile equal the ones just built
+[[rebuilt]]
+committed = "views/vdsp_tile/vdsp_tile.lef"
+built = "build/vdsp_tile_eco/views/vdsp_tile.lef"
+
+[[rebuilt]]
+committed = "views/vdsp_tile/*.lib"
+built = "build/vdsp_tile_eco/views/*.lib"

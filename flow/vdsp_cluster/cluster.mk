@@ -26,7 +26,7 @@ CLUSTER_ENV = CLUSTER_CORNERS="slow fast" TILE_LEF=$(TILE_VIEW_LEF) TILE_LIB_SLO
 vdsp_cluster: vdsp_cluster-shift vdsp_cluster-final
 
 vdsp_cluster-clean:
-	rm -rf $(CLUSTER)
+	rm -rf $(CLUSTER) $(CLUSTER_ECO)
 
 # SYNTHESIS
 # The tile is a black box by its Liberty view and the SRAM by the kit's;
@@ -165,5 +165,5 @@ $(CLUSTER_ECO)/final.gds: $(CLUSTER_ECO)/stamps/gds.sum
 vdsp_cluster-eco-signoff: vdsp_cluster-eco
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
-	signoff run signoff/vdsp_cluster_eco.toml --out $(SIGNOFF_OUT)/vdsp_cluster_eco
+	signoff run signoff/vdsp_cluster_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster_eco
 
