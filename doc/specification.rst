@@ -54,6 +54,9 @@ Clock, reset and modes
 * ``rst_n`` is synchronous and active low. The top registers it once and pipes
   it with the broadcast to every tile (see Reset below).
 
+The clock trees are described under Clocking, and the placement of the tiles,
+SRAMs and pins under Floorplan.
+
 Data packets and buffers
 ------------------------
 
@@ -466,3 +469,305 @@ pass's 48 readout steps after its first flush (one cycle for the group queue
 and four for credits, less the four flush cycles) and 19 for the pipeline,
 input buffer and loaded flag, about 7KP + 76 (664). The bench requires at
 most 7KP + 80 cycles (668).
+
+Floorplan
+---------
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The tile is sized from its own netlist. The floorplan stage adds the area
+that the scan flop swap will add to the cell area of the synthesized netlist
+and divides the sum by the starting utilization of 58%. It cuts that core
+into an even number of 0.27 um rows, as near a square as the rows allow, each
+a whole number of 0.054 um sites long, and puts a 1.08 um margin round it.
+The three-CMAC netlist of run 9 (Trial synthesis) gives:
+
+======================== ================================================
+quantity                 value
+======================== ================================================
+cells after synthesis    18,952, of which 4,240 registers
+cell area                3,012 um2
+scan swap growth         309 um2
+core needed at 58%       5,726 um2
+core                     282 rows of 1,393 sites, 75.222 x 76.14 um
+die                      77.382 x 78.3 um (77.4 x 78.3 um), 6,059 um2
+aspect                   1.012
+======================== ================================================
+
+The requirements allow an aspect of up to 1.25:1. After routing, the cells
+take 3,576 um2 (run 11, Three-CMAC tile to GDS and sign-off), 62% of the
+core.
+
+Every signal pin is on the west edge. In the mirrored columns of the top
+that edge faces east, so every tile's pins face a spine. The 242 pins are
+spread evenly from 1 um above the core's south edge to 1 um below its north
+edge, 0.31 um apart, and alternate between M4 and M6. An M6 pin that would
+meet a supply strap moves to M4. From the south they follow the broadcast:
+
+* ``bc_valid``, ``bc_op[0]`` to ``[35]``, ``bc_data[0]`` to ``[127]``
+* ``res_valid[0]`` and ``[1]``, ``res_data[0]`` to ``[63]``
+* ``rst_n``, ``tile_id[0]`` to ``[3]``
+* ``scan_en``, ``scan_in[0]`` and ``[1]``, ``scan_out[0]`` and ``[1]``
+
+``clk`` is placed in the middle of that list, between ``bc_data[82]`` and
+``bc_data[83]``, about 39.0 um from the south edge.
+
+The power grid has rails under the rows and two layers of straps. The M6
+straps are the tile's supply pins.
+
+======= =========== ========= ================= ==========================
+layer   direction   width     pitch (each net)  use
+======= =========== ========= ================= ==========================
+M1, M2  along rows  0.018 um  0.54 um           cell rails
+M5      vertical    0.12 um   5.4 um            straps, VDD and VSS
+                                                0.072 um apart
+M6      horizontal  0.288 um  5.4 um            straps and supply pins,
+                                                VDD and VSS 0.096 um apart
+======= =========== ========= ================= ==========================
+
+The top's M7 straps cross the tile every 10.8 um for each net, VDD and VSS
+5.4 um apart, and land on the M6 pins. Tap cells, also used as end caps,
+stand 25 um apart in every row.
+
+The tile routes signals on M1 to M6 and its clock on M4 to M6, and leaves M7
+and above to the top. M1 carries only the ways into the cells' pins. Global
+and detailed routes start on M2, because the DRC deck's rule V0.M1.AUX.3
+flagged a router wire on M1 that merged with a cell pin around its V0 (run
+10, Three-CMAC tile to GDS and sign-off). Global routing holds back 25% of
+each layer's tracks. Global placement is timing-driven at a target density
+of 0.70, first without the scan chains and again, incrementally, once they
+are stitched.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is planned around the tile's abstract. Four rows of four tiles stand
+on a south band that holds the SRAMs and the top's control logic. From the
+west the columns are c0, the west spine, c1, a plain channel, c2, the east
+spine and c3. Columns c0 and c2 are mirrored (MY), so that the pin edge of
+every tile faces a spine. Rows are counted from the south.
+
+====== ======== ======== ======== ========
+row    c0 (MY)  c1 (R0)  c2 (MY)  c3 (R0)
+====== ======== ======== ======== ========
+3      13       14       12       15
+2      8        11       9        10
+1      5        6        4        7
+0      0        3        1        2
+====== ======== ======== ======== ========
+
+The west spine holds tiles 0, 3, 5, 6, 8, 11, 13 and 14 and the east spine
+the others, in the result order (see Result order).
+
+The die follows from the tile's outline and the widths below, with a
+2.16 um margin round the core. Column starts are rounded up to the 0.054 um
+site, and row starts to 0.192 um, a common step of the M4 and M6 tracks, so
+that the tile's pins fall on the top's tracks.
+
+=================== ========= ==============================================
+item                size      contents
+=================== ========= ==============================================
+spine (two)         16.2 um   broadcast row registers and result merge,
+                              14 um of rows between the tiles' halos
+plain channel       8.1 um    wires only, no rows
+row gap (three)     8.1 um    wires only, no rows
+south band          70.2 um   SRAM row, sequencer, streams, collector
+core margin         2.16 um   on every side
+=================== ========= ==============================================
+
+* Width: 2 x 2.16 + 4 x 77.382 + 2 x 16.2 + 8.1 = 354.348 um.
+* Height: 2 x 2.16 + 70.2 + 4 x 78.3 + 3 x 8.1 = 412.02 um, plus 0.27 um of
+  track and row rounding, 412.29 um.
+
+The die is therefore 354.3 x 412.3 um, 146,094 um2 (run 13, Three-CMAC top
+to GDS and sign-off). The requirements allow plain channels of at most
+12 um, and the floorplan check passed on the placed top in run 18 (Second
+clean rebuild and sign-off). Tap cells keep a 1.08 um halo beside each macro
+and 4.32 um above and below it (half a channel and one row), so the channels
+get no rows. Row pieces shorter than 8 um are left out.
+
+The eight SRAMs (16.72 x 42.0 um each) stand in one row, centred across the
+die under the plain channel, where the read-data register sits, and centred
+in the height of the band. From the west the pairs are ``ch0``, ``ch1``,
+``smp0`` and ``smp1``, 2.16 um apart. In each pair ``_a`` is mirrored and
+stands west of ``_b``, so that their pin edges face across a 10.8 um logic
+column that holds the address logic and the hold buffers of every SRAM input.
+The row is 4 x (2 x 16.72 + 10.8) + 3 x 2.16 = 183.4 um long.
+
+The 263 stream pins run along the south edge on M5, from 8 um off the
+south-west corner to 8 um off the south-east corner at an even pitch of
+1.29 um, in the order given in the interface specification (Iwakiite-VDSP
+interface, Ports of ``vdsp_cluster``). The 35 clock, reset and scan pins lie
+on the west edge within the band, on M4 at a pitch of 1.95 um from 4.16 um
+above the south edge. From the south they are the pairs ``scan_in[i]``,
+``scan_out[i]`` of chains 0 to 7, then ``rst_n``, ``clk`` and ``scan_en``,
+then the pairs of chains 8 to 15.
+
+Global placement runs at a target density of 0.60. Signals route on M2 to
+M7, with M7 over the tiles and M1 left to pin access as in the tile, and the
+clock on M4 to M7. Global routing holds back 15% of each layer's tracks.
+
+Top power grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= =========== ========= ================= ==============================
+layer   direction   width     pitch (each net)  use
+======= =========== ========= ================= ==============================
+M1, M2  along rows  0.018 um  0.54 um           rails of the band and spines
+M5      vertical    0.12 um   5.4 um            straps, cross the SRAMs' M4
+                                                supply bars
+M6      horizontal  0.288 um  5.4 um            straps
+M7      vertical    0.544 um  10.8 um           over the whole die, onto the
+                                                tiles' M6 pins
+M8      horizontal  1.6 um    5.4 um            mesh
+M9      vertical    1.6 um    5.4 um            mesh and the top's supply pins
+======= =========== ========= ================= ==============================
+
+The spines' M5 and M6 straps stop at the row halo, which leaves a way in to
+the tile pins on M6 that lie in line with a strap. V6 cuts stand 78 nm apart
+for the deck's spacing rule. The SRAMs are the densest load on the die, and
+with M8 and M9 at 10.8 um the drop under them stood above the limit. No
+signal runs above M7, so the mesh was doubled to 5.4 um.
+
+The top lies under an area array of micro-bumps at a 40 um pitch, centred
+on the die in 8 columns and 10 rows (80 bumps). VDD and VSS alternate in a
+checkerboard, with VDD at the south-west bump (37.2, 26.1 um). Each bump's 16 um pad lands
+on the three M9 straps of its rail beneath it, and sign-off feeds each of
+those straps at three points along the pad, 360 source points a rail (run
+13).
+
+The requirements limit the static drop to 1.0% in the tile and 2.0% in the
+top. A tile's cells see the top's drop at the tile's M6 pins plus the tile's
+own, so each level is judged from its own feed points. The tile is fed at
+the crossings of the top's M7 straps over its M6 pins, and the top at the
+bumps.
+
+======= ======= ========= ====================================================
+level   limit   measured  run
+======= ======= ========= ====================================================
+tile    1.0%    0.24%     run 11, Three-CMAC tile to GDS and sign-off
+top     2.0%    1.36%     run 13, and the recovered top in run 17 (Leakage
+                          recovery)
+======= ======= ========= ====================================================
+
+Added, the two come to 1.60%. The top's figure is an estimate, because the
+SRAMs have a typical view only and are taken at 5 mW each.
+
+Clocking
+--------
+
+The cluster has one functional clock, ``clk``, at 1,105.92 MHz (904.2 ps).
+Every register of both levels and every SRAM is on it. Mode ``shift`` runs
+the same clock at 10 ns (100 MHz) for scan shift. Both modes take 27 ps of
+setup and 8 ps of hold uncertainty and derate cells and nets by 5% either
+way. The SRAMs' delays are derated by 10% either way, since their view is
+typical only.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register groups are gated through ``vdsp_clock_gate``, which wraps the
+kit's integrated clock gate (``ICGx1``, RVT). Synthesis adds no gates of its
+own. Every instance drives the gate's test-enable pin from ``scan_en``, so in
+mode ``shift`` every gate is open and every scan flop shifts. Mode ``func``
+holds ``scan_en`` at 0. Mode ``shift`` leaves it free, so its paths into the
+scan flops and the gates' test-enable pins are timed at 10 ns at SS and FF
+(design review, DR-15).
+
+Port budgets and register arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels count their port budgets from the mean clock arrival at their
+own registers, midway between early and late, taken at the register nearest
+that mean. The tile's ports get 65% of the period less the setup uncertainty
+outside the tile (570.18 ps) and keep 35% (307.02 ps) inside, so the two
+sides of a tile boundary add up to the period less uncertainty (design
+review, DR-10). The top's budgets are given in the integration notes
+(Iwakiite-VDSP integration notes, Port timing).
+
+The tile's budgets hold in the cluster only if each tile's port registers
+are clocked with the top's registers. We require the tiles' port registers
+to stand within 30 ps of the mean arrival of the top's registers, the same
+limit that the top's sign-off applies to the top's own port registers.
+Sign-off times the top with each tile as a macro and never sees the tiles'
+registers, so the project's own flat timing check reads both levels'
+netlists and extracted parasitics together at SS, TT and FF and judges this
+limit with setup and hold.
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built after placement by the router's tree builder from
+LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the
+root), on M4 to M6 with its wires estimated on M5 and a skew target of
+30 ps. A gate output that drives more than one load and no tree buffer gets
+one ``BUFx4``, because sign-off fails a gated net without a tree. The port
+budgets are then read again from the registers' mean arrival. Hold repair
+keeps 5 ps in hand, because hold inside the tile reads 4 to 6 ps worse in
+flat timing than in the tile's own.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree runs from ``clk`` to the top's registers, its clock gates
+and the sixteen tiles' clock pins, from the same LVT buffers on M4 to M7
+with the same skew target. Two groups of clock pins are taken off the tree
+builder and hung on taps by the flow:
+
+* SRAM pairs. The builder would put the SRAMs on one tree with the tiles,
+  clocked well apart from the registers. Each pair's clock pins, which face
+  across its logic column, get a ``BUFx12`` of their own on the tap that
+  brings them about 75 ps ahead of the registers within 40 um. The early
+  edge gives the read path time and adds hold to every SRAM input (design
+  review, DR-8).
+* Tiles. The builder balanced each tile on the late end of its view's
+  insertion delay, which left the tiles' port registers up to 71.6 ps ahead
+  of the top's mean at SS (run 6, Top to GDS and sign-off, on the two-CMAC
+  tile). Each tile's clock pin now gets a ``BUFx12`` of its own, on the tap
+  that brings its clock plus the tile's least insertion delay (from the
+  tile's SS view at 30 ps of slew) to the mean arrival of the top's
+  registers. After detailed routing, a tile whose clock plus that delay
+  still stands more than 12 ps ahead gets one ``BUFx4`` more in front of its
+  pin.
+
+Hold is repaired after the tree with 5 ps in hand, on the global routes with
+10 ps and on the extracted routes with 15 ps, each time in both modes.
+
+Measured clocks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - tile insertion delay
+     - 173 ps
+     - run 11, Three-CMAC tile to GDS and sign-off
+   * - tile clock skew
+     - 39.9 ps
+     - run 11
+   * - tile port registers from the tile's mean arrival
+     - 34.7 ps
+     - run 11
+   * - top clock skew
+     - 59 ps
+     - run 13, Three-CMAC top to GDS and sign-off
+   * - top port registers from the top's mean arrival (port skew)
+     - 29.6 ps
+     - run 13
+   * - tiles' port registers from the top's mean arrival
+     - within 26.1 ps
+     - run 13, own flat timing check
+   * - flat setup at SS and hold at FF across both levels
+     - +20.4 ps and +8.3 ps
+     - run 13, own flat timing check
+
+The run records give no insertion delay for the three-CMAC top. The top's
+timing views carry it as the clock-tree path of ``clk``. In run 18 (Second
+clean rebuild and sign-off) the own flat timing check passed at SS, TT and
+FF on the layouts before the leakage recovery, and its figures were not
+recorded. The recovery swaps no cell that drives a clock net and no clock
+gate, so both trees stand as built in the accepted layouts.

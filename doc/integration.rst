@@ -1,0 +1,268 @@
+Iwakiite-VDSP integration notes
+===============================
+
+One Iwakiite-VDSP cluster is a hard macro, ``vdsp_cluster``, of 354.3 x
+412.3 um in ASAP7. It holds sixteen copies of the tile ``vdsp_tile``, eight
+SRAMs in a row in its south band and the descriptor sequencer. It has one
+clock, one synchronous reset, two 128-bit AXI4-Stream ports and sixteen scan
+chains, with every signal pin on the south and west edges, and it takes its
+supply from micro-bumps over its whole area. The behaviour is given in the
+Iwakiite-VDSP specification and the ports in the Iwakiite-VDSP interface.
+
+The accepted layout at each level is the leakage-recovered one. The
+recovery swaps cells to RVT on the routed layout and moves no cell or wire,
+so the outline, pins, grid and clock trees below are those of the layouts it
+started from.
+
+Outline and layers
+------------------
+
+The die is 354.348 x 412.290 um (146,094 um2, run 13, Three-CMAC top to GDS
+and sign-off) and the core lies 2.16 um inside it on every side. Its
+derivation is in the specification (Floorplan, Top floorplan).
+
+======== =====================================================================
+layer    use in the cluster
+======== =====================================================================
+M1       cell pins and rails only, no routed wire
+M2 to M6 signals, and the cluster's and tiles' supply rails and straps
+M7       signals and clock (over the tiles too), supply straps 10.8 um apart
+         for each net
+M8, M9   supply mesh only, 1.6 um straps 5.4 um apart for each net, the M9
+         straps being the supply pins
+V9, Pad  not used
+======== =====================================================================
+
+No signal of the cluster runs above M7, but M8 and M9 carry its supply mesh
+over the whole die, so no layer above M7 is free for chip signals across the
+cluster. Chip wiring passes round it, and the bumps land on its M9 straps.
+
+Pins
+----
+
+All signal pins are on the south and west edges. The north and east edges
+have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placement and order
+   * - south
+     - M5
+     - 263
+     - 1.29 um pitch from 8.0 um to 346.3 um off the west edge. From the
+       west: ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``s_axis_tuser``, ``s_axis_tlast``, then
+       ``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``m_axis_tlast``
+   * - west
+     - M4
+     - 35
+     - 1.95 um pitch from 4.16 um to 70.36 um off the south edge, within the
+       south band. From the south: ``scan_in[i]``, ``scan_out[i]`` for
+       chains 0 to 7, then ``rst_n``, ``clk``, ``scan_en``, then
+       ``scan_in[i]``, ``scan_out[i]`` for chains 8 to 15
+
+``clk`` is the 18th west pin, about 37.3 um off the south edge. The port
+list and the stream protocol are in the interface specification
+(Iwakiite-VDSP interface, Ports of ``vdsp_cluster``).
+
+Supplies and bumps
+------------------
+
+The cluster has one supply, VDD and VSS, with no switched or separate
+domain. Its supply pins are the vertical M9 straps, 1.6 um wide and 5.4 um
+apart for each net. The kit's corners take VDD at 0.63 V (SS), 0.70 V (TT)
+and 0.77 V (FF).
+
+Sign-off judges the drop with an area array of micro-bumps at a 40 um pitch,
+centred on the die in 8 columns and 10 rows (80 bumps). VDD and VSS
+alternate in a checkerboard, with VDD at the south-west bump (37.2,
+26.1 um). Each bump's
+16 um pad lands on the three M9 straps of its rail beneath it. With that
+array the top's static drop is 1.36% against the requirements' 2.0% (run 13,
+and the recovered top in run 17), and a tile's own drop is 0.24% against
+1.0% (run 11, Three-CMAC tile to GDS and sign-off). The top's figure is an
+estimate with the SRAMs at 5 mW each. A chip with another bump array must
+judge the drop again, since the figure holds for this array only.
+
+Clock
+-----
+
+``clk`` enters on the west edge. The constraints take it as driven by a
+``BUFx4`` (RVT). Inside, one tree reaches the top's registers, the SRAM
+pairs about 75 ps early and each tile on a tap of its own set for the
+tile's insertion delay of 173 ps (run 11). That delay is balanced inside the
+cluster and does not concern the chip.
+
+The port budgets below count from the mean clock arrival at the cluster's
+own registers. The chip must therefore clock the registers that meet the
+cluster's ports at that time, which is the arrival at ``clk`` plus the
+cluster's insertion delay. The cluster's Liberty views carry that delay as
+the clock-tree path of ``clk``. The run records give no figure for it on the
+accepted top, so the chip takes it from the views.
+
+Port timing
+-----------
+
+The budgets are the external delays that the chip may use, counted from the
+mean clock arrival at the cluster's registers (taken at the register nearest
+that mean). The cluster keeps the rest of the period less 27 ps of setup
+uncertainty. The same budgets apply in mode ``shift`` against its 10 ns
+period. Inputs are timed with a ``BUFx2`` (RVT) driver and outputs with a
+10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - chip's budget
+     - cluster's share at 904.2 ps
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``m_axis_tready``
+     - in
+     - 360 ps
+     - 517.2 ps
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - out
+     - 400 ps
+     - 477.2 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 450 ps
+     - 427.2 ps
+   * - ``scan_out``
+     - out
+     - 450 ps
+     - 427.2 ps
+
+Every port is also timed with a minimum external delay of 0 ps. The chip's
+inputs must not change before the reference edge, and the chip's capturing
+registers must meet their own hold from the pin on.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low and must be held low for at least
+16 cycles (specification, Reset). It must reach the pin within the budget
+above, so it must come from a register on ``clk``. The cluster registers
+it once at the pin and pipes it to the tiles. ``s_axis_tready`` and ``m_axis_tvalid`` stay low while any part of the
+cluster is in reset. After ``rst_n`` is first sampled high,
+``s_axis_tready`` rises at the fifth edge, so the first input beat can
+transfer at the sixth.
+
+Scan
+----
+
+The cluster is full scan, with 16 chains shifted at 10 ns (100 MHz) in
+mode ``shift``. Chain i runs from ``scan_in[i]`` through a segment of the
+top's flops, tile i's chain 0 and chain 1, and the last flop of the segment
+to ``scan_out[i]``. Each tile chain holds 2,120 flops, half of
+the tile's 4,240 registers (run 9, Trial synthesis). The top's flops are
+split over the 16 segments, which differ by one flop at most. The own scan
+check shifted every chain of both levels' routed netlists in simulation and
+passed in run 18 (Second clean rebuild and sign-off).
+
+* The kit's scan flop has only an inverted output, so the data inverts at
+  each flop along a chain.
+* ``scan_out`` is defined in mode ``shift`` only.
+* ``scan_en`` also opens every clock gate through its test-enable pin.
+* ``scan_en`` is held at 0 in mode ``func`` and is timed only at the 10 ns
+  shift period, with the 450 ps budget. A capture that switches ``scan_en``
+  within a 904.2 ps cycle is not timed.
+
+SRAM macro
+----------
+
+The eight SRAMs are the kit's ``fakeram_256x64``, 256 words of 64 bits,
+16.72 x 42.0 um, with their pins and supply bars on M4. They sit inside the
+cluster and reach none of its pins. The kit's model of this macro limits
+what the cluster's figures mean:
+
+* It has a typical timing view only, which every corner reads. The
+  constraints derate its delays by 10% either way at every corner, so
+  timing into and out of the SRAMs at SS and FF is an estimate. Hold into
+  them at FF is the tightest of these. The SRAM clocks stand about 75 ps
+  ahead of the nearby registers and every SRAM input has room for hold
+  buffers, but the true FF hold of the macro has not been timed. The top's
+  worst hold at FF is +4.9 ps (runs 13 and 17).
+* It has no layout in the kit, so the cluster's GDS holds each SRAM as an
+  empty cell of that name. Chip integration must merge the real SRAM layout,
+  and the cluster's DRC ran on a GDS with the SRAMs empty.
+* Its power is taken as 5 mW a macro in the top's power and drop figures.
+
+Views and corners
+-----------------
+
+The corners are the kit's SS, TT and FF. Setup is judged at SS, hold at FF
+(and at SS in the top), and TT serves the views and power. The modes are
+``func`` (904.2 ps) and ``shift`` (10 ns).
+
+``make handoff`` builds the views of both recovered levels, the tile's into
+``build/handoff/vdsp_tile/`` and the cluster's into
+``build/handoff/vdsp_cluster/``:
+
+======== ======================= ============================================
+view     corners or modes        notes
+======== ======================= ============================================
+GDS      one file                the cluster's holds the tiles' layout and
+                                 empty SRAM cells
+LEF      one file                abstract
+Liberty  SS, TT, FF              carries the clock-tree path of ``clk``
+netlist  one file                routed, with the level's scan chains
+SPEF     SS, TT, FF              one extraction, since the kit has one set
+                                 of extraction rules
+SDC      ``func``, ``shift``     the constraints as sign-off reads them on
+                                 the recovered layout
+======== ======================= ============================================
+
+``build/handoff/manifest.tsv`` lists every file with its size, its SHA-256,
+the commit and the run it came from. The LEF and Liberty of both levels are
+also committed under ``views/vdsp_tile/`` and ``views/vdsp_cluster/``. They
+are generated files, and sign-off compares them with those rebuilt from the
+layouts. No run in the run table has built the hand-off set yet.
+
+================================ ==============================================
+target                           builds
+================================ ==============================================
+``make vdsp_tile-final``         the tile to GDS and views
+                                 (``build/vdsp_tile``)
+``make vdsp_tile-eco``           the recovered tile (``build/vdsp_tile_eco``)
+``make vdsp_tile-eco-views``     the recovered tile's LEF and Liberty
+``make vdsp_cluster-final``      the cluster to GDS and views
+                                 (``build/vdsp_cluster``)
+``make vdsp_cluster-eco``        the recovered cluster
+                                 (``build/vdsp_cluster_eco``)
+``make vdsp_cluster-eco-views``  the recovered cluster's views
+``make handoff``                 the hand-off set in ``build/handoff``
+``make signoff``                 both levels and both recoveries from a clean
+                                 build, with sign-off and the own checks
+                                 (116 minutes in run 18)
+================================ ==============================================
+
+Known limits
+------------
+
+* The DRC deck samples windows of the die, 36 of 64 in the tile (run 11)
+  and 303 of 1,512 in the cluster (run 13). A marker in a window that was
+  not sampled would not be seen.
+* The SRAMs' typical-only view makes the cluster's hold into them, its power
+  and its drop estimates (see SRAM macro).
+* One control mutant survives in the sequencer (``first_slot`` held at 0
+  after a descriptor's first cycle). Its extra products land in accumulators
+  that are cleared before any value is kept, so no port shows it. This is
+  argued, not proved (run 13).
+* The matched-filter rate has 4 cycles of margin. The bench run ``mf_rate``
+  measured 664 cycles against the specification's 668 for K = 42 and P = 2
+  (run 13).
+* The broadcast timing and Gram keep-count checks are RTL assertions, which
+  do not run in the mutant simulations, so they do not count toward the
+  mutant score.
+* The own flat timing check has run on the layouts before the leakage
+  recovery (run 18). Each recovered level has passed its own sign-off (runs
+  16 and 17), but the flat check has not been run on the recovered pair.
