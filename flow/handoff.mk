@@ -109,3 +109,13 @@ leakage-report: $(TILE)/final.odb $(TILE_ECO)/final.odb $(CLUSTER)/final.odb $(C
 # Sign-off of each recovered level compares the committed views with these
 vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS)
 vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS)
+
+# PICTURES OF THE RECOVERED LEVELS
+.PHONY: pictures-eco
+pictures-eco: $(TILE_ECO)/final.png $(CLUSTER_ECO)/final.png
+$(TILE_ECO)/final.png: $(TILE_ECO)/final.odb flow/vdsp_tile/picture.tcl
+	PICTURE_DEF=$(TILE_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
+	$(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE_ECO)/logs/picture_final.log
+$(CLUSTER_ECO)/final.png: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/vdsp_cluster/picture.tcl
+	PICTURE_DEF=$(CLUSTER_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
+	$(PICTURE_RUN) flow/vdsp_cluster/picture.tcl 2>&1 | tee $(CLUSTER_ECO)/logs/picture_final.log
