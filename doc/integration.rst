@@ -102,8 +102,19 @@ The port budgets below count from the mean clock arrival at the cluster's
 own registers. The chip must therefore clock the registers that meet the
 cluster's ports at that time, which is the arrival at ``clk`` plus the
 cluster's insertion delay. The cluster's Liberty views carry that delay as
-the clock-tree path of ``clk``. The run records give no figure for it on the
-accepted top, so the chip takes it from the views.
+the clock-tree path of ``clk``. The own flat timing check of the recovered
+pair (run 20, Release 1.0) gives the mean arrival at the top's registers.
+
+======= ======================== ==================================
+corner  clock-tree path of clk   mean arrival at the top's registers
+======= ======================== ==================================
+SS      397 to 568 ps            526 ps
+TT      299 to 428 ps            388 ps
+FF      242 to 348 ps            310 ps
+======= ======================== ==================================
+
+The clock-tree paths are the views' rising-edge figures at a clock slew of
+0 ps, shortest and longest over the cluster's registers and macros.
 
 Port timing
 -----------
@@ -196,6 +207,30 @@ what the cluster's figures mean:
   and the cluster's DRC ran on a GDS with the SRAMs empty.
 * Its power is taken as 5 mW a macro in the top's power and drop figures.
 
+Power and leakage
+-----------------
+
+Sign-off gives the recovered cluster 174.81 mW at TT over the bench's
+sustained workload, with each SRAM at 5 mW (run 17, Leakage recovery).
+Leakage at hot idle is reported by ``make leakage-report`` from the
+router's power engine with no clock and no switching, at SS (0.63 V,
+100 C, the kit's only hot corner) and at TT (run 20, Release 1.0).
+
+=============================== ============== ==============
+term (mW)                       hot idle       TT 25 C
+=============================== ============== ==============
+the top's own cells             0.057          0.005
+16 tiles                        0.891          0.078
+8 SRAMs, typical view           1.031          1.031
+cluster                         1.980          1.114
+=============================== ============== ==============
+
+* The tiles' Liberty views carry no leakage, so sign-off's leakage figure
+  for the top counts its own cells and the SRAMs only. The report counts
+  each tile from the tile's own report instead.
+* The SRAM has a typical view only, so its term is its leakage at 25 C at
+  every corner. Its leakage at 100 C is not in the view and will be higher.
+
 Views and corners
 -----------------
 
@@ -263,6 +298,8 @@ Known limits
 * The broadcast timing and Gram keep-count checks are RTL assertions, which
   do not run in the mutant simulations, so they do not count toward the
   mutant score.
-* The own flat timing check has run on the layouts before the leakage
-  recovery (run 18). Each recovered level has passed its own sign-off (runs
-  16 and 17), but the flat check has not been run on the recovered pair.
+* Flat setup across the recovered pair is +4.9 ps at SS (+20.4 ps before
+  the recovery), with hold +8.3 ps at FF (run 20). The worst path lies
+  inside a tile (``u_tile_12``, from ``op[16]`` to a CMAC register). There
+  its clock comes through the top's tree, and the path reads 7.9 ps worse
+  than in the recovered tile's own sign-off (+12.8 ps).
