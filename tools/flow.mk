@@ -39,3 +39,17 @@ GDS_RUN = $(PYTHON_EXE)
 # FLOW_CHECK FIGURES.. -- LOGS.. fails on a check that is missing or not 0
 # in a stage's figures, and on a constraint that matched nothing in a log.
 FLOW_CHECK = tools/check_flow.sh
+
+# MUTANT PROOFS
+# A mutant of the top, given as a patch, against the frozen RTL: eqcheck
+# from reset with free registers, in both directions. Exit 0 proves the
+# mutant equal at the ports, 1 shows a difference, 2 leaves it open.
+# first_slot_hold is the sequencer's surviving mutant; first_slot_start
+# changes the ports and must exit 1. Each takes 7 to 35 minutes and about
+# 17 GB, and neither runs in CI or make signoff.
+MUTANT_PROOFS := $(patsubst tools/mutants/%.patch,vdsp_cluster-mutant-%,$(wildcard tools/mutants/*.patch))
+.PHONY: $(MUTANT_PROOFS)
+$(MUTANT_PROOFS): vdsp_cluster-mutant-%: tools/mutants/%.patch
+	SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB)" SYNTH_LEFS="$(SYNTH_LEFS) $(SRAM_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC="$(CLUSTER_FUNC_SDC)" \
+	tools/mutant_equiv.sh vdsp_cluster $< build/mutants/$* -- $(TILE_RTL) $(CLUSTER_RTL)
