@@ -260,7 +260,9 @@ SDC      ``func``, ``shift``     the constraints as sign-off reads them on
 the commit and the run it came from. The LEF and Liberty of both levels are
 also committed under ``views/vdsp_tile/`` and ``views/vdsp_cluster/``. They
 are generated files, and sign-off compares them with those rebuilt from the
-layouts. No run in the run table has built the hand-off set yet.
+layouts. A rebuild from the same commit gives the same files byte for
+byte (run 21, Release 1.0), and the SPEF files of each level differ only
+in the order of their coupling capacitances.
 
 ================================ ==============================================
 target                           builds
@@ -290,8 +292,9 @@ Known limits
   and its drop estimates (see SRAM macro).
 * One control mutant survives in the sequencer (``first_slot`` held at 0
   after a descriptor's first cycle). Its extra products land in accumulators
-  that are cleared before any value is kept, so no port shows it. This is
-  argued, not proved (run 13).
+  that are cleared before any value is kept, so no port shows it. A
+  sequential proof from reset with the equivalence tool ran out of its
+  budget undecided, so the survivor is argued, not proved (run 13, run 20).
 * The matched-filter rate has 4 cycles of margin. The bench run ``mf_rate``
   measured 664 cycles against the specification's 668 for K = 42 and P = 2
   (run 13).

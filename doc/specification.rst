@@ -765,9 +765,9 @@ Measured clocks
      - +20.4 ps and +8.3 ps
      - run 13, own flat timing check
 
-The run records give no insertion delay for the three-CMAC top. The top's
-timing views carry it as the clock-tree path of ``clk``. In run 18 (Second
-clean rebuild and sign-off) the own flat timing check passed at SS, TT and
-FF on the layouts before the leakage recovery, and its figures were not
-recorded. The recovery swaps no cell that drives a clock net and no clock
-gate, so both trees stand as built in the accepted layouts.
+The recovery swaps no cell that drives a clock net and no clock gate, so
+both trees stand as built in the accepted layouts. On the recovered pair
+(run 21, Release 1.0) the top's clock reaches its registers 536.5 ps after
+``clk`` at SS in its sign-off, and the own flat timing check gives setup
++4.9 ps at SS and hold +8.3 ps at FF, with the tiles' port registers within
+26.1 ps of the top's mean (526.1 ps at SS).

@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-18 are on that RTL, and a later RTL change needs a reason from a report, a
+21 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -210,3 +210,33 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,740
      - Second clean rebuild and sign-off
+   * - 19
+     - tile
+     - density 0.70, 0.60 and 0.59 to GDS, timing sign-off (0.70 kept)
+     - +15.5 / +21.1 / +8.9
+     - 0
+     - +8.3 / +6.4 / +8.5
+     - 0
+     - 0
+     - 3,576 at 0.70
+     - Tile placement density
+   * - 20
+     - both
+     - recovered levels at the release bars (both PASS), leakage report, flat timing of the recovered pair, mutant proof (undecided)
+     - +12.8 / +19.3
+     - 0
+     - +8.5 / +4.9
+     - 0
+     - 0
+     - 3,576 / 3,740
+     - Release 1.0
+   * - 21
+     - both
+     - make signoff at the release commit, clean rebuild (all four PASS, recoveries at the release bars), hand-off set
+     - +15.5 / +86.4 / +12.8 / +19.3
+     - 0
+     - +8.3 / +4.9 / +8.5 / +4.9
+     - 0
+     - 0
+     - 3,576 / 3,740
+     - Release 1.0

@@ -8,58 +8,109 @@ complex MACs each, placed in the top level `vdsp_cluster`, which also holds
 eight 256x64 SRAMs, a 128-bit AXI4-Stream input and output, and the
 descriptor sequencer.
 
-![Routed top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_final.png)
+![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-Both levels are signed off at their targets. `vdsp_tile` and `vdsp_cluster`
-each give SIGNOFF PASS in whole sign-off runs with their figures recorded in
-`runs/signoff.csv`. The leakage recovery has run on the frozen databases of
-both levels, and the recovered tile and top give SIGNOFF PASS as well
-(top: setup +19.3 ps, hold +4.9 ps, drop 1.36%). The last `make signoff`
-(run 18) rebuilt everything from a clean build and ended with all four
-SIGNOFF PASS, `record` included, and every own check passing on the routed
-layouts.
+## Release 1.0
+
+Release 1.0 is commit `d229158`, on the RTL frozen at `7dd673c`. The
+accepted design at each level is its leakage-recovered layout: the routed
+tile and top with cells swapped to RVT by slack, every place and wire kept.
+`make signoff` from a clean build at the release commit (run 21, 54
+minutes) rebuilt both levels and both recoveries, gave SIGNOFF PASS for
+`vdsp_tile` and `vdsp_cluster`, and SIGNOFF PASS at the release bars
+(`--release`, nothing open) for `vdsp_tile_eco` and `vdsp_cluster_eco`. Every
+own check passed, the flat timing of the recovered pair included, and the
+hand-off set was built with its manifest. No item is pending.
+
+Closed in this release: the floorplan and clocking chapters of the
+specification, the integration notes, the hand-off views of the recovered
+levels (LEF and Liberty committed and compared by sign-off), leakage at hot
+idle for each level with the top's breakdown, one common sign-off
+configuration for each level's base and recovery runs, and a comparison of
+the tile's placement density (0.70 kept). What stays open is listed under
+Open items. The history of the work is in `runs/`.
 
 ## Targets and results
 
-The RTL is frozen at commit `7dd673c`. Figures come from the runs named,
-recorded in `runs/` (run table and records). Slack is in mode `func` with 5%
-derate and 27 ps setup uncertainty, with extracted parasitics at sign-off.
-The SRAMs have a typical view only, so figures that rest on them (the top's
-hold into the SRAMs, its power and drop) are estimates.
+Figures are of the recovered design unless the row says otherwise, from the
+runs named in `runs/runs.rst`. Slack is in mode `func` with 5% derate and
+27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
+view only, so figures that rest on them (the top's hold into the SRAMs, its
+power, drop and leakage) are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +15.5 ps, top +86.4 ps | Three-CMAC tile to GDS and sign-off, Three-CMAC top to GDS and sign-off |
-| hold at SS and FF | met | tile +28.7 / +8.3 ps, top +24.3 / +4.9 ps | same |
-| complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | Trial synthesis |
-| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload` |
-| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles, 27.4 MACs a cycle at K = 64 | bench run `mf_rate` |
-| tile starting utilization | 58% | 58.0% | Trial synthesis, own floorplan check |
-| tile aspect | 1:1 to 1.25:1 | 1.012 (77.4 x 78.3 um) | own floorplan check |
-| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check |
-| static IR drop | 1.0% tile, 2.0% top, SRAM at 5 mW | tile 0.24%, top 1.36% (an estimate, with the SRAMs at 5 mW) | Three-CMAC tile to GDS and sign-off, Three-CMAC top to GDS and sign-off |
-| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check |
-| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 96.6% (91.0% before) | Leakage recovery, own Vt check |
-| scan | full scan, 100 MHz shift | 2 chains a tile (2,120 flops each), 16 at the top (4,622 to 4,623), flushed in simulation | own scan check |
-| flat timing across the levels | met, port registers within 30 ps | setup +20.4 ps at SS, hold +8.3 ps at FF; tile port registers within 26.1 ps of the top's mean | own flat timing check |
-| coverage | 90% of lines and branches | 100% of lines and 99.1% of branches; mutants 100% of all and 95% in control logic | Three-CMAC top to GDS and sign-off |
-| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis, about 318,000 in all | Trial synthesis, Three-CMAC top to GDS and sign-off |
+| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +19.3 ps | 21 |
+| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +27.8 / +4.9 ps | 21 |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +8.3 ps at FF, within 26.1 ps | 20, 21 (own check) |
+| complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 9 |
+| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 21 |
+| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 21 |
+| tile starting utilization | 58% | 58.0% | 9, own floorplan check |
+| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 21 |
+| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 21 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 21 |
+| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 21 |
+| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 96.6% (91.0% before) | own Vt check, 21 |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.425 to 1.980 mW | 20, 21, leakage report |
+| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 20, 21, leakage report |
+| power over the workload at TT | reported | tile 6.27 mW, top 174.81 mW (SRAMs at 5 mW) | 21 |
+| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 21 |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 21 |
+| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 9, 13 |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
-CMACs (design review DR-17).
+CMACs (design review DR-17). The tile's timing views carry no leakage, so
+sign-off's leakage figure for the top leaves the tiles out; the leakage
+report counts each tile from the tile's own report, and the SRAMs at their
+typical view at every corner (1.031 mW of the top's 1.980 mW at hot idle).
+
+## Hand-off
+
+`make handoff` builds the hand-off set of both recovered levels into
+`build/handoff/`, with `manifest.tsv` giving each file's size, SHA-256, the
+commit and the sign-off run that judged its layout:
+
+| view | tile | top |
+|---|---|---|
+| GDS | `vdsp_tile.gds` | `vdsp_cluster.gds` (tiles merged, SRAMs as empty cells) |
+| LEF | `vdsp_tile.lef` | `vdsp_cluster.lef` |
+| Liberty | SS, TT, FF | SS, TT, FF |
+| netlist | `vdsp_tile.v` | `vdsp_cluster.v` |
+| SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
+| SDC | `func`, `shift` | `func`, `shift` |
+
+The LEF and Liberty of both levels are also committed in `views/` (generated
+by `make views-update`), and the recovered levels' sign-off compares them
+with the rebuilt ones. The set of run 21 is byte for byte the one built in
+run 20 from another build folder, the GDS included, since the stream has no
+date in its header. `runs/reports/handoff_manifest.tsv` is run 21's
+manifest.
+
+The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
+clock and connect one cluster.
 
 ## Open items
 
-- The top's recovery saves little: its own cells were 91% RVT before it,
-  and most of its leakage lies in the SRAMs and tiles (1.039 to 1.037 mW at
-  TT in its recorded run). The tile's recovery cut its leakage from 0.0098 to
-  0.0061 mW.
-- One control mutant survives in the sequencer (`first_slot` held at 0 after
-  a descriptor's first cycle). Its extra products fall into accumulators
-  that are cleared before any keep, so no port shows it; this is argued, not
-  proved. The two-CMAC design's survivors were shown equivalent outside the
-  repository; those proofs are not here and count as argued.
+- The sequencer's surviving control mutant (`first_slot` held at 0 after a
+  descriptor's first cycle) is argued equivalent, not proved. Its extra
+  products fall into accumulators that are cleared before any keep. A proof
+  from reset on the flat cluster with the equivalence tool ended undecided
+  in both directions after about 29 minutes each (run 20, and Tools of the
+  flow, Mutant proofs).
+- Flat setup across the recovered pair is +4.9 ps at SS, against +20.4 ps
+  before the recovery. The worst path lies inside a tile, whose own
+  sign-off reads it at +12.8 ps.
+- The SRAMs have a typical view only: the top's hold into them (+4.9 ps at
+  FF), its power, its drop and the SRAMs' leakage at hot idle are
+  estimates. The top's GDS holds the SRAMs as empty cells.
+- The tile's timing views carry no leakage, so sign-off's leakage figure for
+  the top (1.037 mW at TT) counts its own cells and SRAMs only. The leakage
+  report counts the tiles from their own report.
+- The top's recovery saves little at the top itself (own cells 91.0% RVT
+  before it); at hot idle its leakage lies in the SRAMs (1.031 mW, typical
+  view) and the tiles (0.891 mW after their recovery).
 - The bench's matched-filter rate run has 4 cycles to spare (664 against
   668).
 - The DRC deck samples windows of the die (36 of 64 in the tile, 303 of
@@ -69,24 +120,23 @@ CMACs (design review DR-17).
   toward the mutant score.
 - The locked planned sizes (52,000 cells a tile, 32,000 of the top) are
   twice the requirements' estimates; nothing fails under them.
-- The first `make signoff` (run 15) left the recovered tile OPEN on
-  `record` alone, since it had no recorded row yet, and did not include the
-  top's recovery. The second (run 18, 116 minutes) included both and ended
-  with every level SIGNOFF PASS.
+- The kit has one set of extraction rules, so each level's SPEF is one
+  extraction at every corner.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification with floorplan and clocking, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking cluster testbench, tile testbench, simulation models of the SRAM and clock gate |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tests/` | case generator and generated cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, placement, scan, clock, routing, GDS and leakage-recovery scripts by level |
+| `flow/` | floorplan, placement, scan, clock, routing, GDS, leakage-recovery, hand-off and leakage-report scripts |
+| `views/` | committed LEF and Liberty of the recovered levels (generated) |
 | `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing, Vt mix |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
+| `signoff/`, `designs/` | sign-off configurations (a common part for each level), locked limits, open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | run table, run records, pictures and report excerpts |
 
@@ -101,13 +151,15 @@ which runs the model's tests, the testbench with coverage and mutants on
 the RTL (the tile's bench beside the cluster's), the tile's flow through
 placement and scan stitching with its checks, the equivalence proof of that
 netlist (guided by synthesis's inner stages), and the early sign-off of both
-levels, for which the tile is routed to its hand-off views. It took 11 min
-38 s in a clean clone at commit `454f875` on an otherwise idle machine
-(17 min beside a sign-off run); the cluster's mutants are its longest part.
-`make vdsp_tile-final` and `make vdsp_cluster-final` build a
-level to GDS and hand-off views, and `make vdsp_tile-eco` and
-`make vdsp_cluster-eco` run the leakage recovery on a frozen layout.
-`make signoff` rebuilds both levels and both recoveries from a clean build
-and runs their sign-off and the project's own checks (outside CI). `make vdsp_tile-feeds` and
-`make vdsp_cluster-bumps` rewrite the sign-off configurations' supply
-sources after an outline changes.
+levels, for which the tile is routed to its hand-off views. It took 10 min
+42 s in a clean clone at commit `c451ff7`, beside a whole sign-off run of
+the recovered top; the cluster's mutants are its longest part.
+
+`make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
+and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
+recovery on a frozen layout, `make handoff` builds the hand-off set and
+`make leakage-report` the leakage of each level before and after its
+recovery. `make signoff` does all of it from a clean build, with every
+sign-off run and the project's own checks (outside CI). `make
+vdsp_tile-feeds` and `make vdsp_cluster-bumps` rewrite the sign-off
+configurations' supply sources after an outline changes.
