@@ -293,7 +293,7 @@ SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
-	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE)
+	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE) build/views
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
 	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release

@@ -22,14 +22,24 @@ $(CLUSTER_ECO_VIEWS) &: $(CLUSTER_ECO)/stamps/views.sum
 # The abstracts and timing views of both recovered levels are kept in
 # views/, and sign-off compares them with the ones just built. Rewrite them
 # after a change that moves either layout, and commit the result.
+# The kept views leave out the first line's stamp of the tool that wrote
+# them, in build/views as in views/.
 COMMITTED_VIEWS := vdsp_tile/vdsp_tile.lef vdsp_tile/vdsp_tile_ss.lib vdsp_tile/vdsp_tile_tt.lib vdsp_tile/vdsp_tile_ff.lib \
   vdsp_cluster/vdsp_cluster.lef vdsp_cluster/vdsp_cluster_ss.lib vdsp_cluster/vdsp_cluster_tt.lib \
   vdsp_cluster/vdsp_cluster_ff.lib
+KEPT_VIEWS := $(addprefix build/views/,$(COMMITTED_VIEWS))
+build/views/vdsp_tile/%: $(TILE_ECO)/views/%
+	@mkdir -p $(@D)
+	sed '1{/generated-by/d}' $< > $@
+build/views/vdsp_cluster/%: $(CLUSTER_ECO)/views/%
+	@mkdir -p $(@D)
+	sed '1{/generated-by/d}' $< > $@
+
 .PHONY: views-update
-views-update: $(TILE_ECO_VIEWS) $(CLUSTER_ECO_VIEWS)
+views-update: $(KEPT_VIEWS)
 	for view in $(COMMITTED_VIEWS); do \
 	  mkdir -p views/$$(dirname $$view); \
-	  cp build/$$(dirname $$view)_eco/views/$$(basename $$view) views/$$view; \
+	  cp build/views/$$view views/$$view; \
 	done
 
 # HAND-OFF
@@ -38,14 +48,14 @@ views-update: $(TILE_ECO_VIEWS) $(CLUSTER_ECO_VIEWS)
 # that judged the layout. The kit has one set of extraction rules, so the
 # top's three SPEF files hold the same extraction.
 HANDOFF := build/handoff
-HANDOFF_TILE = vdsp_tile=$(TILE_ECO)/final.gds:vdsp_tile.gds vdsp_tile=$(TILE_ECO)/views/vdsp_tile.lef:vdsp_tile.lef \
-  $(foreach corner,ss tt ff,vdsp_tile=$(TILE_ECO)/views/vdsp_tile_$(corner).lib:vdsp_tile_$(corner).lib \
+HANDOFF_TILE = vdsp_tile=$(TILE_ECO)/final.gds:vdsp_tile.gds vdsp_tile=build/views/vdsp_tile/vdsp_tile.lef:vdsp_tile.lef \
+  $(foreach corner,ss tt ff,vdsp_tile=build/views/vdsp_tile/vdsp_tile_$(corner).lib:vdsp_tile_$(corner).lib \
     vdsp_tile=$(TILE_ECO)/views/vdsp_tile_$(corner).spef:vdsp_tile_$(corner).spef) \
   vdsp_tile=$(TILE_ECO)/views/vdsp_tile.v:vdsp_tile.v \
   $(foreach mode,func shift,vdsp_tile=$(TILE_ECO)/modes/vdsp_tile_$(mode).sdc:vdsp_tile_$(mode).sdc)
 HANDOFF_CLUSTER = vdsp_cluster=$(CLUSTER_ECO)/final.gds:vdsp_cluster.gds \
-  vdsp_cluster=$(CLUSTER_ECO)/views/vdsp_cluster.lef:vdsp_cluster.lef \
-  $(foreach corner,ss tt ff,vdsp_cluster=$(CLUSTER_ECO)/views/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
+  vdsp_cluster=build/views/vdsp_cluster/vdsp_cluster.lef:vdsp_cluster.lef \
+  $(foreach corner,ss tt ff,vdsp_cluster=build/views/vdsp_cluster/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
     vdsp_cluster=$(CLUSTER_ECO)/final.spef:vdsp_cluster_$(corner).spef) \
   vdsp_cluster=$(CLUSTER_ECO)/views/vdsp_cluster.v:vdsp_cluster.v \
   $(foreach mode,func shift,vdsp_cluster=$(CLUSTER_ECO)/modes/vdsp_cluster_$(mode).sdc:vdsp_cluster_$(mode).sdc)
@@ -65,14 +75,14 @@ handoff-modes: $(TILE_ECO)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	done > $(CLUSTER_ECO)/logs/modes.log 2>&1
 
 .PHONY: handoff
-handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO_VIEWS) handoff-modes
+handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO_VIEWS) $(KEPT_VIEWS) handoff-modes
 	rm -rf $(HANDOFF)
 	python3 flow/common/handoff.py --out $(HANDOFF) \
 	  --level vdsp_tile $(TILE_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_tile_eco \
 	  --level vdsp_cluster $(CLUSTER_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_cluster_eco \
 	  $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	for view in $(COMMITTED_VIEWS); do \
-	  cmp -s views/$$view build/$$(dirname $$view)_eco/views/$$(basename $$view) \
+	  cmp -s views/$$view build/views/$$view \
 	    && echo "same as committed: $$view" || echo "differs from committed: $$view"; \
 	done | tee $(HANDOFF)/committed_views.txt
 
@@ -107,8 +117,8 @@ leakage-report: $(TILE)/final.odb $(TILE_ECO)/final.odb $(CLUSTER)/final.odb $(C
 	done
 
 # Sign-off of each recovered level compares the committed views with these
-vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS)
-vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS)
+vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS) $(filter build/views/vdsp_tile/%,$(KEPT_VIEWS))
+vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS) $(filter build/views/vdsp_cluster/%,$(KEPT_VIEWS))
 
 # PICTURES OF THE RECOVERED LEVELS
 .PHONY: pictures-eco

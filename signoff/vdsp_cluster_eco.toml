@@ -31,8 +31,8 @@ max = 1.039
 # The committed views of the recovered top equal the ones just built
 [[rebuilt]]
 committed = "views/vdsp_cluster/vdsp_cluster.lef"
-built = "build/vdsp_cluster_eco/views/vdsp_cluster.lef"
+built = "build/views/vdsp_cluster/vdsp_cluster.lef"
 
 [[rebuilt]]
 committed = "views/vdsp_cluster/*.lib"
-built = "build/vdsp_cluster_eco/views/*.lib"
+built = "build/views/vdsp_cluster/*.lib"

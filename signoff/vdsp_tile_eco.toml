@@ -23,8 +23,8 @@ max = 0.0078
 # The committed views of the recovered tile equal the ones just built
 [[rebuilt]]
 committed = "views/vdsp_tile/vdsp_tile.lef"
-built = "build/vdsp_tile_eco/views/vdsp_tile.lef"
+built = "build/views/vdsp_tile/vdsp_tile.lef"
 
 [[rebuilt]]
 committed = "views/vdsp_tile/*.lib"
-built = "build/vdsp_tile_eco/views/*.lib"
+built = "build/views/vdsp_tile/*.lib"

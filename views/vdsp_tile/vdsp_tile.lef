@@ -1,4 +1,3 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
