@@ -261,7 +261,7 @@ the commit and the run it came from. The LEF and Liberty of both levels are
 also committed under ``views/vdsp_tile/`` and ``views/vdsp_cluster/``. They
 are generated files, and sign-off compares them with those rebuilt from the
 layouts. A rebuild from the same commit gives the same files byte for
-byte (run 21, Release 1.0), and the SPEF files of each level differ only
+byte (run 22, Release 1.0), and the SPEF files of each level differ only
 in the order of their coupling capacitances.
 
 ================================ ==============================================

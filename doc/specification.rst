@@ -767,7 +767,7 @@ Measured clocks
 
 The recovery swaps no cell that drives a clock net and no clock gate, so
 both trees stand as built in the accepted layouts. On the recovered pair
-(run 21, Release 1.0) the top's clock reaches its registers 536.5 ps after
+(run 22, Release 1.0) the top's clock reaches its registers 536.5 ps after
 ``clk`` at SS in its sign-off, and the own flat timing check gives setup
 +4.9 ps at SS and hold +8.3 ps at FF, with the tiles' port registers within
 26.1 ps of the top's mean (526.1 ps at SS).

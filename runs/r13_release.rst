@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``d229158`` (RTL ``7dd673c``). The accepted design at
+Release 1.0 is commit ``76e96b3`` (RTL ``7dd673c``). The accepted design at
 each level is the leakage-recovered layout, so the hand-off views, the
 leakage report and the release bars are all taken on the recovered tile
 and top.
@@ -42,14 +42,18 @@ cross proofs ended undecided (exit 2 after 1,745 s and 1,706 s of a
 ``first_slot_start``, which changes the ports, ended with exit 1 in both
 directions. The survivor stays argued, not proved.
 
-Clean rebuild at the release commit (run 21)
---------------------------------------------
+Clean rebuilds (runs 21 and 22)
+-------------------------------
 
-``make signoff`` ran in a fresh checkout of ``d229158`` with an empty build
-folder and took 3,251 s (54 minutes). It rebuilt both levels and both
-recoveries, ran the four whole sign-off runs (the recoveries with
+``make signoff`` ran in a fresh checkout with an empty build folder, first
+at ``d229158`` (run 21, 3,251 s) and then at the release commit
+``76e96b3`` (run 22, 3,087 s, 51 minutes). Both rebuilt both levels and
+both recoveries, ran the four whole sign-off runs (the recoveries with
 ``--release``), every own check, the hand-off set, the leakage report and
-the pictures, and ended with exit status 0.
+the pictures, and ended with exit status 0. Between the two, the committed
+LEF and Liberty lost their first line, the stamp of the tool that wrote
+them, and sign-off now compares them with stamp-free copies in
+``build/views``. Run 22's output:
 
 .. code-block:: text
 
@@ -63,10 +67,11 @@ the pictures, and ended with exit status 0.
    reset xcheck: PASS          (RTL, then netlists)
    flat timing of stage final: PASS   (frozen pair, then recovered pair)
    vt mix: PASS
-   handoff: 22 files in build/handoff, commit d229158e8ba8
+   handoff: 22 files in build/handoff, commit 76e96b3e559c
    handoff: vdsp_tile: build/signoff/vdsp_tile_eco PASS
    handoff: vdsp_cluster: build/signoff/vdsp_cluster_eco PASS
-   make signoff exit 0 after 3251 s
+   same as committed: (all eight LEF and Liberty views)
+   make signoff exit 0 after 3087 s
 
 =============================== ============= ============= ============== ==============
 figure                          tile          top           tile recovered top recovered
@@ -84,11 +89,12 @@ the tiles' port registers within 26.1 ps of the top's mean in both. The
 recovered pair's worst setup path lies inside ``u_tile_12`` (``op[16]`` to
 a CMAC register), which the tile's own sign-off reads at +12.8 ps.
 
-Every figure equals that of runs 11, 13, 16 and 17, and ``record`` passed
-in all four runs. The hand-off set of run 21 is byte for byte the one built
-from the earlier build of run 20 (same sizes and SHA-256 in both
-manifests), GDS included, since the GDS is now streamed without a date.
-The LEF and Liberty in ``views/`` equal the rebuilt ones.
+Every figure equals that of runs 11, 13, 16 and 17 in runs 21 and 22, and
+``record`` passed in all four runs of each. In run 22's hand-off set the
+GDS, netlists, SPEF and SDC files have the same sizes and SHA-256 as those
+built in run 20 in another build folder, GDS included, since the GDS is now
+streamed without a date. Its LEF and Liberty equal the committed views.
+``runs/reports/handoff_manifest.tsv`` is run 22's manifest.
 
 The base and recovery runs read one common configuration for each level.
 In each run's constraints as read (every mode and corner), the clocks,

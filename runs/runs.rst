@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-21 are on that RTL, and a later RTL change needs a reason from a report, a
+22 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -232,7 +232,17 @@ in um2 without taps and fill.
      - Release 1.0
    * - 21
      - both
-     - make signoff at the release commit, clean rebuild (all four PASS, recoveries at the release bars), hand-off set
+     - make signoff at d229158, clean rebuild (all four PASS, recoveries at the release bars), hand-off set; its committed views still carried the writing tool's stamp
+     - +15.5 / +86.4 / +12.8 / +19.3
+     - 0
+     - +8.3 / +4.9 / +8.5 / +4.9
+     - 0
+     - 0
+     - 3,576 / 3,740
+     - Release 1.0
+   * - 22
+     - both
+     - make signoff at the release commit 76e96b3, clean rebuild (all four PASS, recoveries at the release bars), hand-off set
      - +15.5 / +86.4 / +12.8 / +19.3
      - 0
      - +8.3 / +4.9 / +8.5 / +4.9

@@ -12,10 +12,10 @@ descriptor sequencer.
 
 ## Release 1.0
 
-Release 1.0 is commit `d229158`, on the RTL frozen at `7dd673c`. The
+Release 1.0 is commit `76e96b3`, on the RTL frozen at `7dd673c`. The
 accepted design at each level is its leakage-recovered layout: the routed
 tile and top with cells swapped to RVT by slack, every place and wire kept.
-`make signoff` from a clean build at the release commit (run 21, 54
+`make signoff` from a clean build at the release commit (run 22, 51
 minutes) rebuilt both levels and both recoveries, gave SIGNOFF PASS for
 `vdsp_tile` and `vdsp_cluster`, and SIGNOFF PASS at the release bars
 (`--release`, nothing open) for `vdsp_tile_eco` and `vdsp_cluster_eco`. Every
@@ -40,23 +40,23 @@ power, drop and leakage) are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +19.3 ps | 21 |
-| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +27.8 / +4.9 ps | 21 |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +8.3 ps at FF, within 26.1 ps | 20, 21 (own check) |
+| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +19.3 ps | 22 |
+| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +27.8 / +4.9 ps | 22 |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +8.3 ps at FF, within 26.1 ps | 20, 22 (own check) |
 | complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 9 |
-| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 21 |
-| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 21 |
+| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 22 |
+| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 22 |
 | tile starting utilization | 58% | 58.0% | 9, own floorplan check |
-| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 21 |
-| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 21 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 21 |
-| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 21 |
-| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 96.6% (91.0% before) | own Vt check, 21 |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.425 to 1.980 mW | 20, 21, leakage report |
-| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 20, 21, leakage report |
-| power over the workload at TT | reported | tile 6.27 mW, top 174.81 mW (SRAMs at 5 mW) | 21 |
-| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 21 |
-| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 21 |
+| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 22 |
+| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 22 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 22 |
+| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 22 |
+| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 96.6% (91.0% before) | own Vt check, 22 |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.425 to 1.980 mW | 20, 22, leakage report |
+| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 20, 22, leakage report |
+| power over the workload at TT | reported | tile 6.27 mW, top 174.81 mW (SRAMs at 5 mW) | 22 |
+| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 22 |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 22 |
 | cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 9, 13 |
 
 The requirements' throughput figure is the Gram matrix's. The matched
@@ -83,10 +83,10 @@ commit and the sign-off run that judged its layout:
 
 The LEF and Liberty of both levels are also committed in `views/` (generated
 by `make views-update`), and the recovered levels' sign-off compares them
-with the rebuilt ones. The set of run 21 is byte for byte the one built in
-run 20 from another build folder, the GDS included, since the stream has no
-date in its header. `runs/reports/handoff_manifest.tsv` is run 21's
-manifest.
+with the rebuilt ones. The GDS, netlists, SPEF and SDC files of run 22 are
+byte for byte those built in run 20 in another build folder, the GDS
+included, since the stream has no date in its header.
+`runs/reports/handoff_manifest.tsv` is run 22's manifest.
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster.
