@@ -260,9 +260,11 @@ SDC      ``func``, ``shift``     the constraints as sign-off reads them on
 the commit and the run it came from. The LEF and Liberty of both levels are
 also committed under ``views/vdsp_tile/`` and ``views/vdsp_cluster/``. They
 are generated files, and sign-off compares them with those rebuilt from the
-layouts. A rebuild from the same commit gives the same files byte for
-byte (run 22, Release 1.0), and the SPEF files of each level differ only
-in the order of their coupling capacitances.
+layouts. Two builds in separate folders (runs 20 and 22, Release 1.0)
+gave the same GDS, netlists, SPEF and SDC files byte for byte. The tile's
+three SPEF files come from one set of extraction rules and differ only in
+the order of their coupling capacitances, and the top's three are copies
+of one extraction.
 
 ================================ ==============================================
 target                           builds
