@@ -127,6 +127,9 @@ Sign-off's leakage figure for the top (1.039 and 1.037 mW, at TT over the
 workload) is the SRAMs' 1.031 mW and the top's own cells. It leaves the
 tiles out, which is why it barely moved with the tiles' recovery.
 
+The leakage summary stops with exit 1 on a report with its last line cut
+off, and the hand-off script on a missing file, as tried by hand.
+
 Not checked
 -----------
 
