@@ -151,9 +151,10 @@ which runs the model's tests, the testbench with coverage and mutants on
 the RTL (the tile's bench beside the cluster's), the tile's flow through
 placement and scan stitching with its checks, the equivalence proof of that
 netlist (guided by synthesis's inner stages), and the early sign-off of both
-levels, for which the tile is routed to its hand-off views. It took 10 min
-42 s in a clean clone at commit `c451ff7`, beside a whole sign-off run of
-the recovered top; the cluster's mutants are its longest part.
+levels, for which the tile is routed to its hand-off views. It took 8 min
+39 s in a clean clone at commit `fbd1e78` on an otherwise idle machine
+(10 min 42 s at `c451ff7` beside a whole sign-off run); the cluster's
+mutants are its longest part.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
 and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
