@@ -9,9 +9,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays take 10% either way.
+# The SRAMs have a typical view only, so their delays take 10% either way,
+# and their setup and hold checks 10% more: 50 ps is timed as 55 ps at every
+# corner. A check takes the early derate in hold analysis and the late one
+# in setup analysis, so both are 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # MODE
 # Shift is off in functional mode: scan_en is held at 0 here and its paths
