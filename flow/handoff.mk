@@ -85,36 +85,71 @@ handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUS
 	  cmp -s views/$$view build/views/$$view \
 	    && echo "same as committed: $$view" || echo "differs from committed: $$view"; \
 	done | tee $(HANDOFF)/committed_views.txt
+	for level in vdsp_tile vdsp_cluster; do \
+	  for corner in ss:slow tt:typical ff:fast; do \
+	    python3 flow/common/view_leakage.py check --lib $(HANDOFF)/$$level/$${level}_$${corner%:*}.lib \
+	      --summary $(LEAKAGE)/$${level}_eco.txt --corner $${corner#*:} || exit 1; \
+	  done; \
+	done | tee $(HANDOFF)/view_leakage.txt
 
 # LEAKAGE AT HOT IDLE
 # Each level before and after its recovery, at the slow corner (the kit's
-# only hot library, 100 C) and the typical one, with no clock and no
-# switching. The tile's timing views carry no leakage, so the top counts
-# its tiles from the tile's own report.
+# only hot library, 100 C), the typical and the fast one, with no clock and
+# no switching. The router's timing views carry no leakage, so the top
+# counts its tiles from the tile's own report. The recovered levels' figures
+# go into their hand-off Liberty.
 LEAKAGE := build/leakage
+LEAKAGE_CORNERS := slow typical fast
+LEAKAGE_SUMMARIES := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,$(LEAKAGE)/$(level)_$(state).txt))
 .PHONY: leakage-report
-leakage-report: $(TILE)/final.odb $(TILE_ECO)/final.odb $(CLUSTER)/final.odb $(CLUSTER_ECO)/final.odb \
-  $(TILE_VIEWS) $(TILE_ECO_VIEWS)
-	@mkdir -p $(LEAKAGE)
-	for corner in slow typical; do \
-	  LEVEL=vdsp_tile TILE_CORNERS=$$corner TILE_SDC= STAGE_INPUT=$(TILE)/final.odb \
-	  REPORT_FILE=$(LEAKAGE)/vdsp_tile_frozen_$$corner.txt $(PNR_RUN) flow/common/leakage_report.tcl || exit 1; \
-	  LEVEL=vdsp_tile TILE_CORNERS=$$corner TILE_SDC= STAGE_INPUT=$(TILE_ECO)/final.odb \
-	  REPORT_FILE=$(LEAKAGE)/vdsp_tile_eco_$$corner.txt $(PNR_RUN) flow/common/leakage_report.tcl || exit 1; \
-	  LEVEL=vdsp_cluster $(CLUSTER_ENV) CLUSTER_CORNERS=$$corner CLUSTER_SDC= STAGE_INPUT=$(CLUSTER)/final.odb \
-	  REPORT_FILE=$(LEAKAGE)/vdsp_cluster_frozen_$$corner.txt $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl || exit 1; \
-	  LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner CLUSTER_SDC= STAGE_INPUT=$(CLUSTER_ECO)/final.odb \
-	  REPORT_FILE=$(LEAKAGE)/vdsp_cluster_eco_$$corner.txt $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl || exit 1; \
-	done > $(LEAKAGE)/leakage.log 2>&1
-	for state in frozen eco; do \
-	  python3 flow/common/leakage_summary.py --level vdsp_tile --state $$state \
-	    --slow $(LEAKAGE)/vdsp_tile_$${state}_slow.txt --typical $(LEAKAGE)/vdsp_tile_$${state}_typical.txt \
-	    --command "make leakage-report" --output $(LEAKAGE)/vdsp_tile_$$state.txt || exit 1; \
-	  python3 flow/common/leakage_summary.py --level vdsp_cluster --state $$state \
-	    --slow $(LEAKAGE)/vdsp_cluster_$${state}_slow.txt --typical $(LEAKAGE)/vdsp_cluster_$${state}_typical.txt \
-	    --tile-slow $(LEAKAGE)/vdsp_tile_$${state}_slow.txt --tile-typical $(LEAKAGE)/vdsp_tile_$${state}_typical.txt \
-	    --command "make leakage-report" --output $(LEAKAGE)/vdsp_cluster_$$state.txt || exit 1; \
-	done
+leakage-report: $(LEAKAGE_SUMMARIES)
+
+$(LEAKAGE)/corners/vdsp_tile_frozen_%.txt: $(TILE)/final.odb flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(LEAKAGE)/corners/vdsp_tile_eco_%.txt: $(TILE_ECO)/final.odb flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(LEAKAGE)/corners/vdsp_cluster_frozen_%.txt: $(CLUSTER)/final.odb $(TILE_VIEWS) flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_cluster $(CLUSTER_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(LEAKAGE)/corners/vdsp_cluster_eco_%.txt: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+
+LEAKAGE_CORNER_REPORTS := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,\
+  $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/$(level)_$(state)_$(corner).txt)))
+.SECONDARY: $(LEAKAGE_CORNER_REPORTS)
+
+# $(call leakage_reports,LEVEL,STATE,OPTION)
+leakage_reports = $(foreach corner,$(LEAKAGE_CORNERS),$(3) $(corner)=$(LEAKAGE)/corners/$(1)_$(2)_$(corner).txt)
+$(LEAKAGE)/vdsp_tile_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_tile_%_$(corner).txt) \
+  flow/common/leakage_summary.py
+	python3 flow/common/leakage_summary.py --level vdsp_tile --state $* \
+	  $(call leakage_reports,vdsp_tile,$*,--report) --command "make leakage-report" --output $@
+$(LEAKAGE)/vdsp_cluster_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_cluster_%_$(corner).txt) \
+  $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_tile_%_$(corner).txt) flow/common/leakage_summary.py
+	python3 flow/common/leakage_summary.py --level vdsp_cluster --state $* \
+	  $(call leakage_reports,vdsp_cluster,$*,--report) $(call leakage_reports,vdsp_tile,$*,--tile-report) \
+	  --command "make leakage-report" --output $@
+
+# The kept Liberty views of the recovered levels carry the leakage of their
+# level's report at their own corner: SS at 100 C, TT, and FF at 0 C.
+VIEW_CORNER = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
+build/views/vdsp_tile/vdsp_tile_%.lib: $(TILE_ECO)/views/vdsp_tile_%.lib $(LEAKAGE)/vdsp_tile_eco.txt \
+  flow/common/view_leakage.py
+	@mkdir -p $(@D)
+	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_tile_eco.txt \
+	  --corner $(call VIEW_CORNER,$*) --output $@
+build/views/vdsp_cluster/vdsp_cluster_%.lib: $(CLUSTER_ECO)/views/vdsp_cluster_%.lib $(LEAKAGE)/vdsp_cluster_eco.txt \
+  flow/common/view_leakage.py
+	@mkdir -p $(@D)
+	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_cluster_eco.txt \
+	  --corner $(call VIEW_CORNER,$*) --output $@
 
 # Sign-off of each recovered level compares the committed views with these
 vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS) $(filter build/views/vdsp_tile/%,$(KEPT_VIEWS))

@@ -167,3 +167,28 @@ vdsp_cluster-eco-signoff: vdsp_cluster-eco
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
 	signoff run signoff/vdsp_cluster_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster_eco
 
+
+# SRAM PATHS
+# The worst setup and hold into and out of the SRAMs at the slow and the
+# fast corner in both modes, on the frozen and the recovered top, timed on
+# the sign-off runs' own extraction so that the figures are sign-off's.
+# Each run's parasitics must be there: run this after the sign-off runs.
+# The eight reports run side by side, two threads each.
+SRAM_PATHS := build/sram_paths
+SRAM_PATHS_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads 2
+# $(call sram_paths,STATE,DATABASE,ENVIRONMENT,RUN,MODE,CORNER,SPEF CORNER)
+sram_paths = { test -s $(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
+  && $(3) CLUSTER_CORNERS=$(6) STAGE_INPUT=$(2) CLUSTER_SPEF=$(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
+  CLUSTER_SDC=constraints/vdsp_cluster_$(5).sdc REPORT_FILE=$(SRAM_PATHS)/$(1)_$(5)_$(6).txt \
+  $(SRAM_PATHS_RUN) flow/vdsp_cluster/sram_paths.tcl > $(SRAM_PATHS)/$(1)_$(5)_$(6).log 2>&1; } &
+.PHONY: sram-paths
+sram-paths: $(CLUSTER)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_VIEWS) $(TILE_ECO_VIEWS)
+	rm -rf $(SRAM_PATHS)
+	@mkdir -p $(SRAM_PATHS)
+	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
+	  $(call sram_paths,frozen,$(CLUSTER)/final.odb,$(CLUSTER_ENV),vdsp_cluster,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) \
+	  $(call sram_paths,eco,$(CLUSTER_ECO)/final.odb,$(CLUSTER_ECO_ENV),vdsp_cluster_eco,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { echo "an SRAM path report failed or had no sign-off extraction: see $(SRAM_PATHS)/*.log"; exit 1; }
+	for report in $(SRAM_PATHS)/*.txt; do sed -n '/^corner/,/^$$/p' $$report | sed "s|^|$$(basename $$report .txt) |"; done \
+	  | tee $(SRAM_PATHS)/summary.txt
