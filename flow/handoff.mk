@@ -28,10 +28,10 @@ COMMITTED_VIEWS := vdsp_tile/vdsp_tile.lef vdsp_tile/vdsp_tile_ss.lib vdsp_tile/
   vdsp_cluster/vdsp_cluster.lef vdsp_cluster/vdsp_cluster_ss.lib vdsp_cluster/vdsp_cluster_tt.lib \
   vdsp_cluster/vdsp_cluster_ff.lib
 KEPT_VIEWS := $(addprefix build/views/,$(COMMITTED_VIEWS))
-build/views/vdsp_tile/%: $(TILE_ECO)/views/%
+$(filter build/views/vdsp_tile/%.lef,$(KEPT_VIEWS)): build/views/vdsp_tile/%: $(TILE_ECO)/views/%
 	@mkdir -p $(@D)
 	sed '1{/generated-by/d}' $< > $@
-build/views/vdsp_cluster/%: $(CLUSTER_ECO)/views/%
+$(filter build/views/vdsp_cluster/%.lef,$(KEPT_VIEWS)): build/views/vdsp_cluster/%: $(CLUSTER_ECO)/views/%
 	@mkdir -p $(@D)
 	sed '1{/generated-by/d}' $< > $@
 
@@ -101,37 +101,37 @@ handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUS
 LEAKAGE := build/leakage
 LEAKAGE_CORNERS := slow typical fast
 LEAKAGE_SUMMARIES := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,$(LEAKAGE)/$(level)_$(state).txt))
-.PHONY: leakage-report
-leakage-report: $(LEAKAGE_SUMMARIES)
-
-$(LEAKAGE)/corners/vdsp_tile_frozen_%.txt: $(TILE)/final.odb flow/common/leakage_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
-	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
-$(LEAKAGE)/corners/vdsp_tile_eco_%.txt: $(TILE_ECO)/final.odb flow/common/leakage_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
-	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
-$(LEAKAGE)/corners/vdsp_cluster_frozen_%.txt: $(CLUSTER)/final.odb $(TILE_VIEWS) flow/common/leakage_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=vdsp_cluster $(CLUSTER_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
-	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
-$(LEAKAGE)/corners/vdsp_cluster_eco_%.txt: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/common/leakage_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
-	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
-
 LEAKAGE_CORNER_REPORTS := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,\
   $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/$(level)_$(state)_$(corner).txt)))
 .SECONDARY: $(LEAKAGE_CORNER_REPORTS)
 
+.PHONY: leakage-report
+leakage-report: $(LEAKAGE_SUMMARIES)
+
+$(filter $(LEAKAGE)/corners/vdsp_tile_frozen_%,$(LEAKAGE_CORNER_REPORTS)): $(LEAKAGE)/corners/vdsp_tile_frozen_%.txt: $(TILE)/final.odb flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(filter $(LEAKAGE)/corners/vdsp_tile_eco_%,$(LEAKAGE_CORNER_REPORTS)): $(LEAKAGE)/corners/vdsp_tile_eco_%.txt: $(TILE_ECO)/final.odb flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(filter $(LEAKAGE)/corners/vdsp_cluster_frozen_%,$(LEAKAGE_CORNER_REPORTS)): $(LEAKAGE)/corners/vdsp_cluster_frozen_%.txt: $(CLUSTER)/final.odb $(TILE_VIEWS) flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_cluster $(CLUSTER_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+$(filter $(LEAKAGE)/corners/vdsp_cluster_eco_%,$(LEAKAGE_CORNER_REPORTS)): $(LEAKAGE)/corners/vdsp_cluster_eco_%.txt: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/common/leakage_report.tcl
+	@mkdir -p $(@D)
+	LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
+	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
+
 # $(call leakage_reports,LEVEL,STATE,OPTION)
 leakage_reports = $(foreach corner,$(LEAKAGE_CORNERS),$(3) $(corner)=$(LEAKAGE)/corners/$(1)_$(2)_$(corner).txt)
-$(LEAKAGE)/vdsp_tile_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_tile_%_$(corner).txt) \
+$(filter $(LEAKAGE)/vdsp_tile_%,$(LEAKAGE_SUMMARIES)): $(LEAKAGE)/vdsp_tile_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_tile_%_$(corner).txt) \
   flow/common/leakage_summary.py
 	python3 flow/common/leakage_summary.py --level vdsp_tile --state $* \
 	  $(call leakage_reports,vdsp_tile,$*,--report) --command "make leakage-report" --output $@
-$(LEAKAGE)/vdsp_cluster_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_cluster_%_$(corner).txt) \
+$(filter $(LEAKAGE)/vdsp_cluster_%,$(LEAKAGE_SUMMARIES)): $(LEAKAGE)/vdsp_cluster_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_cluster_%_$(corner).txt) \
   $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_tile_%_$(corner).txt) flow/common/leakage_summary.py
 	python3 flow/common/leakage_summary.py --level vdsp_cluster --state $* \
 	  $(call leakage_reports,vdsp_cluster,$*,--report) $(call leakage_reports,vdsp_tile,$*,--tile-report) \
@@ -140,12 +140,12 @@ $(LEAKAGE)/vdsp_cluster_%.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/co
 # The kept Liberty views of the recovered levels carry the leakage of their
 # level's report at their own corner: SS at 100 C, TT, and FF at 0 C.
 VIEW_CORNER = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
-build/views/vdsp_tile/vdsp_tile_%.lib: $(TILE_ECO)/views/vdsp_tile_%.lib $(LEAKAGE)/vdsp_tile_eco.txt \
+$(filter build/views/vdsp_tile/%.lib,$(KEPT_VIEWS)): build/views/vdsp_tile/vdsp_tile_%.lib: $(TILE_ECO)/views/vdsp_tile_%.lib $(LEAKAGE)/vdsp_tile_eco.txt \
   flow/common/view_leakage.py
 	@mkdir -p $(@D)
 	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_tile_eco.txt \
 	  --corner $(call VIEW_CORNER,$*) --output $@
-build/views/vdsp_cluster/vdsp_cluster_%.lib: $(CLUSTER_ECO)/views/vdsp_cluster_%.lib $(LEAKAGE)/vdsp_cluster_eco.txt \
+$(filter build/views/vdsp_cluster/%.lib,$(KEPT_VIEWS)): build/views/vdsp_cluster/vdsp_cluster_%.lib: $(CLUSTER_ECO)/views/vdsp_cluster_%.lib $(LEAKAGE)/vdsp_cluster_eco.txt \
   flow/common/view_leakage.py
 	@mkdir -p $(@D)
 	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_cluster_eco.txt \
