@@ -278,11 +278,24 @@ ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_tile.toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/vdsp_cluster.toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster_early
 
-# The floorplan check must fail on a pin moved off its layer
-ci-selftest: $(TILE)/stitch.odb
+# The floorplan check must fail on a pin moved off its layer. The view's
+# leakage writer must pass on a good summary and fail on a view without
+# leakage, on a view of another corner and on a figure that differs.
+ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 	mkdir -p build/flow
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+	printf 'term hot_idle_mw tt_mw ff_mw\nlevel in all 0.055707 0.004856 0.003251\n' > build/flow/leakage.txt
+	printf 'term hot_idle_mw tt_mw ff_mw\nlevel in all 0.055708 0.004856 0.003251\n' > build/flow/leakage_other.txt
+	python3 flow/common/view_leakage.py write --lib $(TILE)/views/vdsp_tile_ss.lib --summary build/flow/leakage.txt \
+	  --corner slow --output build/flow/leakage_ss.lib
+	python3 flow/common/view_leakage.py check --lib build/flow/leakage_ss.lib --summary build/flow/leakage.txt --corner slow
+	! python3 flow/common/view_leakage.py check --lib $(TILE)/views/vdsp_tile_ss.lib --summary build/flow/leakage.txt \
+	  --corner slow
+	! python3 flow/common/view_leakage.py write --lib $(TILE)/views/vdsp_tile_ss.lib --summary build/flow/leakage.txt \
+	  --corner fast --output build/flow/leakage_wrong.lib
+	! python3 flow/common/view_leakage.py check --lib build/flow/leakage_ss.lib --summary build/flow/leakage_other.txt \
+	  --corner slow
 
 # RELEASE SIGN-OFF
 # Every level from a clean build to GDS, its whole sign-off run, and the
@@ -300,4 +313,4 @@ signoff:
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) handoff leakage-report pictures-eco
+	$(MAKE) handoff leakage-report pictures-eco sram-paths

@@ -82,8 +82,11 @@ Findings
      - high
      - SRAM clock pins on an early tap of the register tree, with room for
        hold buffers beside their inputs, and port registers within 30 ps of
-       the mean arrival.
-     - hold at FF and SS in sign-off at the top; the flat timing script
+       the mean arrival. Since release 1.0.1 both modes of the top derate the
+       macro's delays and its setup and hold checks by 10% (DR-22), so the
+       55 ps is what is timed and repaired.
+     - hold at FF and SS in sign-off at the top, with the SRAM's hold read at
+       55 ps in the path report (run 23, record r14); the flat timing script
    * - DR-9
      - A scan flop at SS takes 97 ps clock-to-Q and 36 ps setup in RVT, and 25
        gate levels took about 740 ps, so the first multiply stage missed.
@@ -216,3 +219,79 @@ the whole plan. No requirement was eased.
      - the bench's check, in every run, that each operation reaches every
        tile's input register five cycles after the issue register that holds
        its read address
+
+Review of the fast grade
+------------------------
+
+The plan's section on the fast grade (1,228.8 MHz, 813.8 ps, on the same RTL
+and outlines) was reviewed by reading, with the requirements, the locked
+limits of the grade and the measured figures of release 1.0. DR-22 holds for
+the released standard grade as well and is covered by release 1.0.1; the
+others are covered by release 1.1, whose runs the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-20
+     - ``rst_n`` enters the tile's logic with no register at the pin. Its
+       inside path took 262.2 ps in a first placement, against the inside
+       share of 0.35 x 786.8 = 275.4 ps at 813.8 ps, so it arrives at about
+       773.6 ps against 755.1 ps required.
+     - medium
+     - ``rst_n`` gets its own split in the fast tile's constraints and
+       sign-off file (about 25% outside, 75% inside, still adding to the
+       period less uncertainty), derived in the specification (Speed grades).
+       The top's side starts at a reset register beside the row.
+     - the fast tile's port paths in its sign-off; the flat timing check of
+       the fast pair at SS (release 1.1)
+   * - DR-21
+     - Tile hold repair keeps 5 ps, but hold inside a tile reads 4 to 6 ps
+       worse in flat timing, and an SLVT scan flop's clock-to-Q at FF is
+       32.5 ps against 38.2 ps in LVT, so short paths between SLVT flops lose
+       7 to 20 ps.
+     - medium
+     - The fast tile's hold repair and its recovery keep 8 ps in hand, or
+       hold is repaired against the flat timing.
+     - the flat timing check of the fast pair, frozen and recovered, at FF
+       (release 1.1)
+   * - DR-22
+     - Both SDCs of the top derated the SRAM macro with ``-cell_delay`` only,
+       so its 50 ps setup and hold were timed at 50 ps, not the 55 ps that
+       DR-8 and the specification argue from. The top's worst hold at FF
+       (+4.9 ps) is a scan path on the west spine, not an SRAM path; the worst
+       hold into an SRAM at FF was +15.7 ps against 50 ps, about +10.7 ps
+       against 55 ps.
+     - low
+     - Both modes of the top derate the macro's checks by 10% beside its
+       delays (``-cell_check``, early and late), in both grades; hold into the
+       SRAMs is repaired against 55 ps; in the fast grade the registers that
+       feed an SRAM stay out of SLVT. The standard grade is rebuilt and
+       released as 1.0.1.
+     - the top's sign-off at SS and FF with the SRAM checks read at 55 ps in
+       the path report, and the SRAM path report on sign-off's extraction
+       (runs 23 to 25, record r14); the fast grade in release 1.1
+   * - DR-23
+     - The tile's port budgets are absolute numbers (0.5702 ns) in its common
+       sign-off file, and its SDC sets 904.2 ps, so a fast configuration that
+       included them would fail sign-off's constraint check or leave 216.6 ps
+       inside the tile.
+     - low
+     - The fast grade has its own common sign-off file and its own period in
+       the constraints, with the budgets derived from the period.
+     - the fast configurations' sign-off reading the budgets that the
+       specification derives (release 1.1)
+   * - DR-24
+     - From the recovered tile's +12.8 ps, a fast tile that keeps +7.9 ps in
+       its own sign-off needs 90.4 - 12.8 + 7.9 = 85.5 ps a critical stage; at
+       75 ps it ends near -2.6 ps alone and -10.5 ps flat.
+     - low
+     - About 86 ps a stage, with whole critical cones in SLVT, since SLVT
+       saves only 17 to 19% of an LVT cell's delay.
+     - the fast tile's first placement with the worst paths read, and its
+       sign-off (release 1.1)

@@ -101,7 +101,7 @@ def check(args):
         raise Unreadable(f"{args.lib}: {len(found)} cell_leakage_power lines, expected 1")
     value_mw, source = level_leakage_mw(args.summary, args.corner)
     view_mw = float(found[0]) * UNITS[unit] / 1e-3
-    if abs(view_mw - value_mw) > 1e-6 + 1e-6 * abs(value_mw):
+    if abs(view_mw - value_mw) > 1e-9:
         raise Unreadable(f"{args.lib}: {view_mw:.6f} mW in the view, {value_mw:.6f} mW in {source}")
     print(f"agrees: {args.lib} {view_mw:.6f} mW = {source} ({args.corner})")
 
