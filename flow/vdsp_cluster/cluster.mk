@@ -147,12 +147,20 @@ CLUSTER_ECO_ENV = CLUSTER_CORNERS="slow fast" TILE_LEF=$(TILE_ECO)/views/vdsp_ti
   TILE_LIB_FAST=$(TILE_ECO)/views/vdsp_tile_ff.lib
 .PHONY: vdsp_cluster-eco vdsp_cluster-eco-signoff
 vdsp_cluster-eco: $(CLUSTER_ECO)/final.gds
-$(CLUSTER_ECO)/stamps/leakage.sum: $(CLUSTER)/final.odb $(CLUSTER)/final.spef flow/vdsp_cluster/leakage.tcl \
+# The recovery is timed on OpenROAD's extraction of the frozen top, since
+# the router's read the spine's long nets light (flow/common/extract.tcl).
+$(CLUSTER)/stamps/extract.sum: $(CLUSTER)/final.def flow/common/extract.tcl $(TILE_VIEW_LEF) $(SRAM_LEF) FORCE
+	@$(call stamp,$(filter-out FORCE,$^),EXTRACT_RUN PLATFORM_DIR)
+$(CLUSTER)/final_rcx.spef: $(CLUSTER)/stamps/extract.sum
+	EXTRACT_LEFS="$(KIT_LEF) $(foreach vt,L R SL,$(call KIT_CELL_LEF,$(vt))) $(SRAM_LEF) $(TILE_VIEW_LEF)" \
+	EXTRACT_DEF=$(CLUSTER)/final.def EXTRACT_SPEF=$@ \
+	$(call timed,extract) $(EXTRACT_RUN) flow/common/extract.tcl 2>&1 | tee $(CLUSTER)/logs/extract.log
+$(CLUSTER_ECO)/stamps/leakage.sum: $(CLUSTER)/final.odb $(CLUSTER)/final_rcx.spef flow/vdsp_cluster/leakage.tcl \
   flow/common/leakage.tcl $(CLUSTER_PNR_INPUTS) $(TILE_ECO_VIEWS) FORCE
 	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
 $(CLUSTER_ECO)/final.odb: $(CLUSTER_ECO)/stamps/leakage.sum
 	@mkdir -p $(@D)/logs $(@D)/reports
-	STAGE_INPUT=$(CLUSTER)/final.odb STAGE_SPEF=$(CLUSTER)/final.spef STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
+	STAGE_INPUT=$(CLUSTER)/final.odb STAGE_SPEF=$(CLUSTER)/final_rcx.spef STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
 	CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" $(CLUSTER_ECO_ENV) \
 	$(call timed,leakage) $(CLUSTER_PNR_RUN) flow/vdsp_cluster/leakage.tcl 2>&1 | tee $(@D)/logs/leakage.log
 $(CLUSTER_ECO)/stamps/gds.sum: $(CLUSTER_ECO)/final.odb flow/vdsp_cluster/gds.py $(TILE_ECO)/final.gds \

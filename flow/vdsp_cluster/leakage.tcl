@@ -7,9 +7,11 @@ source flow/common/leakage.tcl
 set_propagated_clock [all_clocks]
 
 # FROZEN LAYOUT
-# The routed top's own extraction times the swaps, with the recovered
-# tile's views. A flavour swap keeps each cell's outline and pins, so no
-# wire moves and the extraction stays valid.
+# OpenROAD's extraction of the routed top times the swaps, with the
+# recovered tile's views: the router's own read the spine's long nets
+# light, and a recovery timed on it missed setup in sign-off. A flavour
+# swap keeps each cell's outline and pins, so no wire moves and the
+# extraction stays valid.
 read_spef $::env(STAGE_SPEF)
 set mix $::env(REPORTS_DIR)/leakage_vt_mix.txt
 file delete $mix
