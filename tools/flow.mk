@@ -31,6 +31,11 @@ EQ_RUN = eqcheck --config
 # The router draws nothing: OpenROAD reads the DEF and saves the picture.
 PICTURE_RUN = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init
 
+# EXTRACTION
+# OpenROAD's own extractor stands in for the router's where the router's
+# was seen to read long nets light (flow/common/extract.tcl).
+EXTRACT_RUN = openroad -exit -no_splash -no_init -threads $(PNR_THREADS)
+
 # GDS
 # KLayout's Python module merges the cell layouts with the routed DEF
 GDS_RUN = $(PYTHON_EXE)
