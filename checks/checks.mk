@@ -6,7 +6,10 @@ CHECK_MACROS := --macro vdsp_tile --macro fakeram_256x64
 
 # LAYOUTS UNDER CHECK
 # CHECK_STAGE=final takes the routed netlists, DEFs and parasitics, which
-# CHECK_TILE_SPEF and CHECK_CLUSTER_SPEF name with CORNER for ss, tt or ff.
+# CHECK_TILE_SPEF and CHECK_CLUSTER_SPEF name with CORNER for ss, tt or ff:
+# the tile's own extraction, and the top's from OpenROAD's extractor, which
+# the top's recovery reads too, since the router's read the spine's long
+# nets light.
 # Any other stage takes netlists written from that stage's databases, with
 # parasitics estimated from their placement, which only stages from the
 # clock tree on can time.
@@ -17,8 +20,9 @@ CHECK_TILE_DEF ?= $(TILE)/final.def
 CHECK_TILE_SPEF ?= $(TILE)/views/vdsp_tile_CORNER.spef
 CHECK_CLUSTER_NETLIST ?= $(CLUSTER)/final.v
 CHECK_CLUSTER_DEF ?= $(CLUSTER)/final.def
-CHECK_CLUSTER_SPEF ?= $(CLUSTER)/final.spef
+CHECK_CLUSTER_SPEF ?= $(CLUSTER)/final_rcx.spef
 CHECK_LAYOUTS =
+CHECK_INPUTS = $(CLUSTER)/final_rcx.spef
 else
 CHECK_TILE_NETLIST = $(CHECKS)/$(CHECK_STAGE)/vdsp_tile.v
 CHECK_TILE_DEF = $(TILE)/$(CHECK_STAGE).def
@@ -72,7 +76,7 @@ check-reset-netlist:
 # FLAT TIMING
 # One session a corner; every corner runs, and any that fails or gives no
 # verdict fails the target.
-check-flat-timing:
+check-flat-timing: $(CHECK_INPUTS)
 	@mkdir -p $(CHECKS)/$(CHECK_STAGE) $(CHECKS)/flat_$(CHECK_STAGE)
 	$(CHECK_LAYOUTS)
 	status=0; \
@@ -116,11 +120,12 @@ check-vt-eco:
 	  --min-rvt 30 --report $(CHECKS)/vt_eco.txt
 
 # Flat timing of the recovered pair: the recovered top with the recovered
-# tile's routed netlist and parasitics in each copy
-check-flat-timing-eco: $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.odb
+# tile's routed netlist and parasitics in each copy. The top's recovery
+# keeps every wire, so the frozen top's extraction holds for it.
+check-flat-timing-eco: $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.odb $(CLUSTER)/final_rcx.spef
 	$(MAKE) check-flat-timing CHECKS=$(CHECKS)/eco CHECK_TILE_NETLIST=$(TILE_ECO)/views/vdsp_tile.v \
 	  CHECK_TILE_SPEF=$(TILE_ECO)/views/vdsp_tile_CORNER.spef CHECK_CLUSTER_NETLIST=$(CLUSTER_ECO)/final.v \
-	  CHECK_CLUSTER_SPEF=$(CLUSTER_ECO)/final.spef
+	  CHECK_CLUSTER_SPEF=$(CLUSTER)/final_rcx.spef
 
 # SELF-TEST
 # Each check must fail, and for the planted reason, on a bad copy of its

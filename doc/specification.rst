@@ -661,8 +661,11 @@ The cluster has one functional clock, ``clk``, at 1,105.92 MHz (904.2 ps).
 Every register of both levels and every SRAM is on it. Mode ``shift`` runs
 the same clock at 10 ns (100 MHz) for scan shift. Both modes take 27 ps of
 setup and 8 ps of hold uncertainty and derate cells and nets by 5% either
-way. The SRAMs' delays are derated by 10% either way, since their view is
-typical only.
+way. The SRAMs' view is typical only, so their delays are derated by 10%
+either way and their setup and hold checks by 10% more: the macro's 50 ps
+setup and hold are timed as 55 ps at every corner in both modes, and hold
+into the SRAMs is repaired against 55 ps (design review, DR-8 and DR-22;
+since release 1.0.1).
 
 Clock gating
 ~~~~~~~~~~~~
