@@ -1,32 +1,32 @@
 name,figure,value
 vdsp_cluster,bench_gram_cycles,319
 vdsp_cluster,bench_mf_cycles,664
-vdsp_cluster,cell_area_um2,3739.8
+vdsp_cluster,cell_area_um2,3853.42
 vdsp_cluster,core_area_um2,142801
 vdsp_cluster,die_area_um2,146094
 vdsp_cluster,excepted_endpoints,0
 vdsp_cluster,exceptions,1
-vdsp_cluster,hold_slack_ns,0.004866
+vdsp_cluster,hold_slack_ns,0.008197
 vdsp_cluster,period_ns,0.9042
-vdsp_cluster,power_mw,175.965
-vdsp_cluster,setup_slack_ns,0.086441
+vdsp_cluster,power_mw,176.21
+vdsp_cluster,setup_slack_ns,0.040937
 vdsp_cluster,synth_cells,14802
 vdsp_cluster,timed_endpoints,37855
-vdsp_cluster,wire_length_um,445194
+vdsp_cluster,wire_length_um,451225
 vdsp_cluster_eco,bench_gram_cycles,319
 vdsp_cluster_eco,bench_mf_cycles,664
-vdsp_cluster_eco,cell_area_um2,3739.8
+vdsp_cluster_eco,cell_area_um2,3853.42
 vdsp_cluster_eco,core_area_um2,142801
 vdsp_cluster_eco,die_area_um2,146094
 vdsp_cluster_eco,excepted_endpoints,0
 vdsp_cluster_eco,exceptions,1
-vdsp_cluster_eco,hold_slack_ns,0.004866
+vdsp_cluster_eco,hold_slack_ns,0.008197
 vdsp_cluster_eco,period_ns,0.9042
-vdsp_cluster_eco,power_mw,174.808
-vdsp_cluster_eco,setup_slack_ns,0.019338
+vdsp_cluster_eco,power_mw,175.051
+vdsp_cluster_eco,setup_slack_ns,0.020533
 vdsp_cluster_eco,synth_cells,14802
 vdsp_cluster_eco,timed_endpoints,37855
-vdsp_cluster_eco,wire_length_um,445194
+vdsp_cluster_eco,wire_length_um,451225
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
 vdsp_tile,cell_area_um2,3575.74
