@@ -48,6 +48,58 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   puts [format "%s: %.1f ps ahead, one buffer more" [$inst getName] $lead]
 }
+
+# A tile whose clock plus its least insertion delay stands over 12 ps
+# behind that mean moves its clock buffer to the tree's tap within 100 um
+# that brings it nearest the mean, by the estimate: the tiles' port
+# registers must stay within 30 ps of the top's mean at every corner, and
+# a tile hung 19 ps late at SS by the tree stage stood 30.6 ps late at FF.
+# The nets that change are routed again below.
+estimate_parasitics -placement
+set unit [$block getDbUnitsPerMicron]
+set tap_nets {}
+foreach tap_inst [$block getInsts] {
+  if {![string match clkbuf_* [$tap_inst getName]]} continue
+  set tap_net [[$tap_inst findITerm Y] getNet]
+  if {$tap_net ne "NULL"} {
+    lappend tap_nets [list $tap_net [$tap_inst getLocation]]
+  }
+}
+set retapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set clock_pin [get_pins [$inst getName]/clk]
+  set target [expr {$register_mean - $insertion}]
+  set late [expr {[clock_pin_arrival $clock_pin slow] - $target}]
+  if {$late <= 12.0} continue
+  set buffer [$block findInst [regsub {^u_} [$inst getName] {}]_clock_buffer]
+  if {$buffer eq "NULL"} {
+    error "[$inst getName] stands [format %.1f $late] ps late and has no clock buffer of its own"
+  }
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best [list $late $old]
+  foreach tap $tap_nets {
+    lassign $tap tap_net place
+    if {abs([lindex $place 0] - $buffer_x) + abs([lindex $place 1] - $buffer_y) > 100 * $unit} continue
+    $input disconnect
+    $input connect $tap_net
+    estimate_parasitics -placement
+    set miss [expr {abs([clock_pin_arrival $clock_pin slow] - $target)}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $tap_net]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  if {[lindex $best 1] ne $old} {
+    lappend retapped $old [lindex $best 1]
+  }
+  puts [format "%s: %.1f ps late, now on %s at %.1f ps from the mean" [$inst getName] $late \
+    [[lindex $best 1] getName] [expr {[clock_pin_arrival $clock_pin slow] - $target}]]
+}
 global_connect
 estimate_parasitics -placement
 read_spef [file rootname $::env(STAGE_INPUT)].spef
@@ -80,6 +132,9 @@ foreach inst [$block getInsts] {
 # the registers' arrivals.
 set reach [expr {[$block getDbUnitsPerMicron]}]
 set touched {}
+foreach net $retapped {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
