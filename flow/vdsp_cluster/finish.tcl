@@ -31,8 +31,58 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
+# A tile whose clock plus its least insertion delay stands over 12 ps
+# behind that mean moves its clock buffer to the tree's tap within 100 um
+# whose own routed arrival is earlier by about as much: the tiles' port
+# registers must stay within 30 ps of the top's mean at every corner, and
+# a tile hung 19 ps late at SS by the tree stage stood 30.6 ps late at FF.
+# The nets that change are routed again below.
+set unit [$block getDbUnitsPerMicron]
+set tap_drivers {}
+foreach tap_inst [$block getInsts] {
+  if {![string match clkbuf_* [$tap_inst getName]]} continue
+  set tap_net [[$tap_inst findITerm Y] getNet]
+  if {$tap_net ne "NULL"} {
+    lappend tap_drivers [list $tap_net [$tap_inst getLocation] \
+      [clock_pin_arrival [get_pins [$tap_inst getName]/Y] slow]]
+  }
+}
+set retapped {}
+set retapped_tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
+  set late [expr {[clock_pin_arrival [get_pins [$inst getName]/clk] slow] + $insertion - $register_mean}]
+  if {$late <= 12.0} continue
+  set buffer [$block findInst [regsub {^u_} [$inst getName] {}]_clock_buffer]
+  if {$buffer eq "NULL"} {
+    error "[$inst getName] stands [format %.1f $late] ps late and has no clock buffer of its own"
+  }
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set old_arrival [clock_pin_arrival [get_pins [$buffer getName]/A] slow]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best [list $late $old 0.0]
+  foreach tap $tap_drivers {
+    lassign $tap tap_net place arrival
+    if {abs([lindex $place 0] - $buffer_x) + abs([lindex $place 1] - $buffer_y) > 100 * $unit} continue
+    set gain [expr {$old_arrival - $arrival}]
+    if {abs($late - $gain) < [lindex $best 0]} {
+      set best [list [expr {abs($late - $gain)}] $tap_net $gain]
+    }
+  }
+  lappend retapped_tiles [$inst getName]
+  if {[lindex $best 1] ne $old} {
+    $input disconnect
+    $input connect [lindex $best 1]
+    lappend retapped $old [lindex $best 1]
+  }
+  puts [format "%s: %.1f ps late, on %s, about %.1f ps earlier" [$inst getName] $late \
+    [[lindex $best 1] getName] [lindex $best 2]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  if {[$inst getName] in $retapped_tiles} continue
   set pin [$inst findITerm clk]
   set lead [expr {$register_mean - $insertion - [clock_pin_arrival [get_pins [$inst getName]/clk] slow]}]
   if {$lead <= 12.0} continue
@@ -49,57 +99,6 @@ foreach inst [$block getInsts] {
   puts [format "%s: %.1f ps ahead, one buffer more" [$inst getName] $lead]
 }
 
-# A tile whose clock plus its least insertion delay stands over 12 ps
-# behind that mean moves its clock buffer to the tree's tap within 100 um
-# that brings it nearest the mean, by the estimate: the tiles' port
-# registers must stay within 30 ps of the top's mean at every corner, and
-# a tile hung 19 ps late at SS by the tree stage stood 30.6 ps late at FF.
-# The nets that change are routed again below.
-estimate_parasitics -placement
-set unit [$block getDbUnitsPerMicron]
-set tap_nets {}
-foreach tap_inst [$block getInsts] {
-  if {![string match clkbuf_* [$tap_inst getName]]} continue
-  set tap_net [[$tap_inst findITerm Y] getNet]
-  if {$tap_net ne "NULL"} {
-    lappend tap_nets [list $tap_net [$tap_inst getLocation]]
-  }
-}
-set retapped {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} continue
-  set clock_pin [get_pins [$inst getName]/clk]
-  set target [expr {$register_mean - $insertion}]
-  set late [expr {[clock_pin_arrival $clock_pin slow] - $target}]
-  if {$late <= 12.0} continue
-  set buffer [$block findInst [regsub {^u_} [$inst getName] {}]_clock_buffer]
-  if {$buffer eq "NULL"} {
-    error "[$inst getName] stands [format %.1f $late] ps late and has no clock buffer of its own"
-  }
-  set input [$buffer findITerm A]
-  set old [$input getNet]
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set best [list $late $old]
-  foreach tap $tap_nets {
-    lassign $tap tap_net place
-    if {abs([lindex $place 0] - $buffer_x) + abs([lindex $place 1] - $buffer_y) > 100 * $unit} continue
-    $input disconnect
-    $input connect $tap_net
-    estimate_parasitics -placement
-    set miss [expr {abs([clock_pin_arrival $clock_pin slow] - $target)}]
-    if {$miss < [lindex $best 0]} {
-      set best [list $miss $tap_net]
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 1]
-  estimate_parasitics -placement
-  if {[lindex $best 1] ne $old} {
-    lappend retapped $old [lindex $best 1]
-  }
-  puts [format "%s: %.1f ps late, now on %s at %.1f ps from the mean" [$inst getName] $late \
-    [[lindex $best 1] getName] [expr {[clock_pin_arrival $clock_pin slow] - $target}]]
-}
 global_connect
 estimate_parasitics -placement
 read_spef [file rootname $::env(STAGE_INPUT)].spef
