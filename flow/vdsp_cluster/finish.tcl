@@ -21,8 +21,10 @@ global_route -start_incremental
 # TILE CLOCKS ON THE ROUTES
 # Routed, the tiles' clock pins came 10 to 40 ps ahead of where the tree's
 # estimate had aimed them. A tile whose clock plus its least insertion
-# delay stands over 12 ps ahead of the mean arrival of the top's registers
-# gets one buffer more in front of its clock pin.
+# delay stands over 20 ps ahead of the mean arrival of the top's registers
+# gets one buffer more in front of its clock pin. The buffer adds some
+# 40 ps, so a tile nearer than half of that would end further off: one
+# 14 ps ahead took the buffer and stood 30.6 ps late at FF in flat timing.
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
@@ -34,8 +36,7 @@ set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
 # A tile whose clock plus its least insertion delay stands over 12 ps
 # behind that mean moves its clock buffer to the tree's tap within 100 um
 # whose own routed arrival is earlier by about as much: the tiles' port
-# registers must stay within 30 ps of the top's mean at every corner, and
-# a tile hung 19 ps late at SS by the tree stage stood 30.6 ps late at FF.
+# registers must stay within 30 ps of the top's mean at every corner.
 # The nets that change are routed again below.
 set unit [$block getDbUnitsPerMicron]
 set tap_drivers {}
@@ -85,7 +86,7 @@ foreach inst [$block getInsts] {
   if {[$inst getName] in $retapped_tiles} continue
   set pin [$inst findITerm clk]
   set lead [expr {$register_mean - $insertion - [clock_pin_arrival [get_pins [$inst getName]/clk] slow]}]
-  if {$lead <= 12.0} continue
+  if {$lead <= 20.0} continue
   set name [regsub {^u_} [$inst getName] {}]_clock_delay
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
