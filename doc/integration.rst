@@ -195,13 +195,31 @@ The eight SRAMs are the kit's ``fakeram_256x64``, 256 words of 64 bits,
 cluster and reach none of its pins. The kit's model of this macro limits
 what the cluster's figures mean:
 
-* It has a typical timing view only, which every corner reads. The
-  constraints derate its delays by 10% either way at every corner, so
-  timing into and out of the SRAMs at SS and FF is an estimate. Hold into
-  them at FF is the tightest of these. The SRAM clocks stand about 75 ps
-  ahead of the nearby registers and every SRAM input has room for hold
-  buffers, but the true FF hold of the macro has not been timed. The top's
-  worst hold at FF is +4.9 ps (runs 13 and 17).
+* It has a typical timing view only, which every corner reads. Since
+  release 1.0.1 the constraints derate its delays by 10% either way and its
+  setup and hold checks by 10% more, so the view's 50 ps checks are timed
+  as 55 ps at every corner in both modes, and the flow repairs hold into
+  the SRAMs against 55 ps. Timing into and out of the SRAMs at SS and FF is
+  still an estimate. The SRAM clocks stand about 75 ps ahead of the nearby
+  registers, and every SRAM input has room for hold buffers.
+* The SRAM paths' worst slacks on the recovered top, on sign-off's own
+  extraction, mode ``func`` (runs 26 and 27, ``make sram-paths``), in ps:
+
+  ========================= ========== ==========
+  path                      SS         FF
+  ========================= ========== ==========
+  into the SRAMs, setup     +94.1      +454.4
+  into the SRAMs, hold      +93.9      +17.4
+  out of the SRAMs, setup   +341.2     +501.0
+  out of the SRAMs, hold    +113.0     +147.7
+  ========================= ========== ==========
+
+  The tightest is hold at FF into the write enable of ``u_sram_smp1_a``.
+  The top's worst hold at FF overall, +8.2 ps, is a scan input in the
+  collector, not an SRAM path. (Release 1.0 quoted +4.9 ps here, which was
+  also a scan path, on the west spine, from ``row_data[106]`` into a
+  ``merge_data[26]`` scan input; its worst hold into an SRAM was +15.7 ps
+  against 50 ps, +10.7 ps against 55.)
 * It has no layout in the kit, so the cluster's GDS holds each SRAM as an
   empty cell of that name. Chip integration must merge the real SRAM layout,
   and the cluster's DRC ran on a GDS with the SRAMs empty.

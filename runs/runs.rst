@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-22 are on that RTL, and a later RTL change needs a reason from a report, a
+27 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -250,3 +250,53 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,740
      - Release 1.0
+   * - 23
+     - top
+     - timing sign-off (``--only timing``) of release 1.0's frozen top with the SRAM checks derated to 55 ps
+     - +86.4
+     - 0
+     - +4.9 (into an SRAM +10.7, was +15.7)
+     - 0
+     - 0
+     - 3,740
+     - SRAM checks derated
+   * - 24
+     - top
+     - top rebuilt with the derated checks, whole sign-off with ``--record`` (PASS)
+     - +40.9
+     - 0
+     - +8.2 (into an SRAM +17.5)
+     - 0
+     - 0
+     - 3,853
+     - SRAM checks derated
+   * - 25
+     - top
+     - recovery on the router's extraction, whole sign-off: one endpoint misses by 0.1 ps
+     - -0.1
+     - -0.1
+     - +8.2
+     - 0
+     - 0
+     - 3,853
+     - SRAM checks derated
+   * - 26
+     - top
+     - recovery on OpenROAD's extraction, whole sign-off with ``--record`` (PASS)
+     - +20.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,853
+     - SRAM checks derated
+   * - 27
+     - both
+     - make signoff at dad38f0: all four sign-offs PASS (recoveries at the release bars), own flat timing check failed (a tile's port registers 30.6 ps from the top's mean at FF)
+     - +15.5 / +40.9 / +12.8 / +20.5
+     - 0
+     - +8.3 / +8.2 / +8.5 / +8.2
+     - 0
+     - 0
+     - 3,576 / 3,853
+     - SRAM checks derated
