@@ -8,6 +8,24 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 
+# SPEED GRADE
+# GRADE=standard (1,105.92 MHz, the default) or GRADE=fast (1,228.8 MHz).
+# Both grades build the same RTL into the same outlines, pins, grid and
+# floorplan; each has its own period and port budgets (its functional
+# constraints and common sign-off file), its own Vt use and repair settings
+# (flow/common/grade.tcl) and its own build folders, which carry the suffix
+# G. The fast grade's period-bound files are written by flow/common/grades.py
+# from the standard grade's.
+GRADE ?= standard
+ifeq ($(GRADE),standard)
+G :=
+else ifeq ($(GRADE),fast)
+G := _fast
+else
+$(error GRADE is standard or fast, not '$(GRADE)')
+endif
+export GRADE
+
 .PHONY: all ci-flow FORCE
 all: vdsp_tile
 
@@ -47,10 +65,10 @@ FORCE:
 timed = bash -c 'SECONDS=0; "$$@"; status=$$?; echo "$(1) $$SECONDS s" >> $(@D)/logs/times.txt; exit $$status' timed
 
 # VDSP_TILE
-TILE := build/vdsp_tile
+TILE := build/vdsp_tile$(G)
 TILE_RTL := rtl/vdsp_pkg.sv rtl/vdsp_clock_gate.sv rtl/vdsp_regbank.sv rtl/vdsp_cmac.sv \
   rtl/vdsp_round_saturate.sv rtl/vdsp_result_buffer.sv rtl/vdsp_tile.sv
-TILE_FUNC_SDC := constraints/vdsp_tile_func.sdc
+TILE_FUNC_SDC := constraints/vdsp_tile$(G)_func.sdc
 TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
 TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/scan.tcl flow/common/reports.tcl \
@@ -105,8 +123,7 @@ $(eval $(call tile_stage,finish,$(TILE)/route.odb,final))
 # pins. Rewrite them whenever the outline changes, and commit the result.
 .PHONY: vdsp_tile-feeds
 vdsp_tile-feeds: $(TILE)/final.odb
-	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile.toml
-	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile_eco.toml
+	python3 flow/vdsp_tile/feeds.py $(TILE)/final.def signoff/vdsp_tile.shared.toml
 
 # Layout of the routed tile: the kit's cell layouts merged with the final
 # DEF
@@ -156,7 +173,7 @@ $(TILE)/%.png: $(TILE)/stamps/picture_%.sum
 # LEAKAGE RECOVERY
 # An ECO on the frozen, routed tile: cells swap to RVT by slack, and the
 # layout keeps every wire. It has its own sign-off configuration.
-TILE_ECO := build/vdsp_tile_eco
+TILE_ECO := build/vdsp_tile$(G)_eco
 .PHONY: vdsp_tile-eco vdsp_tile-eco-signoff
 vdsp_tile-eco: $(TILE_ECO)/final.gds
 $(TILE_ECO)/stamps/leakage.sum: $(TILE)/final.odb flow/vdsp_tile/leakage.tcl flow/common/leakage.tcl $(TILE_PNR_INPUTS) FORCE
@@ -188,7 +205,7 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/stamps/views.sum
 vdsp_tile-eco-signoff: vdsp_tile-eco
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
-	signoff run signoff/vdsp_tile_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_tile_eco
+	signoff run signoff/vdsp_tile$(G)_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_tile$(G)_eco
 
 # From a clean build to the layout, its views and its picture
 vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png
@@ -199,7 +216,7 @@ vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png
 vdsp_tile-signoff: vdsp_tile-final
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
-	signoff run signoff/vdsp_tile.toml --out $(SIGNOFF_OUT)/vdsp_tile
+	signoff run signoff/vdsp_tile$(G).toml --out $(SIGNOFF_OUT)/vdsp_tile$(G)
 
 # CI
 # The tile through its first global placement; fails on an unconstrained

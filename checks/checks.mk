@@ -1,5 +1,5 @@
 # OWN CHECKS
-CHECKS := build/checks
+CHECKS := build/checks$(G)
 CHECK_CORNERS := slow:ss typical:tt fast:ff
 CHECK_TIMEOUT := 1800
 CHECK_MACROS := --macro vdsp_tile --macro fakeram_256x64
@@ -27,7 +27,7 @@ CHECK_CLUSTER_NETLIST = $(CHECKS)/$(CHECK_STAGE)/vdsp_cluster.v
 CHECK_CLUSTER_DEF = $(CLUSTER)/$(CHECK_STAGE).def
 CHECK_CLUSTER_SPEF = $(CHECKS)/$(CHECK_STAGE)/vdsp_cluster.spef
 CHECK_LAYOUTS = for level in vdsp_tile vdsp_cluster; do \
-	  LAYOUT=build/$$level/$(CHECK_STAGE).odb NETLIST_OUTPUT=$(CHECKS)/$(CHECK_STAGE)/$$level.v \
+	  LAYOUT=build/$$level$(G)/$(CHECK_STAGE).odb NETLIST_OUTPUT=$(CHECKS)/$(CHECK_STAGE)/$$level.v \
 	  SPEF_OUTPUT=$(CHECKS)/$(CHECK_STAGE)/$$level.spef \
 	  $(PNR_RUN) checks/estimated_parasitics.tcl > $(CHECKS)/$(CHECK_STAGE)/$$level.log 2>&1; \
 	done
@@ -96,8 +96,8 @@ check-flat-timing:
 # recovery, RVT must also hold its share at each level.
 uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
 VT_STAGES = $(call uniq,$(patsubst finish,final,$(filter-out synth,$(TILE_STAGES) $(CLUSTER_STAGES) clock final)))
-vt_layouts = $(1)/synth=build/$(1)/synth.v \
-  $(foreach stage,$(VT_STAGES),$(if $(wildcard build/$(1)/$(stage).def),$(1)/$(stage)=build/$(1)/$(stage).def))
+vt_layouts = $(1)/synth=build/$(1)$(G)/synth.v \
+  $(foreach stage,$(VT_STAGES),$(if $(wildcard build/$(1)$(G)/$(stage).def),$(1)/$(stage)=build/$(1)$(G)/$(stage).def))
 check-vt:
 	@mkdir -p $(CHECKS)
 	python3 checks/vt_mix.py $(call vt_layouts,vdsp_tile) $(call vt_layouts,vdsp_cluster) $(CHECK_MACROS) \

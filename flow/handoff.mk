@@ -24,14 +24,14 @@ $(CLUSTER_ECO_VIEWS) &: $(CLUSTER_ECO)/stamps/views.sum
 # after a change that moves either layout, and commit the result.
 # The kept views leave out the first line's stamp of the tool that wrote
 # them, in build/views as in views/.
-COMMITTED_VIEWS := vdsp_tile/vdsp_tile.lef vdsp_tile/vdsp_tile_ss.lib vdsp_tile/vdsp_tile_tt.lib vdsp_tile/vdsp_tile_ff.lib \
-  vdsp_cluster/vdsp_cluster.lef vdsp_cluster/vdsp_cluster_ss.lib vdsp_cluster/vdsp_cluster_tt.lib \
-  vdsp_cluster/vdsp_cluster_ff.lib
+COMMITTED_VIEWS := vdsp_tile$(G)/vdsp_tile.lef vdsp_tile$(G)/vdsp_tile_ss.lib vdsp_tile$(G)/vdsp_tile_tt.lib \
+  vdsp_tile$(G)/vdsp_tile_ff.lib vdsp_cluster$(G)/vdsp_cluster.lef vdsp_cluster$(G)/vdsp_cluster_ss.lib \
+  vdsp_cluster$(G)/vdsp_cluster_tt.lib vdsp_cluster$(G)/vdsp_cluster_ff.lib
 KEPT_VIEWS := $(addprefix build/views/,$(COMMITTED_VIEWS))
-$(filter build/views/vdsp_tile/%.lef,$(KEPT_VIEWS)): build/views/vdsp_tile/%: $(TILE_ECO)/views/%
+$(filter build/views/vdsp_tile$(G)/%.lef,$(KEPT_VIEWS)): build/views/vdsp_tile$(G)/%: $(TILE_ECO)/views/%
 	@mkdir -p $(@D)
 	sed '1{/generated-by/d}' $< > $@
-$(filter build/views/vdsp_cluster/%.lef,$(KEPT_VIEWS)): build/views/vdsp_cluster/%: $(CLUSTER_ECO)/views/%
+$(filter build/views/vdsp_cluster$(G)/%.lef,$(KEPT_VIEWS)): build/views/vdsp_cluster$(G)/%: $(CLUSTER_ECO)/views/%
 	@mkdir -p $(@D)
 	sed '1{/generated-by/d}' $< > $@
 
@@ -47,15 +47,15 @@ views-update: $(KEPT_VIEWS)
 # folder with a manifest: size, checksum, the commit and the sign-off run
 # that judged the layout. The kit has one set of extraction rules, so the
 # top's three SPEF files hold the same extraction.
-HANDOFF := build/handoff
-HANDOFF_TILE = vdsp_tile=$(TILE_ECO)/final.gds:vdsp_tile.gds vdsp_tile=build/views/vdsp_tile/vdsp_tile.lef:vdsp_tile.lef \
-  $(foreach corner,ss tt ff,vdsp_tile=build/views/vdsp_tile/vdsp_tile_$(corner).lib:vdsp_tile_$(corner).lib \
+HANDOFF := build/handoff$(G)
+HANDOFF_TILE = vdsp_tile=$(TILE_ECO)/final.gds:vdsp_tile.gds vdsp_tile=build/views/vdsp_tile$(G)/vdsp_tile.lef:vdsp_tile.lef \
+  $(foreach corner,ss tt ff,vdsp_tile=build/views/vdsp_tile$(G)/vdsp_tile_$(corner).lib:vdsp_tile_$(corner).lib \
     vdsp_tile=$(TILE_ECO)/views/vdsp_tile_$(corner).spef:vdsp_tile_$(corner).spef) \
   vdsp_tile=$(TILE_ECO)/views/vdsp_tile.v:vdsp_tile.v \
   $(foreach mode,func shift,vdsp_tile=$(TILE_ECO)/modes/vdsp_tile_$(mode).sdc:vdsp_tile_$(mode).sdc)
 HANDOFF_CLUSTER = vdsp_cluster=$(CLUSTER_ECO)/final.gds:vdsp_cluster.gds \
-  vdsp_cluster=build/views/vdsp_cluster/vdsp_cluster.lef:vdsp_cluster.lef \
-  $(foreach corner,ss tt ff,vdsp_cluster=build/views/vdsp_cluster/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
+  vdsp_cluster=build/views/vdsp_cluster$(G)/vdsp_cluster.lef:vdsp_cluster.lef \
+  $(foreach corner,ss tt ff,vdsp_cluster=build/views/vdsp_cluster$(G)/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
     vdsp_cluster=$(CLUSTER_ECO)/final.spef:vdsp_cluster_$(corner).spef) \
   vdsp_cluster=$(CLUSTER_ECO)/views/vdsp_cluster.v:vdsp_cluster.v \
   $(foreach mode,func shift,vdsp_cluster=$(CLUSTER_ECO)/modes/vdsp_cluster_$(mode).sdc:vdsp_cluster_$(mode).sdc)
@@ -65,12 +65,13 @@ HANDOFF_CLUSTER = vdsp_cluster=$(CLUSTER_ECO)/final.gds:vdsp_cluster.gds \
 .PHONY: handoff-modes
 handoff-modes: $(TILE_ECO)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	@mkdir -p $(TILE_ECO)/modes $(CLUSTER_ECO)/modes
-	for mode in func shift; do \
+	for modes in func:$(TILE_FUNC_SDC):$(CLUSTER_FUNC_SDC) shift:$(TILE_SHIFT_SDC):$(CLUSTER_SHIFT_SDC); do \
+	  IFS=: read mode tile_sdc cluster_sdc <<< "$$modes"; \
 	  LEVEL=vdsp_tile TILE_CORNERS=slow STAGE_INPUT=$(TILE_ECO)/final.odb \
-	  TILE_SDC="constraints/vdsp_tile_$$mode.sdc $(TILE_DRIVERS_SDC)" SDC_OUTPUT=$(TILE_ECO)/modes/vdsp_tile_$$mode.sdc \
+	  TILE_SDC="$$tile_sdc $(TILE_DRIVERS_SDC)" SDC_OUTPUT=$(TILE_ECO)/modes/vdsp_tile_$$mode.sdc \
 	  $(PNR_RUN) flow/common/mode_sdc.tcl || exit 1; \
 	  LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=slow STAGE_INPUT=$(CLUSTER_ECO)/final.odb \
-	  CLUSTER_SDC=constraints/vdsp_cluster_$$mode.sdc SDC_OUTPUT=$(CLUSTER_ECO)/modes/vdsp_cluster_$$mode.sdc \
+	  CLUSTER_SDC=$$cluster_sdc SDC_OUTPUT=$(CLUSTER_ECO)/modes/vdsp_cluster_$$mode.sdc \
 	  $(CLUSTER_PNR_RUN) flow/common/mode_sdc.tcl || exit 1; \
 	done > $(CLUSTER_ECO)/logs/modes.log 2>&1
 
@@ -78,8 +79,8 @@ handoff-modes: $(TILE_ECO)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO_VIEWS) $(KEPT_VIEWS) handoff-modes
 	rm -rf $(HANDOFF)
 	python3 flow/common/handoff.py --out $(HANDOFF) \
-	  --level vdsp_tile $(TILE_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_tile_eco \
-	  --level vdsp_cluster $(CLUSTER_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_cluster_eco \
+	  --level vdsp_tile $(TILE_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_tile$(G)_eco \
+	  --level vdsp_cluster $(CLUSTER_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_cluster$(G)_eco \
 	  $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	for view in $(COMMITTED_VIEWS); do \
 	  cmp -s views/$$view build/views/$$view \
@@ -98,7 +99,7 @@ handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUS
 # no switching. The router's timing views carry no leakage, so the top
 # counts its tiles from the tile's own report. The recovered levels' figures
 # go into their hand-off Liberty.
-LEAKAGE := build/leakage
+LEAKAGE := build/leakage$(G)
 LEAKAGE_CORNERS := slow typical fast
 LEAKAGE_SUMMARIES := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,$(LEAKAGE)/$(level)_$(state).txt))
 LEAKAGE_CORNER_REPORTS := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state,frozen eco,\
@@ -140,20 +141,20 @@ $(filter $(LEAKAGE)/vdsp_cluster_%,$(LEAKAGE_SUMMARIES)): $(LEAKAGE)/vdsp_cluste
 # The kept Liberty views of the recovered levels carry the leakage of their
 # level's report at their own corner: SS at 100 C, TT, and FF at 0 C.
 VIEW_CORNER = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
-$(filter build/views/vdsp_tile/%.lib,$(KEPT_VIEWS)): build/views/vdsp_tile/vdsp_tile_%.lib: $(TILE_ECO)/views/vdsp_tile_%.lib $(LEAKAGE)/vdsp_tile_eco.txt \
+$(filter build/views/vdsp_tile$(G)/%.lib,$(KEPT_VIEWS)): build/views/vdsp_tile$(G)/vdsp_tile_%.lib: $(TILE_ECO)/views/vdsp_tile_%.lib $(LEAKAGE)/vdsp_tile_eco.txt \
   flow/common/view_leakage.py
 	@mkdir -p $(@D)
 	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_tile_eco.txt \
 	  --corner $(call VIEW_CORNER,$*) --output $@
-$(filter build/views/vdsp_cluster/%.lib,$(KEPT_VIEWS)): build/views/vdsp_cluster/vdsp_cluster_%.lib: $(CLUSTER_ECO)/views/vdsp_cluster_%.lib $(LEAKAGE)/vdsp_cluster_eco.txt \
+$(filter build/views/vdsp_cluster$(G)/%.lib,$(KEPT_VIEWS)): build/views/vdsp_cluster$(G)/vdsp_cluster_%.lib: $(CLUSTER_ECO)/views/vdsp_cluster_%.lib $(LEAKAGE)/vdsp_cluster_eco.txt \
   flow/common/view_leakage.py
 	@mkdir -p $(@D)
 	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_cluster_eco.txt \
 	  --corner $(call VIEW_CORNER,$*) --output $@
 
 # Sign-off of each recovered level compares the committed views with these
-vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS) $(filter build/views/vdsp_tile/%,$(KEPT_VIEWS))
-vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS) $(filter build/views/vdsp_cluster/%,$(KEPT_VIEWS))
+vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS) $(filter build/views/vdsp_tile$(G)/%,$(KEPT_VIEWS))
+vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS) $(filter build/views/vdsp_cluster$(G)/%,$(KEPT_VIEWS))
 
 # PICTURES OF THE RECOVERED LEVELS
 .PHONY: pictures-eco

@@ -1,4 +1,4 @@
-include = ["signoff/vdsp_cluster.limits.toml", "signoff/vdsp_cluster.common.toml"]
+include = ["signoff/vdsp_cluster.limits.toml", "signoff/vdsp_cluster.common.toml", "signoff/vdsp_cluster.shared.toml"]
 
 [files]
 synth = "build/vdsp_cluster/synth.v"

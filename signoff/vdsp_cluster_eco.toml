@@ -1,4 +1,4 @@
-include = ["signoff/vdsp_cluster.limits.toml", "signoff/vdsp_cluster.common.toml"]
+include = ["signoff/vdsp_cluster.limits.toml", "signoff/vdsp_cluster.common.toml", "signoff/vdsp_cluster.shared.toml"]
 name = "vdsp_cluster_eco"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/vdsp_tile.limits.toml", "signoff/vdsp_tile.common.toml"]
+include = ["signoff/vdsp_tile.limits.toml", "signoff/vdsp_tile.common.toml", "signoff/vdsp_tile.shared.toml"]
 name = "vdsp_tile_eco"
 
 [files]

@@ -1,11 +1,13 @@
-CLUSTER := build/vdsp_cluster
+CLUSTER := build/vdsp_cluster$(G)
 CLUSTER_STAGES := synth floorplan scan gpl stitch place clock grt route finish
 
 # The top's own RTL: every file that the tile does not use, after the
 # package and the clock gate, which both levels share.
 CLUSTER_RTL := rtl/vdsp_pkg.sv rtl/vdsp_clock_gate.sv $(filter-out $(TILE_RTL),$(sort $(wildcard rtl/*.sv)))
-CLUSTER_FUNC_SDC := constraints/vdsp_cluster_func.sdc
+CLUSTER_FUNC_SDC := constraints/vdsp_cluster$(G)_func.sdc
 CLUSTER_SHIFT_SDC := constraints/vdsp_cluster_shift.sdc
+CLUSTER_func_SDC = $(CLUSTER_FUNC_SDC)
+CLUSTER_shift_SDC = $(CLUSTER_SHIFT_SDC)
 CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/arrivals.tcl \
   $(PNR_SETTINGS) $(CLUSTER_PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
 
@@ -75,8 +77,7 @@ $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.
 # straps. Rewrite them whenever the floorplan changes, and commit the result.
 .PHONY: vdsp_cluster-bumps
 vdsp_cluster-bumps: $(CLUSTER)/floorplan.odb
-	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster.toml
-	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster_eco.toml
+	python3 flow/vdsp_cluster/bumps.py $(CLUSTER)/floorplan.def signoff/vdsp_cluster.shared.toml
 
 # Layout of the routed top: the kit's cell layouts and the tile's GDS merged
 # with the final DEF. The kit has no layout of the SRAM, which stays a
@@ -136,12 +137,12 @@ $(CLUSTER)/%.png: $(CLUSTER)/stamps/picture_%.sum
 vdsp_cluster-final: $(CLUSTER)/final.gds $(CLUSTER_VIEWS) $(CLUSTER)/final.png
 
 vdsp_cluster-signoff: $(CLUSTER)/final.gds $(CLUSTER)/synth.v
-	signoff run signoff/vdsp_cluster.toml --out $(SIGNOFF_OUT)/vdsp_cluster
+	signoff run signoff/vdsp_cluster$(G).toml --out $(SIGNOFF_OUT)/vdsp_cluster$(G)
 
 # LEAKAGE RECOVERY
 # An ECO on the frozen, routed top with the recovered tile as its macro:
 # the top's own cells swap to RVT by slack, and the layout keeps every wire.
-CLUSTER_ECO := build/vdsp_cluster_eco
+CLUSTER_ECO := build/vdsp_cluster$(G)_eco
 CLUSTER_ECO_ENV = CLUSTER_CORNERS="slow fast" TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
   TILE_LIB_SLOW=$(TILE_ECO)/views/vdsp_tile_ss.lib TILE_LIB_TYPICAL=$(TILE_ECO)/views/vdsp_tile_tt.lib \
   TILE_LIB_FAST=$(TILE_ECO)/views/vdsp_tile_ff.lib
@@ -165,7 +166,7 @@ $(CLUSTER_ECO)/final.gds: $(CLUSTER_ECO)/stamps/gds.sum
 vdsp_cluster-eco-signoff: vdsp_cluster-eco
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
-	signoff run signoff/vdsp_cluster_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster_eco
+	signoff run signoff/vdsp_cluster$(G)_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster$(G)_eco
 
 
 # SRAM PATHS
@@ -174,20 +175,20 @@ vdsp_cluster-eco-signoff: vdsp_cluster-eco
 # the sign-off runs' own extraction so that the figures are sign-off's.
 # Each run's parasitics must be there: run this after the sign-off runs.
 # The eight reports run side by side, two threads each.
-SRAM_PATHS := build/sram_paths
+SRAM_PATHS := build/sram_paths$(G)
 SRAM_PATHS_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads 2
 # $(call sram_paths,STATE,DATABASE,ENVIRONMENT,RUN,MODE,CORNER,SPEF CORNER)
 sram_paths = { test -s $(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
   && $(3) CLUSTER_CORNERS=$(6) STAGE_INPUT=$(2) CLUSTER_SPEF=$(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
-  CLUSTER_SDC=constraints/vdsp_cluster_$(5).sdc REPORT_FILE=$(SRAM_PATHS)/$(1)_$(5)_$(6).txt \
+  CLUSTER_SDC=$(CLUSTER_$(5)_SDC) REPORT_FILE=$(SRAM_PATHS)/$(1)_$(5)_$(6).txt \
   $(SRAM_PATHS_RUN) flow/vdsp_cluster/sram_paths.tcl > $(SRAM_PATHS)/$(1)_$(5)_$(6).log 2>&1; } &
 .PHONY: sram-paths
 sram-paths: $(CLUSTER)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_VIEWS) $(TILE_ECO_VIEWS)
 	rm -rf $(SRAM_PATHS)
 	@mkdir -p $(SRAM_PATHS)
 	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
-	  $(call sram_paths,frozen,$(CLUSTER)/final.odb,$(CLUSTER_ENV),vdsp_cluster,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) \
-	  $(call sram_paths,eco,$(CLUSTER_ECO)/final.odb,$(CLUSTER_ECO_ENV),vdsp_cluster_eco,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
+	  $(call sram_paths,frozen,$(CLUSTER)/final.odb,$(CLUSTER_ENV),vdsp_cluster$(G),$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))) \
+	  $(call sram_paths,eco,$(CLUSTER_ECO)/final.odb,$(CLUSTER_ECO_ENV),vdsp_cluster$(G)_eco,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner)))))) \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	test $$status -eq 0 || { echo "an SRAM path report failed or had no sign-off extraction: see $(SRAM_PATHS)/*.log"; exit 1; }
 	for report in $(SRAM_PATHS)/*.txt; do sed -n '/^corner/,/^$$/p' $$report | sed "s|^|$$(basename $$report .txt) |"; done \

@@ -1,0 +1,12 @@
+# The fast grade's own part of the top's sign-off (1,228.8 MHz, 813.8 ps):
+# its design description and modes. What both grades share is in
+# signoff/vdsp_cluster.shared.toml.
+design = "designs/vdsp_cluster_fast.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdsp_cluster_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdsp_cluster_shift.sdc"]
