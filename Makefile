@@ -71,7 +71,7 @@ TILE_RTL := rtl/vdsp_pkg.sv rtl/vdsp_clock_gate.sv rtl/vdsp_regbank.sv rtl/vdsp_
 TILE_FUNC_SDC := constraints/vdsp_tile$(G)_func.sdc
 TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
-TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/scan.tcl flow/common/reports.tcl \
+TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/grade.tcl flow/common/scan.tcl flow/common/reports.tcl \
   $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
 TILE_STAGES := synth floorplan scan gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
@@ -277,6 +277,7 @@ ci-model:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
+	python3 flow/common/grades.py --check
 
 # The tile's bench runs beside the cluster's, whose mutants take longest
 ci-function:
@@ -291,9 +292,11 @@ ci-function:
 	echo "cluster bench: exit $$cluster_status; tile bench: exit $$tile_status"; \
 	test $$cluster_status -eq 0 && test $$tile_status -eq 0
 
+# Each grade's early sign-off: the fast grade's after the standard one's
 ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
-	signoff run signoff/vdsp_tile.toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile_early
-	signoff run signoff/vdsp_cluster.toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster_early
+	signoff run signoff/vdsp_tile$(G).toml --early $(TILE)/stitch.def --out $(SIGNOFF_OUT)/ci_tile$(G)_early
+	signoff run signoff/vdsp_cluster$(G).toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster$(G)_early
+	$(if $(G),,$(MAKE) GRADE=fast ci-early)
 
 # The floorplan check must fail on a pin moved off its layer. The view's
 # leakage writer must pass on a good summary and fail on a view without
@@ -315,15 +318,19 @@ ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 	  --corner slow
 
 # RELEASE SIGN-OFF
-# Every level from a clean build to GDS, its whole sign-off run, and the
-# project's own checks on the routed layouts, then the hand-off set. The
+# Both grades, each from a clean build to GDS, its whole sign-off runs, and
+# the project's own checks on the routed layouts, then its hand-off set. The
 # recovered levels, which are the accepted design, are judged against the
-# release bars. Outside CI: it takes about two hours.
+# release bars. Outside CI.
 SIGNOFF_RELEASE ?=
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 signoff:
+	$(MAKE) signoff-grade GRADE=standard
+	$(MAKE) signoff-grade GRADE=fast
+
+signoff-grade:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
-	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE) build/views
+	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE) $(SRAM_PATHS) build/views/vdsp_tile$(G) build/views/vdsp_cluster$(G)
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
 	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release

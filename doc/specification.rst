@@ -771,3 +771,88 @@ both trees stand as built in the accepted layouts. On the recovered pair
 ``clk`` at SS in its sign-off, and the own flat timing check gives setup
 +4.9 ps at SS and hold +8.3 ps at FF, with the tiles' port registers within
 26.1 ps of the top's mean (526.1 ps at SS).
+
+Speed grades
+------------
+
+The cluster comes in two speed grades built from the same RTL (frozen at
+commit ``7dd673c``): the standard grade at 1,105.92 MHz (904.2 ps), nine
+times the 122.88 MHz sample rate, and the fast grade at 1,228.8 MHz
+(813.8 ps), ten times it. Both have the same outlines and pin positions at
+both levels, so a chip floorplan takes either. ``make`` builds the standard
+grade; ``make GRADE=fast`` builds the fast one into folders of its own
+(``build/*_fast``), and its sign-off configurations are
+``signoff/vdsp_tile_fast.toml``, ``signoff/vdsp_cluster_fast.toml`` and their
+recoveries ``*_fast_eco.toml``.
+
+What the grades share
+~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL, the cycle counts and the bench.
+* The tile outline (77.4 x 78.3 um) and the cluster outline (354.3 x
+  412.3 um), the pins and their order, the supply grid and bumps, and the
+  floorplan of both levels.
+* Mode ``shift`` at 10 ns, the uncertainty (27 ps setup, 8 ps hold), the 5%
+  derate of cells and nets, and the SRAMs' derate of 10% on their delays and
+  their setup and hold checks (55 ps), with their clock pins on an early tap.
+* The top's stream budgets (360 ps in, 400 ps out) and its reset and scan
+  budgets (450 ps).
+
+The shift-mode constraints, the tile's driving cells and the parts of the
+sign-off configurations that do not follow the period (scan ports, feed
+points, the SRAM macro, the extra bench) are one file each. The fast
+grade's functional constraints and design descriptions are written by
+``flow/common/grades.py`` from the standard grade's, changing only what
+follows the period, and CI fails if they differ from what it writes.
+
+What differs
+~~~~~~~~~~~~
+
+=============================================== ============ ============
+quantity                                        standard     fast
+=============================================== ============ ============
+clock                                           1,105.92 MHz 1,228.8 MHz
+period                                          904.2 ps     813.8 ps
+period less setup uncertainty                   877.2 ps     786.8 ps
+tile ports outside the tile (65%)               570.2 ps     511.4 ps
+tile ports inside the tile (35%)                307.0 ps     275.4 ps
+``rst_n`` outside / inside the tile             570.2 / 307.0 196.7 / 590.1
+tile hold repair and recovery, hold in hand     5 ps         8 ps
+tile recovery, setup kept at SS                 10 ps        15 ps
+Gram matrix, 319 cycles                         288.4 ns     259.6 ns
+=============================================== ============ ============
+
+Budgets. At SS a stage loses the setup uncertainty (27 ps), about 5% of its
+logic to the late derate (some 35 ps), about 30 ps of skew, and a scan
+flop's clock-to-Q and setup (about 100 ps in LVT, 133 ps in RVT). About
+700 ps remain for logic and wire in the standard grade and about 610 ps in
+the fast one, some 90 ps less a stage.
+
+Reset into the tile. ``rst_n`` enters the tile's logic with no register at
+the pin (the top registers it once and pipes it to the tiles). At the fast
+period its inside path would not fit 35% (design review, DR-20), so in the
+fast grade it has its own split: 25% of the period less uncertainty outside
+the tile (196.7 ps) and 75% inside (590.1 ps), still adding to 786.8 ps.
+The top's side of that path starts at the reset register of the tile's row
+beside it and uses far less. Every other tile port keeps 65% / 35%, with the
+same 30 ps limit on the tiles' port registers against the top's mean
+arrival.
+
+Vt plan. Synthesis maps to LVT and RVT for the grade's period, and timing
+repair frees SLVT only where LVT and RVT leave setup missed, up to 35% of
+the cells at every stage; SLVT takes 17 to 19% off an LVT cell's delay, so
+where it is needed whole critical cones go to it. The registers that feed an
+SRAM stay out of SLVT, whose shorter clock-to-Q would eat the SRAMs' hold.
+After both levels close and freeze, each level's leakage recovery swaps
+cells to RVT by slack until RVT holds at least 30% of the cells, with setup
+and hold met at SS and FF.
+
+Hold. The fast tile's hold repair and its recovery keep 8 ps in hand at FF,
+since hold inside a tile reads 4 to 6 ps worse in flat timing than in the
+tile's own (design review, DR-21).
+
+Setup margin across the levels. On the standard grade the recovered pair's
+flat setup read 8 ps below the recovered tile's own sign-off (+4.9 against
++12.8 ps, release 1.0). The fast tile is therefore closed with at least that
+margin in its own sign-off, and its recovery keeps 15 ps of setup at SS, so
+that the flat check of the recovered pair stays met.

@@ -18,8 +18,9 @@ write_vt_mix $mix before
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_before.rpt
 
 # SWAP BY SLACK
-# Setup keeps 10 ps at SS and hold 5 ps at FF, as the layout stages do.
-recover_leakage 10.0 $hold_margin [lindex $corners 0] [lindex $corners end]
+# Setup keeps the grade's floor at SS (10 ps in the standard grade, 15 in
+# the fast one) and hold the layout stages' margin at FF.
+recover_leakage $tile_recovery_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end]
 check_slvt_share
 write_vt_mix $mix after
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt

@@ -50,14 +50,18 @@ if {[file extension $design_input] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# SPEED GRADE
+source flow/common/grade.tcl
+
 # HOLD REPAIR
 # Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than
-# here, so every hold repair keeps 5 ps in hand. scan_en, held at 0 in this
+# here, so every hold repair keeps some picoseconds in hand, as the grade
+# sets (5 ps in the standard grade, 8 in the fast one). scan_en, held at 0 in this
 # mode, is free in shift mode, where its hold into every scan flop and
 # clock gate counts: a second pass times it with the case analysis lifted.
 # Hold does not follow the period, and its setup belongs to the shift
 # period, so that side is left out meanwhile.
-set hold_margin 5
+set hold_margin $tile_hold_margin
 proc repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
   unset_case_analysis [get_ports scan_en]
