@@ -808,19 +808,19 @@ follows the period, and CI fails if they differ from what it writes.
 What differs
 ~~~~~~~~~~~~
 
-=============================================== ============ ============
-quantity                                        standard     fast
-=============================================== ============ ============
-clock                                           1,105.92 MHz 1,228.8 MHz
-period                                          904.2 ps     813.8 ps
-period less setup uncertainty                   877.2 ps     786.8 ps
-tile ports outside the tile (65%)               570.2 ps     511.4 ps
-tile ports inside the tile (35%)                307.0 ps     275.4 ps
-``rst_n`` outside / inside the tile             570.2 / 307.0 196.7 / 590.1
-tile hold repair and recovery, hold in hand     5 ps         8 ps
-tile recovery, setup kept at SS                 10 ps        15 ps
-Gram matrix, 319 cycles                         288.4 ns     259.6 ns
-=============================================== ============ ============
+=============================================== ================ ================
+quantity                                        standard         fast
+=============================================== ================ ================
+clock                                           1,105.92 MHz     1,228.8 MHz
+period                                          904.2 ps         813.8 ps
+period less setup uncertainty                   877.2 ps         786.8 ps
+tile ports outside the tile (65%)               570.2 ps         511.4 ps
+tile ports inside the tile (35%)                307.0 ps         275.4 ps
+``rst_n`` outside / inside the tile             570.2 / 307.0 ps 196.7 / 590.1 ps
+tile hold repair and recovery, hold in hand     5 ps             8 ps
+tile recovery, setup kept at SS                 10 ps            15 ps
+Gram matrix, 319 cycles                         288.4 ns         259.6 ns
+=============================================== ================ ================
 
 Budgets. At SS a stage loses the setup uncertainty (27 ps), about 5% of its
 logic to the late derate (some 35 ps), about 30 ps of skew, and a scan
