@@ -165,3 +165,26 @@ $(TILE_ECO)/final.png: $(TILE_ECO)/final.odb flow/vdsp_tile/picture.tcl
 $(CLUSTER_ECO)/final.png: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/vdsp_cluster/picture.tcl
 	PICTURE_DEF=$(CLUSTER_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
 	$(PICTURE_RUN) flow/vdsp_cluster/picture.tcl 2>&1 | tee $(CLUSTER_ECO)/logs/picture_final.log
+
+# PATH CLASSES
+# The setup endpoints of one stage's database at SS under PATH_SLACK ps,
+# grouped by class (multiply, accumulate, result buffer, result merge,
+# broadcast, reset, ports and others) and by register bus:
+#   make [GRADE=fast] path-classes PATH_LEVEL=vdsp_tile PATH_STAGE=place
+# Placement stages are timed with ideal clocks on estimated wires; from the
+# clock tree on, with the tree.
+PATH_LEVEL ?= vdsp_tile
+PATH_STAGE ?= place
+PATH_SLACK ?= 100
+PATH_CLOCKED = $(if $(filter floorplan scan gpl stitch place,$(PATH_STAGE)),0,1)
+.PHONY: path-classes
+path-classes:
+	@mkdir -p build/paths$(G)
+	$(if $(filter vdsp_tile,$(PATH_LEVEL)),TILE_CORNERS="slow fast" TILE_SDC="$(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)",\
+	  $(CLUSTER_ENV) CLUSTER_SDC="$(CLUSTER_FUNC_SDC)") \
+	LEVEL=$(PATH_LEVEL) STAGE_INPUT=build/$(PATH_LEVEL)$(G)/$(PATH_STAGE).odb SLACK_LIMIT=$(PATH_SLACK) \
+	CLOCK_TREE_BUILT=$(PATH_CLOCKED) REPORT_FILE=build/paths$(G)/$(PATH_LEVEL)_$(PATH_STAGE).txt \
+	$(if $(filter vdsp_tile,$(PATH_LEVEL)),$(PNR_RUN),$(CLUSTER_PNR_RUN)) flow/common/path_classes.tcl \
+	  > build/paths$(G)/$(PATH_LEVEL)_$(PATH_STAGE).log 2>&1
+	python3 flow/common/path_classes.py build/paths$(G)/$(PATH_LEVEL)_$(PATH_STAGE).txt \
+	  | tee build/paths$(G)/$(PATH_LEVEL)_$(PATH_STAGE)_classes.txt

@@ -20,6 +20,13 @@ set rows [expr {2 * int(ceil(sqrt($core_area) / $row_height / 2))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 puts [format "Floorplan: cells %.1f um2, scan swap %.1f um2, core %.1f um2 in %d rows of %d sites" \
   $cell_area $scan_area $core_area $rows $sites]
+# Both speed grades take the outline that the standard grade's netlist gives
+# at 58% (77.4 x 78.3 um), so that a chip floorplan takes either grade. The
+# fast grade's netlist then starts a little above 58%.
+set rows 282
+set sites 1393
+puts [format "Floorplan: the shared outline, %d rows of %d sites, %.1f%% starting utilization" \
+  $rows $sites [expr {100.0 * ($cell_area + $scan_area) / ($rows * $row_height * $sites * $site_width)}]]
 set margin 1.08
 set core_right [expr {$margin + $sites * $site_width}]
 set core_top [expr {$margin + $rows * $row_height}]
