@@ -248,8 +248,10 @@ others are covered by release 1.1, whose runs the last column names.
        sign-off file (about 25% outside, 75% inside, still adding to the
        period less uncertainty), derived in the specification (Speed grades).
        The top's side starts at a reset register beside the row.
-     - the fast tile's port paths in its sign-off; the flat timing check of
-       the fast pair at SS (release 1.1)
+     - the fast tile's port paths in its sign-off (reset +87.1 ps at
+       placement; the tile's sign-off passed with ``rst_n`` at 0.1967 ns);
+       the flat timing check of the fast pair at SS, +22.9 ps frozen and
+       +9.9 ps recovered (runs 28 and 30, record r15)
    * - DR-21
      - Tile hold repair keeps 5 ps, but hold inside a tile reads 4 to 6 ps
        worse in flat timing, and an SLVT scan flop's clock-to-Q at FF is
@@ -258,8 +260,8 @@ others are covered by release 1.1, whose runs the last column names.
      - medium
      - The fast tile's hold repair and its recovery keep 8 ps in hand, or
        hold is repaired against the flat timing.
-     - the flat timing check of the fast pair, frozen and recovered, at FF
-       (release 1.1)
+     - the flat timing check of the fast pair at FF: hold +5.4 ps frozen,
+       +4.9 ps recovered (run 30, record r15)
    * - DR-22
      - Both SDCs of the top derated the SRAM macro with ``-cell_delay`` only,
        so its 50 ps setup and hold were timed at 50 ps, not the 55 ps that
@@ -285,7 +287,8 @@ others are covered by release 1.1, whose runs the last column names.
      - The fast grade has its own common sign-off file and its own period in
        the constraints, with the budgets derived from the period.
      - the fast configurations' sign-off reading the budgets that the
-       specification derives (release 1.1)
+       specification derives: the fast tile's constraint checks passed with
+       0.5114 ns at every port but ``rst_n`` (0.1967 ns) (runs 29 and 30)
    * - DR-24
      - From the recovered tile's +12.8 ps, a fast tile that keeps +7.9 ps in
        its own sign-off needs 90.4 - 12.8 + 7.9 = 85.5 ps a critical stage; at
@@ -293,5 +296,7 @@ others are covered by release 1.1, whose runs the last column names.
      - low
      - About 86 ps a stage, with whole critical cones in SLVT, since SLVT
        saves only 17 to 19% of an LVT cell's delay.
-     - the fast tile's first placement with the worst paths read, and its
-       sign-off (release 1.1)
+     - the fast tile's first placement with the worst paths read: no
+       endpoint failed, worst +51.0 ps in the multiply, since synthesis
+       maps for the shorter period; its sign-off +26.8 ps (runs 28 and 30,
+       record r15)
