@@ -1,0 +1,31 @@
+include = ["signoff/vdsp_tile_fast.limits.toml", "signoff/vdsp_tile_fast.common.toml", "signoff/vdsp_tile.shared.toml"]
+name = "vdsp_tile_fast_eco"
+
+[files]
+synth = "build/vdsp_tile_fast/synth.v"
+def = "build/vdsp_tile_fast_eco/final.def"
+gds = "build/vdsp_tile_fast_eco/final.gds"
+
+# Leakage recovery on the frozen, routed fast tile: only cell flavours change, so
+# logic, places, the clock tree, pins, outline and every wire stay.
+[frozen]
+start = "build/vdsp_tile_fast/final.def"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V0", "V1", "V2", "V3", "V4", "V5"]
+reason = "the leakage recovery swaps cells to RVT by slack and moves no cell or wire"
+
+# The recovery's own target: the frozen fast tile leaked 0.01007 mW at TT
+# over the workload in its power run (run 30), and the swap must take a
+# fifth off.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0080
+
+# The committed views of the recovered tile equal the ones just built
+[[rebuilt]]
+committed = "views/vdsp_tile_fast/vdsp_tile.lef"
+built = "build/views/vdsp_tile_fast/vdsp_tile.lef"
+
+[[rebuilt]]
+committed = "views/vdsp_tile_fast/*.lib"
+built = "build/views/vdsp_tile_fast/*.lib"
