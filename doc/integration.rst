@@ -284,6 +284,40 @@ target                           builds
                                  (116 minutes in run 18)
 ================================ ==============================================
 
+Fast grade
+----------
+
+The fast grade (1,228.8 MHz, 813.8 ps) is the same design in the same
+outlines, pins, supplies and bumps, so a chip floorplan takes either grade
+(Iwakiite-VDSP specification, Speed grades). What integration sees differ:
+
+* Mode ``func`` at 813.8 ps. The chip's port budgets are the same (360 ps
+  in and 400 ps out on the streams, 450 ps on reset and scan), so the
+  cluster keeps 426.8, 386.8 and 336.8 ps of the period less uncertainty.
+  Mode ``shift`` is the same 10 ns.
+* The clock. The fast top's own tree gives these clock-tree paths of
+  ``clk`` in its views and mean arrivals at its registers in the own flat
+  timing check of the recovered fast pair (run 30):
+
+  ======= ======================== ==================================
+  corner  clock-tree path of clk   mean arrival at the top's registers
+  ======= ======================== ==================================
+  SS      478 to 634 ps            617 ps
+  TT      355 to 470 ps            454 ps
+  FF      283 to 377 ps            361 ps
+  ======= ======================== ==================================
+
+* Views. ``make GRADE=fast handoff`` builds the fast set into
+  ``build/handoff_fast/`` with its own manifest; the fast levels' LEF and
+  Liberty are committed under ``views/vdsp_tile_fast/`` and
+  ``views/vdsp_cluster_fast/``. The LEF abstracts of the two grades have
+  the same outline and pins; the Liberty views differ in timing and
+  leakage.
+* Leakage. The fast grade's recovered cluster, with its tiles and SRAMs,
+  leaks 2.025 mW at hot idle (SS, 100 C) and 1.118 mW at TT with no
+  switching (``make GRADE=fast leakage-report``, run 30); the standard
+  grade's figures are under Power and leakage.
+
 Known limits
 ------------
 
