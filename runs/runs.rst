@@ -250,3 +250,33 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,740
      - Release 1.0
+   * - 28
+     - both, fast
+     - fast grade trial: period and budgets only, to GDS (tile placement +51.0, no endpoint failing; top placement -10.1 on one spine merge)
+     - +12.8 / +15.8 (flow)
+     - 0
+     - -- / +12.4 (flow)
+     - 0
+     - 0
+     - --
+     - Fast grade
+   * - 29
+     - tile, fast
+     - tile with 8 ps hold margin, whole sign-off: die-area goal missed (6,156.1 um2), outline sized by its own netlist
+     - +22.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - --
+     - Fast grade
+   * - 30
+     - both, fast
+     - both levels in the shared outlines to GDS and recovery; tile whole sign-off (all but record), timing sign-off of the others, flat timing frozen and recovered, own checks
+     - +26.8 / +44.9 / +18.4 / +20.5
+     - 0
+     - +5.0 / +4.7 / +4.7 / +4.7
+     - 0
+     - 0
+     - 3,600
+     - Fast grade
