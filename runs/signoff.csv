@@ -55,3 +55,31 @@ vdsp_tile_eco,setup_slack_ns,0.012823
 vdsp_tile_eco,synth_cells,18952
 vdsp_tile_eco,timed_endpoints,21555
 vdsp_tile_eco,wire_length_um,98913.2
+vdsp_tile_fast,bench_gram_cycles,319
+vdsp_tile_fast,bench_mf_cycles,664
+vdsp_tile_fast,cell_area_um2,3600.4
+vdsp_tile_fast,core_area_um2,5727.4
+vdsp_tile_fast,die_area_um2,6059.01
+vdsp_tile_fast,excepted_endpoints,0
+vdsp_tile_fast,exceptions,1
+vdsp_tile_fast,hold_slack_ns,0.004969
+vdsp_tile_fast,period_ns,0.8138
+vdsp_tile_fast,power_mw,7.01427
+vdsp_tile_fast,setup_slack_ns,0.026788
+vdsp_tile_fast,synth_cells,19424
+vdsp_tile_fast,timed_endpoints,21555
+vdsp_tile_fast,wire_length_um,96297
+vdsp_tile_fast_eco,bench_gram_cycles,319
+vdsp_tile_fast_eco,bench_mf_cycles,664
+vdsp_tile_fast_eco,cell_area_um2,3600.4
+vdsp_tile_fast_eco,core_area_um2,5727.4
+vdsp_tile_fast_eco,die_area_um2,6059.01
+vdsp_tile_fast_eco,excepted_endpoints,0
+vdsp_tile_fast_eco,exceptions,1
+vdsp_tile_fast_eco,hold_slack_ns,0.00469
+vdsp_tile_fast_eco,period_ns,0.8138
+vdsp_tile_fast_eco,power_mw,6.93341
+vdsp_tile_fast_eco,setup_slack_ns,0.01836
+vdsp_tile_fast_eco,synth_cells,19424
+vdsp_tile_fast_eco,timed_endpoints,21555
+vdsp_tile_fast_eco,wire_length_um,96297

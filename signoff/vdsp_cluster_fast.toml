@@ -7,6 +7,8 @@ gds = "build/vdsp_cluster_fast/final.gds"
 
 [[macro]]
 name = "vdsp_tile"
+# The fast tile's own sign-off run, which levels needs, is not named after the macro
+report = "build/signoff/vdsp_tile_fast/report.json"
 lef = "build/vdsp_tile_fast/views/vdsp_tile.lef"
 gds = "build/vdsp_tile_fast/final.gds"
 lib = { slow = "build/vdsp_tile_fast/views/vdsp_tile_ss.lib", typical = "build/vdsp_tile_fast/views/vdsp_tile_tt.lib", fast = "build/vdsp_tile_fast/views/vdsp_tile_ff.lib" }

@@ -17,6 +17,8 @@ reason = "the leakage recovery swaps cells to RVT by slack and moves no cell or 
 
 [[macro]]
 name = "vdsp_tile"
+# The fast tile's own sign-off run, which levels needs, is not named after the macro
+report = "build/signoff/vdsp_tile_fast_eco/report.json"
 lef = "build/vdsp_tile_fast_eco/views/vdsp_tile.lef"
 gds = "build/vdsp_tile_fast_eco/final.gds"
 lib = { slow = "build/vdsp_tile_fast_eco/views/vdsp_tile_ss.lib", typical = "build/vdsp_tile_fast_eco/views/vdsp_tile_tt.lib", fast = "build/vdsp_tile_fast_eco/views/vdsp_tile_ff.lib" }
