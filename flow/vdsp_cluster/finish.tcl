@@ -21,8 +21,10 @@ global_route -start_incremental
 # TILE CLOCKS ON THE ROUTES
 # Routed, the tiles' clock pins came 10 to 40 ps ahead of where the tree's
 # estimate had aimed them. A tile whose clock plus its least insertion
-# delay stands over 12 ps ahead of the mean arrival of the top's registers
-# gets one buffer more in front of its clock pin.
+# delay stands over 20 ps ahead of the mean arrival of the top's registers
+# gets one buffer more in front of its clock pin. The buffer adds some
+# 40 ps, so a tile nearer than half of that would end further off: one
+# 14 ps ahead took the buffer and stood 30.6 ps late at FF in flat timing.
 set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
@@ -31,11 +33,60 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
+# A tile whose clock plus its least insertion delay stands over 12 ps
+# behind that mean moves its clock buffer to the tree's tap within 100 um
+# whose own routed arrival is earlier by about as much: the tiles' port
+# registers must stay within 30 ps of the top's mean at every corner.
+# The nets that change are routed again below.
+set unit [$block getDbUnitsPerMicron]
+set tap_drivers {}
+foreach tap_inst [$block getInsts] {
+  if {![string match clkbuf_* [$tap_inst getName]]} continue
+  set tap_net [[$tap_inst findITerm Y] getNet]
+  if {$tap_net ne "NULL"} {
+    lappend tap_drivers [list $tap_net [$tap_inst getLocation] \
+      [clock_pin_arrival [get_pins [$tap_inst getName]/Y] slow]]
+  }
+}
+set retapped {}
+set retapped_tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
+  set late [expr {[clock_pin_arrival [get_pins [$inst getName]/clk] slow] + $insertion - $register_mean}]
+  if {$late <= 12.0} continue
+  set buffer [$block findInst [regsub {^u_} [$inst getName] {}]_clock_buffer]
+  if {$buffer eq "NULL"} {
+    error "[$inst getName] stands [format %.1f $late] ps late and has no clock buffer of its own"
+  }
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set old_arrival [clock_pin_arrival [get_pins [$buffer getName]/A] slow]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set best [list $late $old 0.0]
+  foreach tap $tap_drivers {
+    lassign $tap tap_net place arrival
+    if {abs([lindex $place 0] - $buffer_x) + abs([lindex $place 1] - $buffer_y) > 100 * $unit} continue
+    set gain [expr {$old_arrival - $arrival}]
+    if {abs($late - $gain) < [lindex $best 0]} {
+      set best [list [expr {abs($late - $gain)}] $tap_net $gain]
+    }
+  }
+  lappend retapped_tiles [$inst getName]
+  if {[lindex $best 1] ne $old} {
+    $input disconnect
+    $input connect [lindex $best 1]
+    lappend retapped $old [lindex $best 1]
+  }
+  puts [format "%s: %.1f ps late, on %s, about %.1f ps earlier" [$inst getName] $late \
+    [[lindex $best 1] getName] [lindex $best 2]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  if {[$inst getName] in $retapped_tiles} continue
   set pin [$inst findITerm clk]
   set lead [expr {$register_mean - $insertion - [clock_pin_arrival [get_pins [$inst getName]/clk] slow]}]
-  if {$lead <= 12.0} continue
+  if {$lead <= 20.0} continue
   set name [regsub {^u_} [$inst getName] {}]_clock_delay
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
@@ -48,6 +99,7 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   puts [format "%s: %.1f ps ahead, one buffer more" [$inst getName] $lead]
 }
+
 global_connect
 estimate_parasitics -placement
 read_spef [file rootname $::env(STAGE_INPUT)].spef
@@ -80,6 +132,9 @@ foreach inst [$block getInsts] {
 # the registers' arrivals.
 set reach [expr {[$block getDbUnitsPerMicron]}]
 set touched {}
+foreach net $retapped {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
