@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-27 are on that RTL, and a later RTL change needs a reason from a report, a
+34 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -300,3 +300,33 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,853
      - SRAM checks derated
+   * - 28
+     - both, fast
+     - fast grade trial: period and budgets only, to GDS (tile placement +51.0, no endpoint failing; top placement -10.1 on one spine merge)
+     - +12.8 / +15.8 (flow)
+     - 0
+     - -- / +12.4 (flow)
+     - 0
+     - 0
+     - --
+     - Fast grade
+   * - 29
+     - tile, fast
+     - tile with 8 ps hold margin, whole sign-off: die-area goal missed (6,156.1 um2), outline sized by its own netlist
+     - +22.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - --
+     - Fast grade
+   * - 30
+     - both, fast
+     - both levels in the shared outlines to GDS and recovery; tile whole sign-off (all but record), timing sign-off of the others, flat timing frozen and recovered, own checks
+     - +26.8 / +44.9 / +18.4 / +20.5
+     - 0
+     - +5.0 / +4.7 / +4.7 / +4.7
+     - 0
+     - 0
+     - 3,600
+     - Fast grade
