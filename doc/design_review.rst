@@ -277,7 +277,7 @@ others are covered by release 1.1, whose runs the last column names.
        released as 1.0.1.
      - the top's sign-off at SS and FF with the SRAM checks read at 55 ps in
        the path report, and the SRAM path report on sign-off's extraction
-       (runs 23 to 25, record r14); the fast grade in release 1.1
+       (runs 23 to 27 and 34, record r14); the fast grade in release 1.1
    * - DR-23
      - The tile's port budgets are absolute numbers (0.5702 ns) in its common
        sign-off file, and its SDC sets 904.2 ps, so a fast configuration that

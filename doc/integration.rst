@@ -103,14 +103,14 @@ own registers. The chip must therefore clock the registers that meet the
 cluster's ports at that time, which is the arrival at ``clk`` plus the
 cluster's insertion delay. The cluster's Liberty views carry that delay as
 the clock-tree path of ``clk``. The own flat timing check of the recovered
-pair (run 20, Release 1.0) gives the mean arrival at the top's registers.
+pair (run 34, Release 1.0.1) gives the mean arrival at the top's registers.
 
 ======= ======================== ==================================
 corner  clock-tree path of clk   mean arrival at the top's registers
 ======= ======================== ==================================
-SS      397 to 568 ps            526 ps
-TT      299 to 428 ps            388 ps
-FF      242 to 348 ps            310 ps
+SS      452 to 658 ps            640 ps
+TT      340 to 494 ps            474 ps
+FF      275 to 400 ps            378 ps
 ======= ======================== ==================================
 
 The clock-tree paths are the views' rising-edge figures at a clock slew of
@@ -203,20 +203,21 @@ what the cluster's figures mean:
   still an estimate. The SRAM clocks stand about 75 ps ahead of the nearby
   registers, and every SRAM input has room for hold buffers.
 * The SRAM paths' worst slacks on the recovered top, on sign-off's own
-  extraction, mode ``func`` (runs 26 and 27, ``make sram-paths``), in ps:
+  extraction, mode ``func`` (run 34, ``make sram-paths``), in ps:
 
   ========================= ========== ==========
   path                      SS         FF
   ========================= ========== ==========
-  into the SRAMs, setup     +94.1      +454.4
-  into the SRAMs, hold      +93.9      +17.4
-  out of the SRAMs, setup   +341.2     +501.0
-  out of the SRAMs, hold    +113.0     +147.7
+  into the SRAMs, setup     +85.5      +450.0
+  into the SRAMs, hold      +92.4      +15.9
+  out of the SRAMs, setup   +340.1     +500.6
+  out of the SRAMs, hold    +114.1     +148.2
   ========================= ========== ==========
 
   The tightest is hold at FF into the write enable of ``u_sram_smp1_a``.
-  The top's worst hold at FF overall, +8.2 ps, is a scan input in the
-  collector, not an SRAM path. (Release 1.0 quoted +4.9 ps here, which was
+  The top's worst hold at FF overall, +6.4 ps, is a broadcast path on the
+  east spine (``foot_data[49]`` into a row's ``row_data[49]``), not an
+  SRAM path. (Release 1.0 quoted +4.9 ps here, which was
   also a scan path, on the west spine, from ``row_data[106]`` into a
   ``merge_data[26]`` scan input; its worst hold into an SRAM was +15.7 ps
   against 50 ps, +10.7 ps against 55.)
@@ -228,24 +229,27 @@ what the cluster's figures mean:
 Power and leakage
 -----------------
 
-Sign-off gives the recovered cluster 174.81 mW at TT over the bench's
-sustained workload, with each SRAM at 5 mW (run 17, Leakage recovery).
-Leakage at hot idle is reported by ``make leakage-report`` from the
-router's power engine with no clock and no switching, at SS (0.63 V,
-100 C, the kit's only hot corner) and at TT (run 20, Release 1.0).
+Sign-off gives the recovered cluster 175.04 mW at TT over the bench's
+sustained workload, with each SRAM at 5 mW (run 34, Release 1.0.1).
+Leakage is reported by ``make leakage-report`` from the router's power
+engine with no clock and no switching, at SS (0.63 V, 100 C, the kit's
+only hot corner: hot idle), at TT and at FF (0.77 V, 0 C) (run 34):
 
-=============================== ============== ==============
-term (mW)                       hot idle       TT 25 C
-=============================== ============== ==============
-the top's own cells             0.057          0.005
-16 tiles                        0.891          0.078
-8 SRAMs, typical view           1.031          1.031
-cluster                         1.980          1.114
-=============================== ============== ==============
+=============================== ============== ============== ==============
+term (mW)                       hot idle       TT 25 C        FF 0 C
+=============================== ============== ============== ==============
+the top's own cells             0.060          0.005          0.003
+16 tiles                        0.891          0.078          0.052
+8 SRAMs, typical view           1.031          1.031          1.031
+cluster                         1.982          1.114          1.086
+=============================== ============== ============== ==============
 
-* The tiles' Liberty views carry no leakage, so sign-off's leakage figure
-  for the top counts its own cells and the SRAMs only. The report counts
-  each tile from the tile's own report instead.
+* Each hand-off Liberty view carries its level's figure at its own corner
+  as ``cell_leakage_power`` (the cluster's with its tiles and SRAMs), and
+  ``make handoff`` checks it against the report. The tile's views as the
+  router writes them, which sign-off's top run reads, carry none, so
+  sign-off's leakage figure for the top counts its own cells and the SRAMs
+  only.
 * The SRAM has a typical view only, so its term is its leakage at 25 C at
   every corner. Its leakage at 100 C is not in the view and will be higher.
 
@@ -279,7 +283,9 @@ the commit and the run it came from. The LEF and Liberty of both levels are
 also committed under ``views/vdsp_tile/`` and ``views/vdsp_cluster/``. They
 are generated files, and sign-off compares them with those rebuilt from the
 layouts. Two builds in separate folders (runs 20 and 22, Release 1.0)
-gave the same GDS, netlists, SPEF and SDC files byte for byte. The tile's
+gave the same GDS, netlists, SPEF and SDC files byte for byte, and the
+tile's files of release 1.0.1 (run 34) have release 1.0's checksums but for
+the leakage lines in its Liberty. The tile's
 three SPEF files come from one set of extraction rules and differ only in
 the order of their coupling capacitances, and the top's three are copies
 of one extraction.
@@ -356,7 +362,7 @@ Known limits
   do not run in the mutant simulations, so they do not count toward the
   mutant score.
 * Flat setup across the recovered pair is +4.9 ps at SS (+20.4 ps before
-  the recovery), with hold +8.3 ps at FF (run 20). The worst path lies
+  the recovery), with hold +6.3 ps at FF (run 34). The worst path lies
   inside a tile (``u_tile_12``, from ``op[16]`` to a CMAC register). There
   its clock comes through the top's tree, and the path reads 7.9 ps worse
   than in the recovered tile's own sign-off (+12.8 ps).

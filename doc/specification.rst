@@ -770,10 +770,14 @@ Measured clocks
 
 The recovery swaps no cell that drives a clock net and no clock gate, so
 both trees stand as built in the accepted layouts. On the recovered pair
-(run 22, Release 1.0) the top's clock reaches its registers 536.5 ps after
-``clk`` at SS in its sign-off, and the own flat timing check gives setup
-+4.9 ps at SS and hold +8.3 ps at FF, with the tiles' port registers within
-26.1 ps of the top's mean (526.1 ps at SS).
+of release 1.0.1 (run 34) the top's clock reaches its registers 640.0 ps
+after ``clk`` at SS in its sign-off (536.5 ps in release 1.0, whose tree
+had 547 buffers against 769 now), and the own flat timing check gives
+setup +4.9 ps at SS and hold +6.3 ps at FF, with the tiles' port registers
+within 25.5 ps of the top's mean (639.9 ps at SS). A tile whose clock the
+tree stage leaves more than 20 ps ahead of that mean gets one buffer more
+after routing, and one more than 12 ps late moves to an earlier tap of the
+tree.
 
 Speed grades
 ------------

@@ -134,23 +134,25 @@ at most 1.039). The recovered top's cells are 95.7% RVT (89.0% before).
 SRAM paths of release 1.0.1
 ---------------------------
 
-On the sign-off runs' own extraction (``make sram-paths``), in ps, all at
-55 ps checks, mode ``func``:
+On the sign-off runs' own extraction (``make sram-paths`` in run 34), in
+ps, all at 55 ps checks, mode ``func``:
 
 ============================== ========== ========== ========== ==========
 path                           frozen SS  frozen FF  recovered  recovered
                                                      SS         FF
 ============================== ========== ========== ========== ==========
-into the SRAMs, setup          +192.4     +486.3     +94.1      +454.4
-into the SRAMs, hold           +93.9      +17.5      +93.9      +17.4
-out of the SRAMs, setup        +341.2     +501.0     +341.2     +501.0
-out of the SRAMs, hold         +113.0     +147.7     +113.0     +147.7
+into the SRAMs, setup          +186.3     +482.5     +85.5      +450.0
+into the SRAMs, hold           +92.4      +15.9      +92.4      +15.9
+out of the SRAMs, setup        +340.2     +500.6     +340.1     +500.6
+out of the SRAMs, hold         +114.1     +148.2     +114.1     +148.2
 ============================== ========== ========== ========== ==========
 
 The worst hold into an SRAM at FF is the write enable of
 ``u_sram_smp1_a`` from ``u_arbiter.sram_we[3]``. Mode ``shift`` gives the
 same hold figures and setup at its 10 ns period. The recovery moved the
-write-data path's setup at SS from +192.4 to +94.1 ps and left the rest.
+write-data path's setup at SS from +186.3 to +85.5 ps and left the rest.
+Run 26's layout, before the tile clock fix below, read within 9 ps of
+these.
 
 Release runs (runs 27 and 34)
 -----------------------------
@@ -183,3 +185,30 @@ timing read at most 25.5 ps at SS, 18.6 at TT and 19.2 at FF, with setup
 +6.3 ps within the same 25.5 ps.
 
 ``make signoff`` at the new release commit ``666c01a`` (run 34) followed.
+Every sign-off run passed again, the recoveries at the release bars, and
+every own check passed (run 34, 77 minutes, ``make signoff exit 0``)::
+
+   SIGNOFF PASS vdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vdsp_tile_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS vdsp_cluster_eco: 32 passed; not applicable: antenna, faults
+
+===================================================================== ==================== ======================
+figure                                                                release 1.0 (run 22) release 1.0.1 (run 34)
+===================================================================== ==================== ======================
+top setup at SS, frozen / recovered                                   +86.4 / +19.3        +40.5 / +20.7
+top hold at FF, frozen / recovered                                    +4.9 / +4.9          +6.4 / +6.4
+worst hold into an SRAM at FF, recovered                              +15.7 at 50 ps       +15.9 at 55 ps
+flat timing of the recovered pair, setup SS / hold FF                 +4.9 / +8.3          +4.9 / +6.3
+tiles' port registers from the top's mean                             within 26.1          within 25.5
+top's cells after synthesis / laid out                                14,802 / 21,509      14,802 / 23,246
+top power over the workload at TT                                     174.81 mW            175.04 mW
+top leakage at hot idle with tiles and SRAMs, before / after recovery 2.425 / 1.980 mW     2.429 / 1.982 mW
+tile                                                                  as built             unchanged
+===================================================================== ==================== ======================
+
+The tile's GDS, LEF, netlist, SPEF and SDC files in the hand-off set have
+the checksums of release 1.0's (run 22); its Liberty views differ only by
+the leakage lines. Every hand-off Liberty view agreed with the leakage
+report (``build/handoff/view_leakage.txt``), and the committed views
+equalled the rebuilt ones.

@@ -105,3 +105,32 @@ The own checks on the fast grade passed: floorplan and scan targets (tile
 shift through every chain of both levels, the four-state reset on the
 netlists, and the Vt mix (no SLVT at any stage; RVT 88.3% and 96.1% after
 the recoveries).
+
+Recorded sign-off runs (runs 31 to 36)
+--------------------------------------
+
+Each new configuration needs one whole run with ``--record`` before a
+release can compare with it. The fast tile (run 31) and its recovery (run
+32) passed::
+
+   figures: ... die_area_um2=6059 ... power_mw=7.0143 period_ns=0.8138 setup_slack_ns=0.026788 hold_slack_ns=0.004969 ...
+   SIGNOFF PASS vdsp_tile_fast: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=6.9334 period_ns=0.8138 setup_slack_ns=0.01836 hold_slack_ns=0.00469 ...
+   SIGNOFF PASS vdsp_tile_fast_eco: 29 passed; not applicable: macros, antenna, levels, faults, record
+
+The recovery's goal, a fifth off the frozen fast tile's 0.01007 mW at TT
+over the workload, passed. The fast top's first recorded run (run 33)
+failed one check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail vdsp_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+and, without the tile's run, counted the tiles' power from their Liberty
+alone (78.3 mW for the top). The fast tile's runs are named
+``vdsp_tile_fast``, not after the macro, so the fast top's configurations
+now name them (``report`` under ``[[macro]]``); ``--only levels`` then
+passed. Its record rows were not kept. Meanwhile the standard top's tile
+clock fix (record r14) came into the fast top too: rebuilt from the finish
+stage, its flat timing reads setup +22.9 ps at SS and hold +5.8 ps at FF
+frozen, +9.9 and +5.8 ps recovered, with the tiles' port registers within
+20.5 ps (25.9 before).

@@ -330,3 +330,53 @@ in um2 without taps and fill.
      - 0
      - 3,600
      - Fast grade
+   * - 31
+     - tile, fast
+     - fast tile, whole sign-off with ``--record`` (PASS)
+     - +26.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,600
+     - Fast grade
+   * - 32
+     - tile, fast
+     - fast tile's recovery, whole sign-off with ``--record`` (PASS, goal at most 0.0080 mW met)
+     - +18.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,600
+     - Fast grade
+   * - 33
+     - top, fast
+     - fast top, whole sign-off with ``--record``: levels failed (the fast tile's runs not found under the macro's name); rows not kept
+     - +44.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,836
+     - Fast grade
+   * - 34
+     - both
+     - make signoff at the release commit 666c01a, clean rebuild (all four PASS, recoveries at the release bars, every own check), hand-off set
+     - +15.5 / +40.5 / +12.8 / +20.7
+     - 0
+     - +8.3 / +6.4 / +8.5 / +6.4
+     - 0
+     - 0
+     - 3,576 / 3,853
+     - SRAM checks derated
+   * - 35
+     - top, fast
+     - fast top after the tile clock fix, whole sign-off with ``--record`` (PASS)
+     - +44.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,836
+     - Fast grade

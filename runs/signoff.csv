@@ -27,6 +27,20 @@ vdsp_cluster_eco,setup_slack_ns,0.020533
 vdsp_cluster_eco,synth_cells,14802
 vdsp_cluster_eco,timed_endpoints,37855
 vdsp_cluster_eco,wire_length_um,451225
+vdsp_cluster_fast,bench_gram_cycles,319
+vdsp_cluster_fast,bench_mf_cycles,664
+vdsp_cluster_fast,cell_area_um2,3835.46
+vdsp_cluster_fast,core_area_um2,142801
+vdsp_cluster_fast,die_area_um2,146094
+vdsp_cluster_fast,excepted_endpoints,0
+vdsp_cluster_fast,exceptions,1
+vdsp_cluster_fast,hold_slack_ns,0.005713
+vdsp_cluster_fast,period_ns,0.8138
+vdsp_cluster_fast,power_mw,190.538
+vdsp_cluster_fast,setup_slack_ns,0.044291
+vdsp_cluster_fast,synth_cells,14926
+vdsp_cluster_fast,timed_endpoints,37855
+vdsp_cluster_fast,wire_length_um,459710
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
 vdsp_tile,cell_area_um2,3575.74
