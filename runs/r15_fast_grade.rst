@@ -134,3 +134,14 @@ clock fix (record r14) came into the fast top too: rebuilt from the finish
 stage, its flat timing reads setup +22.9 ps at SS and hold +5.8 ps at FF
 frozen, +9.9 and +5.8 ps recovered, with the tiles' port registers within
 20.5 ps (25.9 before).
+
+The fast top's recorded run on the rebuilt layout (run 35) passed::
+
+   figures: ... cell_area_um2=3835.5 wire_length_um=4.5971e+05 power_mw=190.54 period_ns=0.8138
+            setup_slack_ns=0.044291 hold_slack_ns=0.005713 ...
+   SIGNOFF PASS vdsp_cluster_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The fast top's recovery (96.1% RVT from 79.6%, setup kept at +20.0 ps on
+OpenROAD's extraction) had its recorded whole run (run 36) going when this
+record was written; a first attempt at it was stopped to keep the machine's
+memory for the standard grade's release run.
