@@ -3,32 +3,86 @@
 Iwakiite-VDSP is the complex vector DSP cluster of a massive-MIMO baseband
 chip. It computes Gram matrices (H^H H) and matched filters (H^H y) on 16-bit
 complex samples, 48 complex multiply-accumulates a cycle, at 1,105.92 MHz in
-ASAP7. It is built as 16 copies of one hardened tile, `vdsp_tile`, with three
+ASAP7 (the standard grade), and at 1,228.8 MHz in a fast grade built from
+the same RTL into the same outlines. It is built as 16 copies of one hardened tile, `vdsp_tile`, with three
 complex MACs each, placed in the top level `vdsp_cluster`, which also holds
 eight 256x64 SRAMs, a 128-bit AXI4-Stream input and output, and the
 descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `76e96b3`, on the RTL frozen at `7dd673c`. The
-accepted design at each level is its leakage-recovered layout: the routed
-tile and top with cells swapped to RVT by slack, every place and wire kept.
-`make signoff` from a clean build at the release commit (run 22, 51
-minutes) rebuilt both levels and both recoveries, gave SIGNOFF PASS for
-`vdsp_tile` and `vdsp_cluster`, and SIGNOFF PASS at the release bars
-(`--release`, nothing open) for `vdsp_tile_eco` and `vdsp_cluster_eco`. Every
-own check passed, the flat timing of the recovered pair included, and the
-hand-off set was built with its manifest. No item is pending.
+Release 1.0.1 is commit `666c01a`, on the RTL frozen at `7dd673c`. It
+corrects release 1.0's timing of the SRAMs and puts each level's leakage
+into its hand-off Liberty; the tile is unchanged. `make signoff` from a
+clean build at the release commit (run 34, 77 minutes) rebuilt both levels
+and both recoveries, gave SIGNOFF PASS for `vdsp_tile` and `vdsp_cluster`,
+and SIGNOFF PASS at the release bars (`--release`, nothing open) for
+`vdsp_tile_eco` and `vdsp_cluster_eco`. Every own check passed, the flat
+timing of both pairs included, and the hand-off set was built with its
+manifest, each Liberty view agreeing with the leakage report. No item is
+pending. A first release run at `dad38f0` (run 27) passed every sign-off
+run but failed the own flat timing check by 0.6 ps (a tile's port registers
+30.6 ps from the top's mean at FF); the top's tile clock rule was mended
+(record r14).
 
-Closed in this release: the floorplan and clocking chapters of the
-specification, the integration notes, the hand-off views of the recovered
-levels (LEF and Liberty committed and compared by sign-off), leakage at hot
-idle for each level with the top's breakdown, one common sign-off
-configuration for each level's base and recovery runs, and a comparison of
-the tile's placement density (0.70 kept). What stays open is listed under
-Open items. The history of the work is in `runs/`.
+Changed since release 1.0 (commit `76e96b3`):
+
+- Both modes of the top derate the SRAM macro's setup and hold checks by
+  10% beside its delays, so they are timed at 55 ps, as the specification
+  and design review DR-8 state (DR-22). The top was rebuilt through every
+  stage with the derated checks, and its hold repair reads them. On release
+  1.0's layout the worst hold into an SRAM at FF fell from +15.7 to
+  +10.7 ps with the derate (run 23); the rebuilt top holds +15.9 ps there.
+- The top's leakage recovery is timed on OpenROAD's extraction of the
+  frozen top. On the router's own extraction it had read a spine path
+  25.6 ps better than sign-off's and missed setup by 0.1 ps in sign-off
+  (run 25); the flat timing check reads the same extraction for the top.
+- The hand-off Liberty of both levels carries the level's leakage at SS,
+  TT and FF from the leakage report with no switching, the top's with its
+  sixteen tiles and eight SRAMs; `make handoff` checks each view against
+  the report.
+- The SRAM paths' worst slacks into and out of the SRAMs at SS and FF are
+  reported on sign-off's extraction (`make sram-paths`).
+- The top's finish stage puts its extra clock buffer only on a tile over
+  20 ps ahead of the top's mean (12 before), and moves a tile over 12 ps
+  late to an earlier tap.
+- Design review rows DR-20 to DR-24 (the review of the fast grade) are in
+  the review table.
+
+The rebuilt top's clock tree came out longer than release 1.0's: the
+clock-tree path of `clk` is 452 to 658 ps at SS (397 to 568 before), with
+769 tree buffers against 547. Sign-off's clock checks pass. The record of the whole work is
+in `runs/` (record r14 for this release).
+
+## Fast grade (release 1.1, in progress)
+
+`make GRADE=fast` builds the fast grade, 1,228.8 MHz (813.8 ps), from the
+frozen RTL into the standard grade's tile and cluster outlines and pins
+(Iwakiite-VDSP specification, Speed grades), into `build/*_fast`. Its
+functional constraints and design descriptions are written by
+`flow/common/grades.py` from the standard grade's; `rst_n` into the tile
+has its own 25% / 75% split (design review DR-20), the fast tile's hold
+repair keeps 8 ps (DR-21) and its recovery 15 ps of setup. Synthesis maps
+for the shorter period, so no SLVT was needed at either level (record
+r15). Its state at this commit:
+
+| item | fast grade | run |
+|---|---|---|
+| tile, setup at SS / hold at FF, frozen | +26.8 / +5.0 ps, whole sign-off PASS, recorded | 31 |
+| tile, recovered | +18.4 / +4.7 ps, whole sign-off PASS, recorded; 88.3% RVT (66.5% before) | 32 |
+| top, frozen | +44.3 / +5.7 ps, whole sign-off PASS, recorded | 35 |
+| top, recovered | recovery to 96.1% RVT (79.6% before) at +20.0 ps by its own timing; its recorded whole run (36) was going when this was written | 36 |
+| flat timing of the fast pair | frozen +22.9 ps at SS, +5.8 ps at FF; recovered +9.9 / +5.8 ps; tiles' port registers within 20.5 ps | 30, own check |
+| own checks | floorplan and scan targets (tile 58.9% in the shared outline), scan shift of every chain, four-state reset on the netlists, Vt mix (no SLVT) | 30 |
+| leakage at hot idle, recovered | tile 0.0584 mW, cluster with tiles and SRAMs 2.025 mW (standard 0.0557 and 1.982) | leakage report |
+| Gram matrix | 319 cycles, 259.6 ns (288.4 ns standard) | bench |
+
+Not done yet, and so not released: `make signoff` from a clean build at a
+release commit with both grades (all eight sign-off runs and every own
+check of both), the fast grade's hand-off set from such a build, and the
+fast levels' runs at the release bars.
 
 ## Targets and results
 
@@ -40,31 +94,33 @@ power, drop and leakage) are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +19.3 ps | 22 |
-| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +27.8 / +4.9 ps | 22 |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +8.3 ps at FF, within 26.1 ps | 20, 22 (own check) |
+| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +20.7 ps | 34 |
+| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +33.5 / +6.4 ps | 34 |
+| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +15.9 ps at FF | 34, `make sram-paths` |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +6.3 ps at FF, within 25.5 ps | 34 (own check) |
 | complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 9 |
-| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 22 |
-| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 22 |
+| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 34 |
+| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 34 |
 | tile starting utilization | 58% | 58.0% | 9, own floorplan check |
-| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 22 |
-| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 22 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 22 |
-| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 22 |
-| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 96.6% (91.0% before) | own Vt check, 22 |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.425 to 1.980 mW | 20, 22, leakage report |
-| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 20, 22, leakage report |
-| power over the workload at TT | reported | tile 6.27 mW, top 174.81 mW (SRAMs at 5 mW) | 22 |
-| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 22 |
-| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 22 |
+| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 34 |
+| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 34 |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 34 |
+| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 34 |
+| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 95.7% (88.7% before) | own Vt check, 34 |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.429 to 1.982 mW | 34, leakage report |
+| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 34, leakage report |
+| power over the workload at TT | reported | tile 6.27 mW, top 175.04 mW (SRAMs at 5 mW) | 34 |
+| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 34 |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 34 |
 | cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 9, 13 |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
-CMACs (design review DR-17). The tile's timing views carry no leakage, so
-sign-off's leakage figure for the top leaves the tiles out; the leakage
-report counts each tile from the tile's own report, and the SRAMs at their
-typical view at every corner (1.031 mW of the top's 1.980 mW at hot idle).
+CMACs (design review DR-17). Sign-off times the top with the tile's views
+as the router writes them, without leakage, so sign-off's leakage figure
+for the top leaves the tiles out; the leakage report and the hand-off
+Liberty count each tile from the tile's own report, and the SRAMs at their
+typical view at every corner (1.031 mW of the top's 1.982 mW at hot idle).
 
 ## Hand-off
 
@@ -81,12 +137,20 @@ commit and the sign-off run that judged its layout:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-The LEF and Liberty of both levels are also committed in `views/` (generated
-by `make views-update`), and the recovered levels' sign-off compares them
-with the rebuilt ones. The GDS, netlists, SPEF and SDC files of run 22 are
-byte for byte those built in run 20 in another build folder, the GDS
-included, since the stream has no date in its header.
-`runs/reports/handoff_manifest.tsv` is run 22's manifest.
+Each Liberty view carries its level's leakage at its own corner (SS at
+100 C, TT, FF at 0 C) from the leakage report with no switching, the top's
+with its sixteen tiles and eight SRAMs, and `make handoff` checks every
+view against the report. The LEF and Liberty of both levels are also
+committed in `views/` (generated by `make views-update`), and the recovered
+levels' sign-off compares them with the rebuilt ones.
+`runs/reports/handoff_manifest.tsv` is run 34's manifest. Against release
+1.0's (run 22), the tile's GDS, LEF, netlist, SPEF and SDC files have the
+same checksums, and its Liberty views differ only by the leakage lines; every
+file of the top changed with its rebuild.
+
+`make GRADE=fast handoff` builds the same set for the fast grade into
+`build/handoff_fast/`; its committed views are in `views/vdsp_tile_fast/` and
+`views/vdsp_cluster_fast/`.
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster.
@@ -99,16 +163,27 @@ clock and connect one cluster.
   from reset on the flat cluster with the equivalence tool ended undecided
   in both directions after about 29 minutes each (run 20, and Tools of the
   flow, Mutant proofs).
-- Flat setup across the recovered pair is +4.9 ps at SS, against +20.4 ps
-  before the recovery. The worst path lies inside a tile, whose own
-  sign-off reads it at +12.8 ps.
-- The SRAMs have a typical view only: the top's hold into them (+4.9 ps at
-  FF), its power, its drop and the SRAMs' leakage at hot idle are
-  estimates. The top's GDS holds the SRAMs as empty cells.
-- The tile's timing views carry no leakage, so sign-off's leakage figure for
-  the top (1.037 mW at TT) counts its own cells and SRAMs only. The leakage
-  report counts the tiles from their own report.
-- The top's recovery saves little at the top itself (own cells 91.0% RVT
+- Release 1.1 (the fast grade) is not made: see Fast grade above.
+- Flat setup across the recovered pair is +4.9 ps at SS (+9.9 ps in the
+  fast grade). The worst path lies inside a tile, whose own sign-off reads
+  it some 8 ps better.
+- The SRAMs have a typical view only: timing into and out of them (hold at
+  FF +15.9 ps against the derated 55 ps), the top's power, its drop and the
+  SRAMs' leakage at hot idle are estimates. The top's GDS holds the SRAMs as
+  empty cells.
+- The sign-off runs of the top read the tile's timing views as the router
+  writes them, without leakage, so sign-off's leakage figure for the top
+  (1.04 mW at TT) counts its own cells and SRAMs only. The hand-off views
+  and the leakage report count the tiles.
+- The router's extraction reads the top's long spine nets lighter than
+  sign-off's (a merge path 25.6 ps apart); the top's recovery and the flat
+  timing check therefore read OpenROAD's extraction, and the flow's other
+  stages still the router's. The tile's short nets read within a few
+  picoseconds on both and were left on the router's.
+- The rebuilt top's clock tree is longer than release 1.0's (clock-tree
+  path 452 to 658 ps at SS against 397 to 568, 769 tree buffers against
+  547); sign-off's clock checks pass, and it was not investigated further.
+- The top's recovery saves little at the top itself (own cells 88.7% RVT
   before it); at hot idle its leakage lies in the SRAMs (1.031 mW, typical
   view) and the tiles (0.891 mW after their recovery).
 - The bench's matched-filter rate run has 4 cycles to spare (664 against
@@ -132,11 +207,11 @@ clock and connect one cluster.
 | `tb/` | self-checking cluster testbench, tile testbench, simulation models of the SRAM and clock gate |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tests/` | case generator and generated cases (`tests/cases/`) |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode; the fast grade's functional SDC written from the standard one |
 | `flow/` | floorplan, placement, scan, clock, routing, GDS, leakage-recovery, hand-off and leakage-report scripts |
-| `views/` | committed LEF and Liberty of the recovered levels (generated) |
+| `views/` | committed LEF and Liberty of the recovered levels of both grades (generated) |
 | `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, flat timing, Vt mix |
-| `signoff/`, `designs/` | sign-off configurations (a common part for each level), locked limits, open items |
+| `signoff/`, `designs/` | sign-off configurations (a part for each grade and one both grades share, for each level), locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | run table, run records, pictures and report excerpts |
 
@@ -147,20 +222,27 @@ sign-off command `signoff`, which judges every level. The test command is
 
     make ci
 
-which runs the model's tests, the testbench with coverage and mutants on
-the RTL (the tile's bench beside the cluster's), the tile's flow through
+which runs the model's tests and checks that the fast grade's generated
+constraints are up to date, the testbench with coverage and mutants on the
+RTL (the tile's bench beside the cluster's), the tile's flow through
 placement and scan stitching with its checks, the equivalence proof of that
-netlist (guided by synthesis's inner stages), and the early sign-off of both
-levels, for which the tile is routed to its hand-off views. It took 8 min
-39 s in a clean clone at commit `fbd1e78` on an otherwise idle machine
-(10 min 42 s at `c451ff7` beside a whole sign-off run); the cluster's
+netlist (guided by synthesis's inner stages), the self-tests of the
+floorplan check and the views' leakage writer, and the early sign-off of
+both levels of both grades, for which each grade's tile is routed to its
+hand-off views. It took 11 min 9 s in a clean clone at commit `d449cd5`
+beside a whole sign-off run (8 min 39 s at `fbd1e78` on an otherwise idle
+machine, before the fast grade's early sign-off joined); the cluster's
 mutants are its longest part.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
 and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
 recovery on a frozen layout, `make handoff` builds the hand-off set and
 `make leakage-report` the leakage of each level before and after its
-recovery. `make signoff` does all of it from a clean build, with every
-sign-off run and the project's own checks (outside CI). `make
+recovery, and `make sram-paths` the SRAM paths on sign-off's extraction.
+`make signoff` does all of it from a clean build for both grades, with
+every sign-off run and the project's own checks (outside CI); `make
+signoff-grade GRADE=standard` does one grade. Every target takes
+`GRADE=fast` for the fast grade. `make path-classes` groups a stage's worst
+setup endpoints by class. `make
 vdsp_tile-feeds` and `make vdsp_cluster-bumps` rewrite the sign-off
 configurations' supply sources after an outline changes.
