@@ -142,6 +142,13 @@ The fast top's recorded run on the rebuilt layout (run 35) passed::
    SIGNOFF PASS vdsp_cluster_fast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The fast top's recovery (96.1% RVT from 79.6%, setup kept at +20.0 ps on
-OpenROAD's extraction) had its recorded whole run (run 36) going when this
-record was written; a first attempt at it was stopped to keep the machine's
-memory for the standard grade's release run.
+OpenROAD's extraction) passed its recorded run (run 36); a first attempt at
+it had been stopped to keep the machine's memory for the standard grade's
+release run::
+
+   figures: ... power_mw=189.21 period_ns=0.8138 setup_slack_ns=0.020498 hold_slack_ns=0.005713 ...
+   SIGNOFF PASS vdsp_cluster_fast_eco: 31 passed; not applicable: antenna, faults, record
+
+All four fast configurations now have their records. Not yet run: the
+fast recoveries at the release bars, and a clean ``make signoff`` of both
+grades at one commit with the fast hand-off set.

@@ -380,3 +380,13 @@ in um2 without taps and fill.
      - 0
      - 3,836
      - Fast grade
+   * - 36
+     - top, fast
+     - fast top's recovery, whole sign-off with ``--record`` (PASS, goal at most 1.043 mW met)
+     - +20.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,836
+     - Fast grade

@@ -41,6 +41,20 @@ vdsp_cluster_fast,setup_slack_ns,0.044291
 vdsp_cluster_fast,synth_cells,14926
 vdsp_cluster_fast,timed_endpoints,37855
 vdsp_cluster_fast,wire_length_um,459710
+vdsp_cluster_fast_eco,bench_gram_cycles,319
+vdsp_cluster_fast_eco,bench_mf_cycles,664
+vdsp_cluster_fast_eco,cell_area_um2,3835.46
+vdsp_cluster_fast_eco,core_area_um2,142801
+vdsp_cluster_fast_eco,die_area_um2,146094
+vdsp_cluster_fast_eco,excepted_endpoints,0
+vdsp_cluster_fast_eco,exceptions,1
+vdsp_cluster_fast_eco,hold_slack_ns,0.005713
+vdsp_cluster_fast_eco,period_ns,0.8138
+vdsp_cluster_fast_eco,power_mw,189.214
+vdsp_cluster_fast_eco,setup_slack_ns,0.020498
+vdsp_cluster_fast_eco,synth_cells,14926
+vdsp_cluster_fast_eco,timed_endpoints,37855
+vdsp_cluster_fast_eco,wire_length_um,459710
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
 vdsp_tile,cell_area_um2,3575.74

@@ -73,11 +73,11 @@ r15). Its state at this commit:
 | tile, setup at SS / hold at FF, frozen | +26.8 / +5.0 ps, whole sign-off PASS, recorded | 31 |
 | tile, recovered | +18.4 / +4.7 ps, whole sign-off PASS, recorded; 88.3% RVT (66.5% before) | 32 |
 | top, frozen | +44.3 / +5.7 ps, whole sign-off PASS, recorded | 35 |
-| top, recovered | recovery to 96.1% RVT (79.6% before) at +20.0 ps by its own timing; its recorded whole run (36) was going when this was written | 36 |
+| top, recovered | +20.5 / +5.7 ps, whole sign-off PASS, recorded; 96.1% RVT (79.6% before) | 36 |
 | flat timing of the fast pair | frozen +22.9 ps at SS, +5.8 ps at FF; recovered +9.9 / +5.8 ps; tiles' port registers within 20.5 ps | 30, own check |
 | own checks | floorplan and scan targets (tile 58.9% in the shared outline), scan shift of every chain, four-state reset on the netlists, Vt mix (no SLVT) | 30 |
 | leakage at hot idle, recovered | tile 0.0584 mW, cluster with tiles and SRAMs 2.025 mW (standard 0.0557 and 1.982) | leakage report |
-| Gram matrix | 319 cycles, 259.6 ns (288.4 ns standard) | bench |
+| Gram matrix | 319 cycles, 259.6 ns (288.4 ns standard) | bench run `workload`, 31 |
 
 Not done yet, and so not released: `make signoff` from a clean build at a
 release commit with both grades (all eight sign-off runs and every own
