@@ -321,7 +321,8 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
   Mode ``shift`` is the same 10 ns.
 * The clock. The fast top's own tree gives these clock-tree paths of
   ``clk`` in its views and mean arrivals at its registers in the own flat
-  timing check of the recovered fast pair (run 30):
+  timing check of the recovered fast pair (run 30, after the tile clock
+  fix):
 
   ======= ======================== ==================================
   corner  clock-tree path of clk   mean arrival at the top's registers
@@ -334,9 +335,9 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
 * Views. ``make GRADE=fast handoff`` builds the fast set into
   ``build/handoff_fast/`` with its own manifest; the fast levels' LEF and
   Liberty are committed under ``views/vdsp_tile_fast/`` and
-  ``views/vdsp_cluster_fast/``. The LEF abstracts of the two grades have
-  the same outline and pins; the Liberty views differ in timing and
-  leakage.
+  ``views/vdsp_cluster_fast/``. The LEF abstracts of the two grades are
+  the same files byte for byte at both levels (runs 34 and 36); the
+  Liberty views differ in timing and leakage.
 * Leakage. The fast grade's recovered cluster, with its tiles and SRAMs,
   leaks 2.025 mW at hot idle (SS, 100 C) and 1.118 mW at TT with no
   switching (``make GRADE=fast leakage-report``, run 30); the standard

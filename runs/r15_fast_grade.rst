@@ -152,3 +152,25 @@ release run::
 All four fast configurations now have their records. Not yet run: the
 fast recoveries at the release bars, and a clean ``make signoff`` of both
 grades at one commit with the fast hand-off set.
+
+Hand-off set and leakage of the fast grade
+------------------------------------------
+
+``make GRADE=fast handoff`` on the build of runs 31 to 36 wrote
+``build/handoff_fast`` (``runs/reports/handoff_manifest_fast.tsv``); it
+names the recorded runs, since no release run of both grades has been
+made. Every fast Liberty view agreed with the fast leakage report, and the
+committed fast views equalled the rebuilt ones. Both levels' LEF
+abstracts have the same checksum as the standard grade's in run 34, so a
+chip floorplan takes either grade with the same abstract. Leakage with no
+clock and no switching (``make GRADE=fast leakage-report``, in
+``runs/reports/leakage_fast_*.txt``), mW:
+
+================================= =============== =============== ===============
+level, before / after recovery    hot idle        TT 25 C         FF 0 C
+================================= =============== =============== ===============
+fast tile                         0.0871 / 0.0584 0.0082 / 0.0051 0.0049 / 0.0034
+fast cluster with tiles and SRAMs 2.513 / 2.025   1.171 / 1.118   1.115 / 1.088
+standard tile (run 34)            0.0829 / 0.0557 0.0078 / 0.0049 0.0047 / 0.0033
+standard cluster (run 34)         2.429 / 1.982   1.162 / 1.114   1.110 / 1.086
+================================= =============== =============== ===============
