@@ -327,8 +327,8 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
   ======= ======================== ==================================
   corner  clock-tree path of clk   mean arrival at the top's registers
   ======= ======================== ==================================
-  SS      478 to 634 ps            617 ps
-  TT      355 to 470 ps            454 ps
+  SS      477 to 626 ps            616 ps
+  TT      354 to 467 ps            454 ps
   FF      283 to 377 ps            361 ps
   ======= ======================== ==================================
 
