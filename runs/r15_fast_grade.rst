@@ -174,3 +174,14 @@ fast cluster with tiles and SRAMs 2.513 / 2.025   1.171 / 1.118   1.115 / 1.088
 standard tile (run 34)            0.0829 / 0.0557 0.0078 / 0.0049 0.0047 / 0.0033
 standard cluster (run 34)         2.429 / 1.982   1.162 / 1.114   1.110 / 1.086
 ================================= =============== =============== ===============
+
+The standard grade after the fast grade's changes (run 37)
+----------------------------------------------------------
+
+The fast grade changed scripts that the standard grade runs too (the grade
+settings that the tile's setup reads, the fixed tile outline, the per-grade
+Makefile). At commit ``84e7a48`` the standard tile, the top and both
+recoveries were rebuilt in an empty build folder and compared with release
+1.0.1's build (run 34): the tile's and the top's final DEF and GDS, both
+recoveries' DEF and the tile's Liberty view have the same SHA-256. The
+standard grade's layouts, and so its sign-off figures, did not move.

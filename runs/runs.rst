@@ -390,3 +390,13 @@ in um2 without taps and fill.
      - 0
      - 3,836
      - Fast grade
+   * - 37
+     - both
+     - standard grade rebuilt at 84e7a48 after the fast grade's changes: tile, top and both recoveries byte for byte those of run 34
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 3,576 / 3,853
+     - Fast grade

@@ -79,6 +79,10 @@ r15). Its state at this commit:
 | leakage at hot idle, recovered | tile 0.0584 mW, cluster with tiles and SRAMs 2.025 mW (standard 0.0557 and 1.982) | leakage report |
 | Gram matrix | 319 cycles, 259.6 ns (288.4 ns standard) | bench run `workload`, 31 |
 
+The standard grade's scripts changed with the fast grade, and its tile,
+top and both recoveries rebuilt at commit `84e7a48` byte for byte as in
+release 1.0.1 (run 37), so its results did not move.
+
 Not done yet, and so not released: `make signoff` from a clean build at a
 release commit with both grades (all eight sign-off runs and every own
 check of both), the fast grade's hand-off set from such a build, and the
