@@ -149,9 +149,15 @@ release run::
    figures: ... power_mw=189.21 period_ns=0.8138 setup_slack_ns=0.020498 hold_slack_ns=0.005713 ...
    SIGNOFF PASS vdsp_cluster_fast_eco: 31 passed; not applicable: antenna, faults, record
 
-All four fast configurations now have their records. Not yet run: the
-fast recoveries at the release bars, and a clean ``make signoff`` of both
-grades at one commit with the fast hand-off set.
+All four fast configurations now have their records. Both recoveries then
+passed at the release bars (run 38; excerpts in
+``runs/reports/vdsp_*_fast_eco_release.txt``)::
+
+   SIGNOFF PASS vdsp_tile_fast_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS vdsp_cluster_fast_eco: 32 passed; not applicable: antenna, faults
+
+Not yet run: a clean ``make signoff`` of both grades at one commit, with
+the fast hand-off set from it.
 
 Hand-off set and leakage of the fast grade
 ------------------------------------------

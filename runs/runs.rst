@@ -400,3 +400,13 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,853
      - Fast grade
+   * - 38
+     - both, fast
+     - both fast recoveries at the release bars (``--release``, both PASS)
+     - +18.4 / +20.5
+     - 0
+     - +4.7 / +5.7
+     - 0
+     - 0
+     - 3,600 / 3,836
+     - Fast grade

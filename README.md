@@ -83,10 +83,12 @@ The standard grade's scripts changed with the fast grade, and its tile,
 top and both recoveries rebuilt at commit `84e7a48` byte for byte as in
 release 1.0.1 (run 37), so its results did not move.
 
-Not done yet, and so not released: `make signoff` from a clean build at a
-release commit with both grades (all eight sign-off runs and every own
-check of both), the fast grade's hand-off set from such a build, and the
-fast levels' runs at the release bars.
+Both fast recoveries also passed at the release bars (`--release`,
+nothing open; run 38). Not done yet, and so not released: `make signoff`
+from a clean build at a release commit with both grades (all eight
+sign-off runs and every own check of both) and the fast grade's hand-off
+set from such a build; `build/handoff_fast` has so far been built only on
+the build of the recorded runs.
 
 ## Targets and results
 
