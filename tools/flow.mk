@@ -22,6 +22,9 @@ PNR_RUN = env PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit -no_splash -threads $(PN
 CLUSTER_PNR_SETTINGS = tools/laypnr_cluster.tcl
 CLUSTER_PNR_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 
+# The SRAM path reports run eight side by side, two threads each.
+SRAM_PATHS_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads 2
+
 # TIMING, SIMULATION, EQUIVALENCE
 STA_RUN = sta -exit -no_splash -no_init -threads $(PNR_THREADS)
 SIM_RUN = poppy sim
