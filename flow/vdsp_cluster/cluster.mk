@@ -182,9 +182,8 @@ vdsp_cluster-eco-signoff: vdsp_cluster-eco
 # fast corner in both modes, on the frozen and the recovered top, timed on
 # the sign-off runs' own extraction so that the figures are sign-off's.
 # Each run's parasitics must be there: run this after the sign-off runs.
-# The eight reports run side by side, two threads each.
+# The eight reports run side by side, two threads each (SRAM_PATHS_RUN).
 SRAM_PATHS := build/sram_paths$(G)
-SRAM_PATHS_RUN = env PNR_SETTINGS=$(CLUSTER_PNR_SETTINGS) laypnr -exit -no_splash -threads 2
 # $(call sram_paths,STATE,DATABASE,ENVIRONMENT,RUN,MODE,CORNER,SPEF CORNER)
 sram_paths = { test -s $(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
   && $(3) CLUSTER_CORNERS=$(6) STAGE_INPUT=$(2) CLUSTER_SPEF=$(SIGNOFF_OUT)/$(4)/parasitics/$(7).spef \
