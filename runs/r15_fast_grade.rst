@@ -156,8 +156,8 @@ passed at the release bars (run 38; excerpts in
    SIGNOFF PASS vdsp_tile_fast_eco: 30 passed; not applicable: macros, antenna, levels, faults
    SIGNOFF PASS vdsp_cluster_fast_eco: 32 passed; not applicable: antenna, faults
 
-Not yet run: a clean ``make signoff`` of both grades at one commit, with
-the fast hand-off set from it.
+The clean ``make signoff`` of both grades at one commit, with the fast
+hand-off set from it, is run 39 (record r16, Release 1.1).
 
 Hand-off set and leakage of the fast grade
 ------------------------------------------

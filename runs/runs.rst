@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-34 are on that RTL, and a later RTL change needs a reason from a report, a
+40 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -410,3 +410,23 @@ in um2 without taps and fill.
      - 0
      - 3,600 / 3,836
      - Fast grade
+   * - 39
+     - both, both grades
+     - make signoff at the release commit 8c1c070, clean rebuild of both grades (all eight PASS, recoveries with ``--release``, lock not found from that checkout; every own check), both hand-off sets
+     - +15.5 / +40.5 / +12.8 / +20.7; fast +26.8 / +44.3 / +18.4 / +20.5
+     - 0
+     - +8.3 / +6.4 / +8.5 / +6.4; fast +5.0 / +5.7 / +4.7 / +5.7
+     - 0
+     - 0
+     - 3,576 / 3,853; fast 3,600 / 3,836
+     - Release 1.1
+   * - 40
+     - both, both grades
+     - the four recoveries of run 39's build at the release bars from a checkout beside the limits (lock checked)
+     - +12.8 / +20.7; fast +18.4 / +20.5
+     - 0
+     - +8.5 / +6.4; fast +4.7 / +5.7
+     - 0
+     - 0
+     - 3,576 / 3,853; fast 3,600 / 3,836
+     - Release 1.1
