@@ -303,9 +303,10 @@ target                           builds
                                  (``build/vdsp_cluster_eco``)
 ``make vdsp_cluster-eco-views``  the recovered cluster's views
 ``make handoff``                 the hand-off set in ``build/handoff``
-``make signoff``                 both levels and both recoveries from a clean
-                                 build, with sign-off and the own checks
-                                 (116 minutes in run 18)
+``make signoff``                 both levels and both recoveries of both
+                                 grades from a clean build, with sign-off,
+                                 the own checks and the hand-off sets
+                                 (122 minutes in run 39)
 ================================ ==============================================
 
 Fast grade
@@ -340,8 +341,15 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
   Liberty views differ in timing and leakage.
 * Leakage. The fast grade's recovered cluster, with its tiles and SRAMs,
   leaks 2.025 mW at hot idle (SS, 100 C) and 1.118 mW at TT with no
-  switching (``make GRADE=fast leakage-report``, run 30); the standard
-  grade's figures are under Power and leakage.
+  switching (``make GRADE=fast leakage-report``, runs 30 and 39); the
+  standard grade's figures are under Power and leakage. Sign-off gives the
+  recovered fast cluster 189.21 mW at TT over the bench's workload, with
+  each SRAM at 5 mW (run 39).
+* SRAM paths. The recovered fast top's worst slacks on sign-off's
+  extraction, mode ``func`` (run 39, ``make GRADE=fast sram-paths``), in
+  ps: into the SRAMs setup +175.6 at SS and hold +13.6 at FF (``wd_in[25]``
+  of ``u_sram_smp1_a``, against the derated 55 ps check), out of them setup
+  +291.0 at SS and hold +134.2 at FF.
 
 Known limits
 ------------

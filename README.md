@@ -11,7 +11,57 @@ descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-## Release 1.0.1
+## Release 1.1
+
+Release 1.1 is built from commit `8c1c070`, on the RTL frozen at `7dd673c`.
+It adds the fast grade, 1,228.8 MHz (813.8 ps), ten times the 122.88 MHz
+sample rate, built from the same RTL into the same tile and cluster
+outlines, pins, supplies and bumps, so that a chip floorplan takes either
+grade (Iwakiite-VDSP specification, Speed grades). The standard grade at
+1,105.92 MHz is unchanged: its layouts at both levels and both recoveries
+are byte for byte release 1.0.1's.
+
+`make signoff` from an empty build folder at the release commit (run 39,
+122 minutes, exit 0) built both grades, each tile, top and recovery from
+synthesis to GDS, and gave SIGNOFF PASS for all eight sign-off runs:
+`vdsp_tile`, `vdsp_cluster`, `vdsp_tile_fast` and `vdsp_cluster_fast`
+against their records, and the four recoveries `vdsp_tile_eco`,
+`vdsp_cluster_eco`, `vdsp_tile_fast_eco` and `vdsp_cluster_fast_eco` with
+`--release`. Every own check of both grades passed (floorplan and scan
+targets, scan shift through every chain, four-state reset on the RTL and
+the netlists, flat timing of the frozen and the recovered pair, Vt mix),
+and both hand-off sets were built with their manifests, each Liberty view
+agreeing with its grade's leakage report. That build folder had no copy of
+the locked limits beside it, so its four release runs read the lock check
+as not applicable; the four recoveries were judged again with `--release`
+on the same build from a checkout beside the lock (run 40), every check
+run. No item is pending. The build's hand-off files have the checksums of
+the recorded runs' (runs 31 to 36 for the fast grade, run 34 for the
+standard grade).
+
+Changed since release 1.0.1 (commit `666c01a`):
+
+- `make GRADE=fast` builds the fast grade into `build/*_fast`, and `make
+  signoff` runs both grades. The fast grade's functional constraints and
+  design descriptions are written by `flow/common/grades.py` from the
+  standard grade's, and CI fails if they are stale.
+- `rst_n` into the tile has its own 25% / 75% split in the fast grade
+  (196.7 ps outside, 590.1 ps inside; design review DR-20). The fast
+  tile's hold repair and recovery keep 8 ps of hold at FF (DR-21) and its
+  recovery 15 ps of setup at SS.
+- Both grades share the tile outline that the standard netlist gives
+  (282 rows of 1,393 sites); the fast tile starts at 58.9%.
+- Each level's sign-off configuration has a part both grades share and a
+  common part for each grade (DR-23); the fast configurations name the
+  fast tile's runs for the top's macro.
+- Synthesis maps for the grade's period, so the fast grade met timing
+  without SLVT at any stage of either level.
+- `make path-classes` groups a stage's worst setup endpoints by class.
+
+The record of the fast grade is r15 in `runs/`, with the release run in
+record r16.
+
+## Release 1.0.1 (previous)
 
 Release 1.0.1 is commit `666c01a`, on the RTL frozen at `7dd673c`. It
 corrects release 1.0's timing of the SRAMs and puts each level's leakage
@@ -56,69 +106,38 @@ clock-tree path of `clk` is 452 to 658 ps at SS (397 to 568 before), with
 769 tree buffers against 547. Sign-off's clock checks pass. The record of the whole work is
 in `runs/` (record r14 for this release).
 
-## Fast grade (release 1.1, in progress)
-
-`make GRADE=fast` builds the fast grade, 1,228.8 MHz (813.8 ps), from the
-frozen RTL into the standard grade's tile and cluster outlines and pins
-(Iwakiite-VDSP specification, Speed grades), into `build/*_fast`. Its
-functional constraints and design descriptions are written by
-`flow/common/grades.py` from the standard grade's; `rst_n` into the tile
-has its own 25% / 75% split (design review DR-20), the fast tile's hold
-repair keeps 8 ps (DR-21) and its recovery 15 ps of setup. Synthesis maps
-for the shorter period, so no SLVT was needed at either level (record
-r15). Its state at this commit:
-
-| item | fast grade | run |
-|---|---|---|
-| tile, setup at SS / hold at FF, frozen | +26.8 / +5.0 ps, whole sign-off PASS, recorded | 31 |
-| tile, recovered | +18.4 / +4.7 ps, whole sign-off PASS, recorded; 88.3% RVT (66.5% before) | 32 |
-| top, frozen | +44.3 / +5.7 ps, whole sign-off PASS, recorded | 35 |
-| top, recovered | +20.5 / +5.7 ps, whole sign-off PASS, recorded; 96.1% RVT (79.6% before) | 36 |
-| flat timing of the fast pair | frozen +22.9 ps at SS, +5.8 ps at FF; recovered +9.9 / +5.8 ps; tiles' port registers within 20.5 ps | 30, own check |
-| own checks | floorplan and scan targets (tile 58.9% in the shared outline), scan shift of every chain, four-state reset on the netlists, Vt mix (no SLVT) | 30 |
-| leakage at hot idle, recovered | tile 0.0584 mW, cluster with tiles and SRAMs 2.025 mW (standard 0.0557 and 1.982) | leakage report |
-| Gram matrix | 319 cycles, 259.6 ns (288.4 ns standard) | bench run `workload`, 31 |
-
-The standard grade's scripts changed with the fast grade, and its tile,
-top and both recoveries rebuilt at commit `84e7a48` byte for byte as in
-release 1.0.1 (run 37), so its results did not move.
-
-Both fast recoveries also passed at the release bars (`--release`,
-nothing open; run 38). Not done yet, and so not released: `make signoff`
-from a clean build at a release commit with both grades (all eight
-sign-off runs and every own check of both) and the fast grade's hand-off
-set from such a build; `build/handoff_fast` has so far been built only on
-the build of the recorded runs.
-
 ## Targets and results
 
-Figures are of the recovered design unless the row says otherwise, from the
-runs named in `runs/runs.rst`. Slack is in mode `func` with 5% derate and
+Figures are of the recovered design unless the row says otherwise, from
+run 39 (`make signoff` of both grades at the release commit) unless another
+run is named in `runs/runs.rst`. Slack is in mode `func` with 5% derate and
 27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
 view only, so figures that rest on them (the top's hold into the SRAMs, its
 power, drop and leakage) are estimates.
 
-| target | required | measured | run |
+| target | required | standard grade, 1,105.92 MHz | fast grade, 1,228.8 MHz |
 |---|---|---|---|
-| core clock, setup at SS | 904.2 ps, met | tile +12.8 ps, top +20.7 ps | 34 |
-| hold at SS and FF | met | tile +31.7 / +8.5 ps, top +33.5 / +6.4 ps | 34 |
-| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +15.9 ps at FF | 34, `make sram-paths` |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +6.3 ps at FF, within 25.5 ps | 34 (own check) |
-| complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 9 |
-| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles | bench run `workload`, 34 |
-| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles | bench run `mf_rate`, 34 |
-| tile starting utilization | 58% | 58.0% | 9, own floorplan check |
-| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | 34 |
-| plain channels between tiles | at most 12 um | 8.1 um | own floorplan check, 34 |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | 34 |
-| SLVT share | at most 35% of cells | 0% at every stage of both levels | own Vt check, 34 |
-| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 95.7% (88.7% before) | own Vt check, 34 |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.429 to 1.982 mW | 34, leakage report |
-| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | 34, leakage report |
-| power over the workload at TT | reported | tile 6.27 mW, top 175.04 mW (SRAMs at 5 mW) | 34 |
-| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | own scan check, 34 |
-| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | 34 |
-| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 9, 13 |
+| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.8 ps, top +20.7 ps (frozen +15.5 / +40.5) | tile +18.4 ps, top +20.5 ps (frozen +26.8 / +44.3) |
+| hold at FF | met | tile +8.5 ps, top +6.4 ps (frozen +8.3 / +6.4) | tile +4.7 ps, top +5.7 ps (frozen +5.0 / +5.7) |
+| hold at SS | met | tile +31.7 ps, top +33.5 ps | tile +27.1 ps, top +21.2 ps |
+| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +15.9 ps at FF | timed at 55 ps; worst hold into an SRAM +13.6 ps at FF |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +6.3 ps at FF, within 25.5 ps (frozen +20.4 / +6.3) | setup +9.9 ps at SS, hold +5.8 ps at FF, within 20.4 ps (frozen +22.9 / +5.8) |
+| complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 48 |
+| Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles, 288.4 ns | 319 cycles, 259.6 ns |
+| matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles, 600.4 ns | 664 cycles, 540.4 ns |
+| tile starting utilization | 58% | 58.0% | 58.9% (same outline) |
+| tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | the same |
+| cluster outline | at most 146,100 um2 (fast grade's limit) | 354.3 x 412.3 um (sign-off's die area 1.4609e+05 um2) | the same |
+| plain channels between tiles | at most 12 um | 8.1 um | 8.1 um |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | tile 0.32%, top 1.41% |
+| SLVT share | at most 35% of cells | 0% at every stage of both levels | 0% at every stage of both levels |
+| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 95.7% (88.7% before) | tile 88.3% (66.5% before), top 96.1% (79.4% before) |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.429 to 1.982 mW | tile 0.0871 to 0.0584 mW; top 2.513 to 2.025 mW |
+| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | tile 0.0082 to 0.0051 mW; top 1.171 to 1.118 mW |
+| power over the workload at TT | reported | tile 6.27 mW, top 175.04 mW (SRAMs at 5 mW) | tile 6.93 mW, top 189.21 mW (SRAMs at 5 mW) |
+| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | the same chain lengths, each shifted in simulation |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars |
+| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 19,424 a tile and 14,926 of the top |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
@@ -130,9 +149,11 @@ typical view at every corner (1.031 mW of the top's 1.982 mW at hot idle).
 
 ## Hand-off
 
-`make handoff` builds the hand-off set of both recovered levels into
-`build/handoff/`, with `manifest.tsv` giving each file's size, SHA-256, the
-commit and the sign-off run that judged its layout:
+`make handoff` builds the hand-off set of both recovered levels of the
+standard grade into `build/handoff/`, and `make GRADE=fast handoff` the
+fast grade's into `build/handoff_fast/`, each with `manifest.tsv` giving
+each file's size, SHA-256, the commit and the sign-off run that judged its
+layout. Each grade's set holds:
 
 | view | tile | top |
 |---|---|---|
@@ -143,23 +164,25 @@ commit and the sign-off run that judged its layout:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-Each Liberty view carries its level's leakage at its own corner (SS at
-100 C, TT, FF at 0 C) from the leakage report with no switching, the top's
-with its sixteen tiles and eight SRAMs, and `make handoff` checks every
-view against the report. The LEF and Liberty of both levels are also
-committed in `views/` (generated by `make views-update`), and the recovered
-levels' sign-off compares them with the rebuilt ones.
-`runs/reports/handoff_manifest.tsv` is run 34's manifest. Against release
-1.0's (run 22), the tile's GDS, LEF, netlist, SPEF and SDC files have the
-same checksums, and its Liberty views differ only by the leakage lines; every
-file of the top changed with its rebuild.
+| grade | folder | committed views | manifest of run 39 |
+|---|---|---|---|
+| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest.tsv` |
+| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast.tsv` |
 
-`make GRADE=fast handoff` builds the same set for the fast grade into
-`build/handoff_fast/`; its committed views are in `views/vdsp_tile_fast/` and
-`views/vdsp_cluster_fast/`.
+Each Liberty view carries its level's leakage at its own corner (SS at
+100 C, TT, FF at 0 C) from its grade's leakage report with no switching,
+the top's with its sixteen tiles and eight SRAMs, and `make handoff`
+checks every view against the report. The committed LEF and Liberty are
+generated by `make views-update` (with `GRADE=fast` for the fast grade),
+and the recovered levels' sign-off compares them with the rebuilt ones.
+The LEF abstracts of the two grades are the same files byte for byte at
+both levels, so a chip floorplan takes either grade with one abstract; the
+Liberty views differ in timing and leakage. In run 39 every hand-off file
+of both grades had the checksum of the recorded runs' (run 34 for the
+standard grade, runs 31 to 36 for the fast grade).
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
-clock and connect one cluster.
+clock and connect one cluster, and what differs in the fast grade.
 
 ## Open items
 
@@ -169,7 +192,6 @@ clock and connect one cluster.
   from reset on the flat cluster with the equivalence tool ended undecided
   in both directions after about 29 minutes each (run 20, and Tools of the
   flow, Mutant proofs).
-- Release 1.1 (the fast grade) is not made: see Fast grade above.
 - Flat setup across the recovered pair is +4.9 ps at SS (+9.9 ps in the
   fast grade). The worst path lies inside a tile, whose own sign-off reads
   it some 8 ps better.
@@ -189,6 +211,8 @@ clock and connect one cluster.
 - The rebuilt top's clock tree is longer than release 1.0's (clock-tree
   path 452 to 658 ps at SS against 397 to 568, 769 tree buffers against
   547); sign-off's clock checks pass, and it was not investigated further.
+- The fast grade's hold at FF is the closest figure at either level:
+  tile +4.7 ps and top +5.7 ps in their own sign-off, +5.8 ps flat.
 - The top's recovery saves little at the top itself (own cells 88.7% RVT
   before it); at hot idle its leakage lies in the SRAMs (1.031 mW, typical
   view) and the tiles (0.891 mW after their recovery).
@@ -245,7 +269,7 @@ and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
 recovery on a frozen layout, `make handoff` builds the hand-off set and
 `make leakage-report` the leakage of each level before and after its
 recovery, and `make sram-paths` the SRAM paths on sign-off's extraction.
-`make signoff` does all of it from a clean build for both grades, with
+`make signoff` does all of it from a clean build for both grades (122 minutes in run 39), with
 every sign-off run and the project's own checks (outside CI); `make
 signoff-grade GRADE=standard` does one grade. Every target takes
 `GRADE=fast` for the fast grade. `make path-classes` groups a stage's worst
