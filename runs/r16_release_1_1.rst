@@ -115,3 +115,10 @@ whole with ``--release`` into a folder of its own. Excerpts are in
    PASS  lock         2 of 2 items passed, 0 s
    SIGNOFF PASS vdsp_tile_eco: 30 passed; not applicable: macros, antenna, levels, faults
    SIGNOFF PASS vdsp_tile_fast_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS vdsp_cluster_eco: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS vdsp_cluster_fast_eco: 32 passed; not applicable: antenna, faults
+
+The first attempt ran the two tile recoveries and the standard top's at
+once; the top's run was killed with exit status 137 (memory) and was run
+again beside the fast top's alone, two at a time. Figures of every run 40
+equal run 39's.

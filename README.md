@@ -34,8 +34,9 @@ and both hand-off sets were built with their manifests, each Liberty view
 agreeing with its grade's leakage report. That build folder had no copy of
 the locked limits beside it, so its four release runs read the lock check
 as not applicable; the four recoveries were judged again with `--release`
-on the same build from a checkout beside the lock (run 40), every check
-run. No item is pending. The build's hand-off files have the checksums of
+on the same build from a checkout beside the locked limits (run 40): all
+four SIGNOFF PASS with the lock check passing and every other check run,
+figures equal to run 39's. No item is pending. The build's hand-off files have the checksums of
 the recorded runs' (runs 31 to 36 for the fast grade, run 34 for the
 standard grade).
 
