@@ -122,3 +122,9 @@ The first attempt ran the two tile recoveries and the standard top's at
 once; the top's run was killed with exit status 137 (memory) and was run
 again beside the fast top's alone, two at a time. Figures of every run 40
 equal run 39's.
+
+Pictures. ``runs/pictures/{tile,cluster}_eco_final.png`` and
+``{tile,cluster}_fast_eco_final.png`` are run 39's pictures of the four
+recovered layouts (``make pictures-eco``). The layouts are the recorded
+runs' byte for byte; the image files differ from the earlier ones in their
+bytes only.
