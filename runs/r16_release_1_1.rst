@@ -126,5 +126,5 @@ equal run 39's.
 Pictures. ``runs/pictures/{tile,cluster}_eco_final.png`` and
 ``{tile,cluster}_fast_eco_final.png`` are run 39's pictures of the four
 recovered layouts (``make pictures-eco``). The layouts are the recorded
-runs' byte for byte; the image files differ from the earlier ones in their
-bytes only.
+runs' byte for byte; the image files' bytes differ from the earlier ones', and
+their pixels were not compared.
