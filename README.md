@@ -260,9 +260,9 @@ placement and scan stitching with its checks, the equivalence proof of that
 netlist (guided by synthesis's inner stages), the self-tests of the
 floorplan check and the views' leakage writer, and the early sign-off of
 both levels of both grades, for which each grade's tile is routed to its
-hand-off views. It took 11 min 9 s in a clean clone at commit `d449cd5`
-beside a whole sign-off run (8 min 39 s at `fbd1e78` on an otherwise idle
-machine, before the fast grade's early sign-off joined); the cluster's
+hand-off views. It took 8 min 33 s in a clean clone at commit `b478c86`
+(release 1.1's documents) on an otherwise idle machine, and 11 min 9 s at
+`d449cd5` beside a whole sign-off run; the cluster's
 mutants are its longest part.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
