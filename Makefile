@@ -72,8 +72,9 @@ TILE_FUNC_SDC := constraints/vdsp_tile$(G)_func.sdc
 TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
 TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/grade.tcl flow/common/scan.tcl flow/common/reports.tcl \
+  flow/common/spares.tcl \
   $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
-TILE_STAGES := synth floorplan scan gpl stitch place clock grt route finish
+TILE_STAGES := synth floorplan scan spares gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
 
 .PHONY: vdsp_tile $(addprefix vdsp_tile-,$(TILE_STAGES) shift gds views picture final signoff clean)
@@ -111,7 +112,8 @@ $(TILE)/$(or $(3),$(1)).odb: $(TILE)/stamps/$(1).sum
 endef
 $(eval $(call tile_stage,floorplan,$(TILE)/synth.v))
 $(eval $(call tile_stage,scan,$(TILE)/floorplan.odb))
-$(eval $(call tile_stage,gpl,$(TILE)/scan.odb))
+$(eval $(call tile_stage,spares,$(TILE)/scan.odb))
+$(eval $(call tile_stage,gpl,$(TILE)/spares.odb))
 $(eval $(call tile_stage,stitch,$(TILE)/gpl.odb))
 $(eval $(call tile_stage,place,$(TILE)/stitch.odb))
 $(eval $(call tile_stage,clock,$(TILE)/place.odb))
@@ -223,8 +225,8 @@ vdsp_tile-signoff: vdsp_tile-final
 # endpoint, a constraint that matches nothing, a macro or fixed cell out of
 # place, or a supply pin off the grid.
 ci-flow: $(TILE)/gpl.odb
-	$(FLOW_CHECK) $(foreach stage,floorplan scan gpl,$(TILE)/reports/$(stage)_figures.txt) \
-	  -- $(foreach stage,synth floorplan scan gpl,$(TILE)/logs/$(stage).log)
+	$(FLOW_CHECK) $(foreach stage,floorplan scan spares gpl,$(TILE)/reports/$(stage)_figures.txt) \
+	  -- $(foreach stage,synth floorplan scan spares gpl,$(TILE)/logs/$(stage).log)
 
 # NETLIST AND EQUIVALENCE
 # The stitched netlist is proved equal to the RTL with scan held off,
@@ -238,13 +240,13 @@ vdsp_tile-equiv: $(TILE)/stitch.v
 
 # FLOORPLAN AND SCAN TARGETS
 # The starting utilization is judged once the scan flops are in, since the
-# core was sized for them.
+# core was sized for them, with the spare cells counted beside it.
 FLOORPLAN_CHECK := python3 checks/floorplan_scan.py
 KIT_LEFS := --lef $(KIT_LEF) --lef $(call KIT_CELL_LEF,R) --lef $(call KIT_CELL_LEF,L) --lef $(call KIT_CELL_LEF,SL)
 .PHONY: vdsp_tile-check vdsp_cluster-check
-vdsp_tile-check: $(TILE)/scan.odb $(TILE)/stitch.odb
-	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/scan.def --utilization --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
-	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+vdsp_tile-check: $(TILE)/spares.odb $(TILE)/stitch.odb
+	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/spares.def --utilization --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --spares --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
@@ -252,7 +254,7 @@ vdsp_tile-check: $(TILE)/scan.odb $(TILE)/stitch.odb
 -include flow/handoff.mk
 
 vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
-	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --setup flow/vdsp_cluster/setup.tcl \
+	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER)/place.def --chains --spares --setup flow/vdsp_cluster/setup.tcl \
 	  --tile-chains $$($(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --setup flow/vdsp_tile/setup.tcl \
 	    $(KIT_LEFS) | sed -n 's/^chains //p' | tr ' ' ',') \
 	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF)
@@ -298,13 +300,24 @@ ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_cluster$(G).toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster$(G)_early
 	$(if $(G),,$(MAKE) GRADE=fast ci-early)
 
-# The floorplan check must fail on a pin moved off its layer. The view's
+# The floorplan check must fail on a pin moved off its layer, on a tile
+# without spare cells and on one with a group missing. The view's
 # leakage writer must pass on a good summary and fail on a view without
 # leakage, on a view of another corner and on a figure that differs.
 ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 	mkdir -p build/flow
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_/)' \
+	  $(TILE)/stitch.def > build/flow/no_spares.def
+	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/no_spares.def --spares --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS) \
+	  > build/flow/no_spares.log
+	grep -x 'FAIL no spare cells' build/flow/no_spares.log
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_r1c1_/)' \
+	  $(TILE)/stitch.def > build/flow/group_missing.def
+	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/group_missing.def --spares --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS) \
+	  > build/flow/group_missing.log
+	grep -x 'FAIL grid cells without a spare group (column, row): \[(1, 1)\]' build/flow/group_missing.log
 	printf 'term hot_idle_mw tt_mw ff_mw\nlevel in all 0.055707 0.004856 0.003251\n' > build/flow/leakage.txt
 	printf 'term hot_idle_mw tt_mw ff_mw\nlevel in all 0.055708 0.004856 0.003251\n' > build/flow/leakage_other.txt
 	python3 flow/common/view_leakage.py write --lib $(TILE)/views/vdsp_tile_ss.lib --summary build/flow/leakage.txt \

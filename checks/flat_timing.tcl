@@ -56,7 +56,7 @@ proc arrival {pin} {
 }
 set register_clock {}
 set top_registers {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [all_registers -clock_pins -edge_triggered -clock [all_clocks]] {
   set name [get_full_name [get_cells -of_objects $pin]]
   dict set register_clock $name $pin
   if {![regexp {^u_tile_\d+/} $name] && ![get_property [get_cells -of_objects $pin] is_macro]} {

@@ -13,6 +13,15 @@ TILE_CHAINS = 2
 TOP_CHAINS = 16
 SIGNAL_LAYERS = {"vdsp_tile": "M1-M6", "vdsp_cluster": "M1-M7"}
 
+# Spare cells: share of the level's other logic cells, groups, and the grid
+# cells of the core that must hold a group (tile) or the places that must
+# (top: the output data registers' corner, both spines, the band)
+SPARE_SHARE_MIN = 1.0
+SPARE_SHARE_MAX = 2.5
+SPARE_GROUP_CELLS = 18
+SPARE_GRID = 4
+SPARE_NAME = re.compile(r"^spare_(.+)_[a-z0-9]+_\d+$")
+
 # tile number by (row from the south, column c0..c3)
 TILE_GRID = [
     [0, 3, 1, 2],
@@ -155,6 +164,7 @@ def trace_chain(design, by_pin, start_port, end_port, tile_lengths, failures):
             return flops, tiles
         if scan_loads:
             component = scan_loads[0][0]
+            failures.check(not component.startswith("spare_"), f"{start_port}: spare flop {component} on the chain")
             flops.append(component)
             net = by_pin.get((component, "QN")) or by_pin.get((component, "Q"))
         elif tile_loads:
@@ -172,7 +182,8 @@ def trace_chain(design, by_pin, start_port, end_port, tile_lengths, failures):
 
 def check_chains(design, count, tile_lengths, failures):
     by_pin = pin_nets(design)
-    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
+    scan_flops = {name for name, (master, *_rest) in design["components"].items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
     lengths = []
     passed = set()
     chains = []
@@ -190,6 +201,61 @@ def check_chains(design, count, tile_lengths, failures):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         failures.check(spread <= CHAIN_BALANCE, f"chains unbalanced: {min(lengths)} to {max(lengths)}")
     return lengths, chains
+
+
+# SPARE CELLS
+def check_spares(design, level, failures):
+    components = design["components"]
+    logic = [name for name, (master, *_rest) in components.items()
+             if "_ASAP7_" in master and not re.match(r"(TAPCELL|FILL|DECAP)", master)]
+    spares = [name for name in logic if name.startswith("spare_")]
+    groups = {}
+    for name in spares:
+        match = SPARE_NAME.match(name)
+        failures.check(match is not None, f"spare cell {name} is not named as a group's")
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    functional = len(logic) - len(spares)
+    share = 100.0 * len(spares) / functional if functional else 0.0
+    print(f"spare cells {len(spares)} in {len(groups)} groups, {share:.2f}% of {functional} other logic cells")
+    failures.check(spares, "no spare cells")
+    failures.check(SPARE_SHARE_MIN <= share <= SPARE_SHARE_MAX,
+                   f"spare cells {share:.2f}% of the logic, outside {SPARE_SHARE_MIN} to {SPARE_SHARE_MAX}%")
+    for group, cells in sorted(groups.items()):
+        failures.check(len(cells) == SPARE_GROUP_CELLS, f"spare group {group} has {len(cells)} cells")
+        masters = [components[name][0] for name in cells]
+        failures.check(any(master.startswith("TIEHI") for master in masters)
+                       and any(master.startswith("TIELO") for master in masters),
+                       f"spare group {group} lacks its own ties")
+        failures.check(all(components[name][3] is not None for name in cells), f"spare group {group} is not placed")
+    types = {}
+    for name in spares:
+        kind = re.sub(r"_ASAP7_75t_[A-Z]+$", "", components[name][0])
+        types[kind] = types.get(kind, 0) + 1
+    print("spare types " + " ".join(f"{kind}={count}" for kind, count in sorted(types.items())))
+
+    # Spread: every cell of a grid over the die holds a group (tile), or
+    # every place that the plan names (top)
+    x0, y0, x1, y1 = design["die"]
+    centres = {}
+    for group, cells in groups.items():
+        places = [(components[name][1], components[name][2]) for name in cells if components[name][1] is not None]
+        if places:
+            centres[group] = (sum(x for x, _y in places) / len(places), sum(y for _x, y in places) / len(places))
+    if level == "vdsp_tile":
+        occupied = {(int((x - x0) / (x1 - x0) * SPARE_GRID), int((y - y0) / (y1 - y0) * SPARE_GRID))
+                    for x, y in centres.values()}
+        empty = [(column, row) for column in range(SPARE_GRID) for row in range(SPARE_GRID)
+                 if (column, row) not in occupied]
+        print(f"spare spread {SPARE_GRID * SPARE_GRID - len(empty)} of {SPARE_GRID * SPARE_GRID} grid cells hold a group")
+        failures.check(not empty, f"grid cells without a spare group (column, row): {empty}")
+    else:
+        named = {"output": 8, "west": 2, "east": 2, "band": 2}
+        for prefix, least in named.items():
+            count = sum(1 for group in groups if group.startswith(prefix + "_"))
+            print(f"spare spread {prefix} {count} groups")
+            failures.check(count >= least, f"{count} spare groups at {prefix}, at least {least} planned")
+    return len(spares)
 
 
 # LEVEL CHECKS
@@ -211,10 +277,13 @@ def check_tile(design, sizes, args, failures):
 
     if args.utilization:
         core = sum(count * step * 0.27 for _x, _y, count, step in design["rows"])
-        area = sum(sizes[master][0] * sizes[master][1] for master, *_rest in design["components"].values()
-                   if sizes.get(master, (0, 0, ""))[2] == "CORE" and not master.startswith("TAPCELL"))
+        areas = {True: 0.0, False: 0.0}
+        for name, (master, *_rest) in design["components"].items():
+            if sizes.get(master, (0, 0, ""))[2] == "CORE" and not master.startswith("TAPCELL"):
+                areas[name.startswith("spare_")] += sizes[master][0] * sizes[master][1]
+        area = areas[False]
         utilization = 100.0 * area / core
-        print(f"utilization {utilization:.1f}% of {core:.0f} um2")
+        print(f"utilization {utilization:.1f}% of {core:.0f} um2, spare cells {100.0 * areas[True] / core:.2f}% more")
         failures.check(abs(utilization - TILE_UTILIZATION_TARGET) <= TILE_UTILIZATION_TOLERANCE,
                        f"starting utilization {utilization:.1f}%, target {TILE_UTILIZATION_TARGET}%")
 
@@ -314,6 +383,7 @@ def main():
     parser.add_argument("--utilization", action="store_true", help="judge the starting utilization")
     parser.add_argument("--chains", action="store_true", help="trace the scan chains")
     parser.add_argument("--tile-chains", default="", help="flops in each tile chain")
+    parser.add_argument("--spares", action="store_true", help="count the spare cells and their spread")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -324,6 +394,9 @@ def main():
         check_tile(design, sizes, args, failures)
     else:
         check_cluster(design, sizes, args, failures)
+
+    if args.spares:
+        check_spares(design, args.level, failures)
 
     for item in failures.items:
         print(f"FAIL {item}")

@@ -34,7 +34,7 @@ proc port_register_clock_pins {} {
 proc write_clock_arrivals {stage folder scenes sram_master {reach 40.0}} {
   set block [ord::get_db_block]
   set registers {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [all_clocks]] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if {[[$inst getMaster] isBlock]} continue
     dict set registers [get_full_name $pin] [list $pin [instance_centre $inst]]

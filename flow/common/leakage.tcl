@@ -19,7 +19,7 @@ proc leakage_candidates {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [$inst isFixed]} continue
+    if {[$master isBlock] || [$inst isFixed] || [is_spare $inst]} continue
     if {[string match ICG* $name] || [string match TAPCELL* $name] || [string match FILL* $name] || [string match DECAP* $name]} continue
     set on_clock 0
     foreach iterm [$inst getITerms] {
@@ -41,6 +41,63 @@ proc leakage_candidates {} {
     lappend candidates [list $slack $inst $master $twin]
   }
   return [lsort -real -decreasing -index 0 $candidates]
+}
+
+# Flavour of each spare group by the setup slack around it
+# A group within RADIUS um of a register whose data input has less than
+# THRESHOLD ps of setup at the slow corner stays in LVT, where a later change
+# into it would need the speed, and goes to RVT otherwise. The groups have
+# no load, so timing does not move.
+proc set_spare_flavours {radius threshold setup_scene report} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  set others {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set centre [list [expr {[$box xCenter] / double($unit)}] [expr {[$box yCenter] / double($unit)}]]
+    if {[is_spare $inst]} {
+      dict lappend groups [regsub {_[a-z0-9]+_[0-9]+$} [$inst getName] {}] [list $inst {*}$centre]
+    } elseif {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"} {
+      lappend others [list $inst {*}$centre]
+    }
+  }
+  set file [open $report w]
+  puts $file [format "%-20s %9s %9s %12s %8s" group x_um y_um worst_ps flavour]
+  set counts [dict create L 0 R 0]
+  dict for {group cells} $groups {
+    set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 }]] [llength $cells]]
+    set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 2 }]] [llength $cells]]
+    set worst 1e9
+    foreach other $others {
+      lassign $other inst other_x other_y
+      if {hypot($other_x - $x, $other_y - $y) > $radius} continue
+      set slack [get_property [get_pins [$inst getName]/D] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set flavour [expr {$worst < $threshold ? "L" : "R"}]
+    foreach cell $cells {
+      set inst [lindex $cell 0]
+      regsub {_[A-Z]+$} [[$inst getMaster] getName] _$flavour name
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "no cell $name for spare [$inst getName]"
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      $inst setDoNotTouch $kept
+    }
+    dict incr counts $flavour
+    set shown [expr {$worst < 1e9 ? [format %.1f $worst] : "none"}]
+    puts $file [format "%-20s %9.2f %9.2f %12s %8s" $group $x $y $shown ${flavour}VT]
+  }
+  puts $file "groups LVT [dict get $counts L] RVT [dict get $counts R]"
+  close $file
+  puts "Spare groups: [dict get $counts L] in LVT, [dict get $counts R] in RVT"
 }
 
 # Swaps a group of cells and keeps the swap only where setup at the slow

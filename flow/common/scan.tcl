@@ -103,7 +103,7 @@ proc stitch_scan_chains {scan_inputs scan_outputs output_buffer flops_per_band} 
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
       lappend flops [list {*}[instance_centre $inst] $inst]
     }
   }
@@ -214,7 +214,7 @@ proc trace_scan_chains {scan_inputs scan_outputs} {
   set block [ord::get_db_block]
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
       incr scan_flops
     }
   }

@@ -48,7 +48,7 @@ while {[llength $nets]} {
 }
 
 set register_places {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -edge_triggered -clock_pins -clock [all_clocks]] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if {![[$inst getMaster] isBlock]} {
     lappend register_places [list {*}[instance_centre $inst] [clock_pin_arrival $pin slow]]

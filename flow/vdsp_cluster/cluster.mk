@@ -1,5 +1,5 @@
 CLUSTER := build/vdsp_cluster$(G)
-CLUSTER_STAGES := synth floorplan scan gpl stitch place clock grt route finish
+CLUSTER_STAGES := synth floorplan scan spares gpl stitch place clock grt route finish
 
 # The top's own RTL: every file that the tile does not use, after the
 # package and the clock gate, which both levels share.
@@ -9,6 +9,7 @@ CLUSTER_SHIFT_SDC := constraints/vdsp_cluster_shift.sdc
 CLUSTER_func_SDC = $(CLUSTER_FUNC_SDC)
 CLUSTER_shift_SDC = $(CLUSTER_SHIFT_SDC)
 CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/arrivals.tcl \
+  flow/common/spares.tcl \
   $(PNR_SETTINGS) $(CLUSTER_PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
 
 # MACROS
@@ -64,7 +65,8 @@ $(CLUSTER)/$(or $(4),$(1)).odb: $(CLUSTER)/stamps/$(1).sum
 endef
 $(eval $(call cluster_stage,floorplan,$(CLUSTER)/synth.v,flow/vdsp_cluster/pdn.tcl))
 $(eval $(call cluster_stage,scan,$(CLUSTER)/floorplan.odb))
-$(eval $(call cluster_stage,gpl,$(CLUSTER)/scan.odb))
+$(eval $(call cluster_stage,spares,$(CLUSTER)/scan.odb))
+$(eval $(call cluster_stage,gpl,$(CLUSTER)/spares.odb))
 $(eval $(call cluster_stage,stitch,$(CLUSTER)/gpl.odb))
 $(eval $(call cluster_stage,place,$(CLUSTER)/stitch.odb))
 $(eval $(call cluster_stage,clock,$(CLUSTER)/place.odb))
@@ -200,3 +202,20 @@ sram-paths: $(CLUSTER)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_VIEWS) $(TILE_E
 	test $$status -eq 0 || { echo "an SRAM path report failed or had no sign-off extraction: see $(SRAM_PATHS)/*.log"; exit 1; }
 	for report in $(SRAM_PATHS)/*.txt; do sed -n '/^corner/,/^$$/p' $$report | sed "s|^|$$(basename $$report .txt) |"; done \
 	  | tee $(SRAM_PATHS)/summary.txt
+
+# READINESS FOR A METAL-ONLY CHANGE
+# The recovered top's output data registers, the spare cells around them
+# and a trial of the planned change on them, at SS for setup and at FF for
+# hold, one corner a session
+READINESS := build/readiness$(G)
+.PHONY: readiness
+readiness: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
+	@mkdir -p $(READINESS)
+	for corner in slow fast; do \
+	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER_ECO)/final.odb \
+	  CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" CLUSTER_SPEF=$(CLUSTER_ECO)/final.spef REPORT_FILE=$(READINESS)/$$corner.txt \
+	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/readiness.tcl > $(READINESS)/$$corner.log 2>&1 \
+	  || { echo "readiness at $$corner failed: see $(READINESS)/$$corner.log"; exit 1; }; \
+	  cat $(READINESS)/$$corner.txt; \
+	done
+	grep -q 'readiness at slow: READY' $(READINESS)/slow.txt && grep -q 'readiness at fast: READY' $(READINESS)/fast.txt

@@ -26,7 +26,7 @@ global_route -start_incremental
 # 40 ps, so a tile nearer than half of that would end further off: one
 # 14 ps ahead took the buffer and stood 30.6 ps late at FF in flat timing.
 set registers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -edge_triggered -clock_pins -clock [all_clocks]] {
   if {![[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
     lappend registers [clock_pin_arrival $pin slow]
   }

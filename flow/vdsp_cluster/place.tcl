@@ -59,7 +59,7 @@ check_placement
 set block [ord::get_db_block]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
     incr scan_flops
   }
 }

@@ -54,6 +54,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* CKINVDC*}
 set_dont_use $slvt_cells
 set primary_vt L
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+
+# SPARE CELLS
+# Groups named spare_*, kept out of repair, the chains and the recovery
+source flow/common/spares.tcl
 set fill_cells {}
 foreach vt [list $primary_vt R] {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

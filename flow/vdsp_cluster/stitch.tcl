@@ -33,7 +33,7 @@ set chains [dict size $tiles]
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
     dict set flops $inst [instance_centre $inst]
   }
 }

@@ -17,6 +17,13 @@ file delete $mix
 write_vt_mix $mix before
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_before.rpt
 
+# SPARE FLAVOURS
+# Set by the slack of the frozen layout around each group; the swaps below
+# leave the spare cells alone. A change of three gate levels through x1
+# spares costs some 150 to 250 ps at SS with its wires, so a group stays in
+# LVT unless the registers near it have more than 200 ps.
+set_spare_flavours 15.0 200.0 [lindex $corners 0] $::env(REPORTS_DIR)/spare_flavours.txt
+
 # SWAP BY SLACK
 # Setup keeps the grade's floor at SS (10 ps in the standard grade, 15 in
 # the fast one) and hold the layout stages' margin at FF.

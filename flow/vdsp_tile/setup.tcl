@@ -42,6 +42,10 @@ set_dont_use $slvt_cells
 set primary_vt L
 set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 
+# SPARE CELLS
+# Groups named spare_*, kept out of repair, the chains and the recovery
+source flow/common/spares.tcl
+
 # LAYERS
 # The floorplan makes the tracks and sets the layers once they stand.
 set signal_layers M1-M6
