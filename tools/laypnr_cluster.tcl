@@ -1,5 +1,14 @@
 source tools/laypnr_settings.tcl
 
+# CLOCK TREE
+# The tree builder keeps back some 60 ps of -max_skew for legalizing and
+# routing (CTS-0911), so the shared 30 ps leaves the top's tree no room of
+# its own. Release 1.0.1's placement then got 769 tree buffers and its
+# registers at 624 ps at SS. With 45 ps, the sign-off's port skew limit,
+# it got 615 buffers and 545 ps, and the clock stage's hold buffers fell
+# from 2,944 to 1,145.
+set clock_tree_options {-max_skew 45}
+
 # REPAIR
 # Repair would buffer some 5,000 nets into and over the tiles against
 # switching neighbours, which no limit of the sign-off asks for: that cure
