@@ -6,8 +6,10 @@ source tools/laypnr_settings.tcl
 # its own. Release 1.0.1's placement then got 769 tree buffers and its
 # registers at 624 ps at SS. With 45 ps, the sign-off's port skew limit,
 # it got 615 buffers and 545 ps, and the clock stage's hold buffers fell
-# from 2,944 to 1,145.
-set clock_tree_options {-max_skew 45}
+# from 2,944 to 1,145. The fast grade keeps 30 ps: with 45 its scan_out
+# ports, which have 450 of its 813.8 ps, missed setup by 30 ps at the
+# finish stage behind registers clocked 42 ps after the mean.
+set clock_tree_options [expr {$::env(GRADE) eq "fast" ? {-max_skew 30} : {-max_skew 45}}]
 
 # REPAIR
 # Repair would buffer some 5,000 nets into and over the tiles against
