@@ -14,12 +14,16 @@ proc rvt_twin {master_name} {
 # The clock tree and its gates stay as they are, so that the frozen tree's
 # insertion delay and skew do not move. Taps and fill have no flavour of
 # their own to gain from.
-proc leakage_candidates {} {
+proc leakage_candidates {{kept {}}} {
   set candidates {}
+  set keep [dict create]
+  foreach name $kept {
+    dict set keep $name 1
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [$inst isFixed] || [is_spare $inst]} continue
+    if {[$master isBlock] || [$inst isFixed] || [is_spare $inst] || [dict exists $keep [$inst getName]]} continue
     if {[string match ICG* $name] || [string match TAPCELL* $name] || [string match FILL* $name] || [string match DECAP* $name]} continue
     set on_clock 0
     foreach iterm [$inst getITerms] {
@@ -130,12 +134,12 @@ proc swap_group {group setup_floor hold_floor setup_scene hold_scene} {
 # Swaps cells to RVT, those with the most setup slack first, for as long as
 # setup and hold keep their margins. The floors never lie above the slack
 # that the frozen layout already has.
-proc recover_leakage {setup_margin hold_margin setup_scene hold_scene {group_size 256}} {
+proc recover_leakage {setup_margin hold_margin setup_scene hold_scene {group_size 256} {kept {}}} {
   set setup_floor [expr {min($setup_margin, [sta::worst_slack -max -scene $setup_scene])}]
   set hold_floor [expr {min($hold_margin, [sta::worst_slack -min -scene $hold_scene])}]
   puts [format "Leakage recovery: setup floor %.1f ps at %s, hold floor %.1f ps at %s" \
     $setup_floor $setup_scene $hold_floor $hold_scene]
-  set candidates [leakage_candidates]
+  set candidates [leakage_candidates $kept]
   set swapped 0
   for {set first 0} {$first < [llength $candidates]} {incr first $group_size} {
     set group [lrange $candidates $first [expr {$first + $group_size - 1}]]

@@ -2,6 +2,7 @@ source flow/vdsp_cluster/setup.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/arrivals.tcl
+reserve_change_slack
 
 set block [ord::get_db_block]
 
@@ -183,11 +184,13 @@ set ::clock_tree_built 1
 foreach sdc $::env(CLUSTER_SDC) {
   read_sdc $sdc
 }
+reserve_change_slack
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+reserve_change_slack 0
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement

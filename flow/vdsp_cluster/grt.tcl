@@ -4,6 +4,7 @@ source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/arrivals.tcl
 set_propagated_clock [all_clocks]
+reserve_change_slack
 
 # GLOBAL ROUTE
 # M1 carries the ways into the cells' pins alone: the deck's V0.M1.AUX.3
@@ -20,6 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup
+reserve_change_slack 0
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 
 # SHIFT MODE REPAIR

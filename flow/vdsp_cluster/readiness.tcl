@@ -112,8 +112,9 @@ puts $report "spares within $radius um of any output data register: [dict size $
 # with d0 high the part is not 0x8000: four NOR3 and a NOR2 take bits 1 to
 # 14, two NAND3 join them with bit 15, and an OAI21 with an inverted d0
 # gives the new bit 0. Each gate is the nearest free spare of its type to
-# the registers whose bits it reads, from the part's own group first: the
-# free group nearest the part's registers whose cells all lie within reach.
+# the registers whose bits it reads. The NOR and NAND gates come from the
+# part's own group, matched to it among the groups whose cells all lie
+# within reach of its registers; the inverter and the OAI21 stand by bit 0.
 estimate_parasitics -placement
 for {set part 0} {$part < $parts} {incr part} {
   set worst 1e9
@@ -241,7 +242,7 @@ for {set part 0} {$part < $parts} {incr part} {
   dict set part_group $part [expr {$group eq "" ? "several" : $group}]
   foreach {type bits} {nor3 {1 2 3} nor3 {4 5 6} nor3 {7 8 9} nor3 {10 11 12} nor2 {13 14}
                        nand3 {1 2 3 4 5 6 7 8 9} nand3 {10 11 12 13 14 15} inv {0} oai21 {0}} {
-    set inst [take_spare $type $part $bits $group]
+    set inst [take_spare $type $part $bits [expr {$type in {inv oai21} ? "" : $group}]]
     if {$inst eq ""} {
       lappend missing "part $part $type"
       break

@@ -74,6 +74,42 @@ if {[file extension $design_input] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# SLACK FOR A METAL-ONLY CHANGE
+# The planned change into the output data registers, three levels of spare
+# gates with their wires, costs some 110 to 180 ps at SS, and a metal-only
+# change cannot win it back by repair. Setup repair at placement, after
+# the tree and at global route therefore times those registers with 170 ps
+# more uncertainty than the constraints give, and the recovery leaves their
+# fan-in alone. Hold repair runs without the reserve, since with it setup
+# already reads negative there and hold buffers would be let spend other
+# paths' setup. Stage reports, sign-off, the views and the readiness report
+# time the registers as the constraints do.
+set change_reserve 170
+proc output_data_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    foreach cell [get_fanin -to [get_ports "m_axis_tdata\[$bit\]"] -startpoints_only -only_cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        lappend registers $inst
+      }
+    }
+  }
+  if {[llength $registers] != 128} {
+    error "[llength $registers] output data registers found, not 128"
+  }
+  return $registers
+}
+
+proc reserve_change_slack {{reserve ""}} {
+  if {$reserve eq ""} {
+    set reserve $::change_reserve
+  }
+  set clock_pins [lmap inst [output_data_registers] { get_pins [$inst getName]/CLK }]
+  set_clock_uncertainty -setup [expr {27 + $reserve}] $clock_pins
+}
+
 # ROUTER OPTIONS
 # Options that only this router has, such as clock_tree_options, come from
 # the tools' settings.

@@ -44,22 +44,22 @@ set sram_middle [expr {($sram_bottom + $sram_top) / 2}]
 set die_middle [expr {[[$block getDieArea] xCenter] / double($unit)}]
 
 # SPARE GROUPS
-# Ten groups stand where the output data registers settle, between the
-# east spine's foot, the east end of the SRAM row and the first tile row,
-# so that each 16-bit part of m_axis_tdata has a whole group within 15 um
-# for its change, with two to spare. The others are spread along both
-# spines and the band.
+# Ten groups stand where the output data registers settle: two over the
+# east end of the SRAM row by the east spine, two east of the SRAM row, and
+# six up the east spine beside the first tile row, 16 um apart. Each 16-bit
+# part of m_axis_tdata then has a whole group within 15 um for its change,
+# with two to spare. The others are spread along both spines and the band.
 set places [list \
-  output_0 [expr {$east_spine - 18}] $over_srams \
-  output_1 $east_spine $over_srams \
-  output_2 [expr {$east_spine + 18}] $over_srams \
-  output_3 [expr {$sram_right + 10}] $sram_middle \
-  output_4 [expr {$sram_right + 10}] [expr {$sram_middle - 15}] \
-  output_5 $east_spine [expr {$band_top + 15}] \
+  output_0 [expr {$east_spine - 16}] $over_srams \
+  output_1 [expr {$east_spine + 2}] $over_srams \
+  output_2 [expr {$sram_right + 10}] [expr {$sram_middle + 8}] \
+  output_3 [expr {$sram_right + 24}] [expr {$sram_middle + 18}] \
+  output_4 $east_spine [expr {$band_top + 8}] \
+  output_5 $east_spine [expr {$band_top + 24}] \
   output_6 $east_spine [expr {$band_top + 40}] \
-  output_7 $east_spine [expr {$band_top + 65}] \
-  output_8 $east_spine [expr {$band_top + 27}] \
-  output_9 [expr {$sram_right + 26}] [expr {$sram_middle + 12}] \
+  output_7 $east_spine [expr {$band_top + 56}] \
+  output_8 $east_spine [expr {$band_top + 72}] \
+  output_9 $east_spine [expr {$band_top + 88}] \
   west_1 $west_spine [lindex $row_middle 1] \
   west_3 $west_spine [lindex $row_middle 3] \
   east_2 $east_spine [lindex $row_middle 2] \
