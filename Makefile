@@ -350,4 +350,4 @@ signoff-grade:
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) handoff leakage-report pictures-eco sram-paths
+	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness

@@ -158,7 +158,14 @@ vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS) $(filter build/views/vdsp_cluster
 
 # PICTURES OF THE RECOVERED LEVELS
 .PHONY: pictures-eco
-pictures-eco: $(TILE_ECO)/final.png $(CLUSTER_ECO)/final.png
+pictures-eco: $(TILE_ECO)/final.png $(CLUSTER_ECO)/final.png $(TILE_ECO)/spares.png $(CLUSTER_ECO)/spares.png
+$(TILE_ECO)/spares.png: $(TILE_ECO)/final.odb flow/common/spare_picture.tcl
+	PICTURE_DEF=$(TILE_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.05 PICTURE_MACRO_LEFS= \
+	$(PICTURE_RUN) flow/common/spare_picture.tcl 2>&1 | tee $(TILE_ECO)/logs/picture_spares.log
+$(CLUSTER_ECO)/spares.png: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS) flow/common/spare_picture.tcl
+	PICTURE_DEF=$(CLUSTER_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 \
+	PICTURE_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" \
+	$(PICTURE_RUN) flow/common/spare_picture.tcl 2>&1 | tee $(CLUSTER_ECO)/logs/picture_spares.log
 $(TILE_ECO)/final.png: $(TILE_ECO)/final.odb flow/vdsp_tile/picture.tcl
 	PICTURE_DEF=$(TILE_ECO)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.1 \
 	$(PICTURE_RUN) flow/vdsp_tile/picture.tcl 2>&1 | tee $(TILE_ECO)/logs/picture_final.log
