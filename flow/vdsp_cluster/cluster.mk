@@ -219,3 +219,18 @@ readiness: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	  cat $(READINESS)/$$corner.txt; \
 	done
 	grep -q 'readiness at slow: READY' $(READINESS)/slow.txt && grep -q 'readiness at fast: READY' $(READINESS)/fast.txt
+
+# CLOCK TREE REPORT
+# The frozen top's tree at SS (insertion delay) and at TT (clock power), one
+# corner a session
+CLOCK_REPORT := build/clock_report$(G)
+.PHONY: clock-report
+clock-report: $(CLUSTER)/final.odb $(CLUSTER)/final_rcx.spef
+	@mkdir -p $(CLOCK_REPORT)
+	for corner in slow typical; do \
+	  $(CLUSTER_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER)/final.odb CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" \
+	  CLUSTER_SPEF=$(CLUSTER)/final_rcx.spef REPORT_FILE=$(CLOCK_REPORT)/$$corner.txt \
+	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1 \
+	  || { echo "clock report at $$corner failed: see $(CLOCK_REPORT)/$$corner.log"; exit 1; }; \
+	  sed -n '1,5p;/^Clock/p;/^Total/p' $(CLOCK_REPORT)/$$corner.txt; \
+	done
