@@ -7,6 +7,9 @@ set corner [lindex $corners 0]
 
 # CELL CLASS
 proc cell_class {inst master_name} {
+  if {[string match spare_* [$inst getName]]} {
+    return spare
+  }
   if {[[$inst getMaster] isBlock]} {
     return macro
   }

@@ -107,7 +107,7 @@ def main():
         out.append(f"{row[0]:<9} {row[1]:<7} {row[2]:<16} {row[3]:>7} {share:>7} {values}")
     for vt in ("L", "R", "SL"):
         count = sum(row[3] for row in rows if row[1] == vt and row[0] not in ("physical", "macro"))
-        out.append(f"{vt}VT share of logic, register and clock cells: {100.0 * count / cells:.1f}% ({count} of {cells})")
+        out.append(f"{vt}VT share of logic, register, clock and spare cells: {100.0 * count / cells:.1f}% ({count} of {cells})")
     out.append("")
 
     # TOTALS
