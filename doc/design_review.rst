@@ -300,3 +300,68 @@ others are covered by release 1.1, whose runs the last column names.
        endpoint failed, worst +51.0 ps in the multiply, since synthesis
        maps for the shorter period; its sign-off +26.8 ps (runs 28 and 30,
        record r15)
+
+Review of the spare-cell plan
+-----------------------------
+
+The plan's section on spare cells and metal-only changes (release 1.2 and
+the change planned for release 1.3) was reviewed by reading, with the
+rounding and saturation of the result path (Arithmetic) and the fast
+tile's measured slack. The last column names the runs of release 1.2 that
+cover each finding. The bench runs of the patched design belong to release
+1.3 and have not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-25
+     - The plan detected the one 18-bit shifted value pair that rounds to
+       -32768. The rounding stage returns 0x8000 for any negative value out
+       of range, for any in-range value at or below -65,538, and for -65,537
+       and -65,536, so a kept value of -40,000 at shift 0 saturates to 0x8000
+       without firing the detect. 65,537 in-range values give 0x8000.
+     - high
+     - The change is made once at the top, on the path into the output data
+       register, where every 16-bit field of ``m_axis_tdata`` is a result
+       part and a part equal to 0x8000 becomes 0x8001 whatever made it. The
+       tiles do not change.
+     - release 1.2: the readiness report's trial builds the detect of
+       0x8000 on the top's output data register inputs from spares (runs 41
+       and 43). Release 1.3: bench runs of the patched design with values
+       that saturate out of range, saturate in range and round exactly to
+       -32768, in both part positions, on the patched RTL and the ECO netlist
+       (not yet run)
+   * - DR-26
+     - The OR into bit 0 after the saturation select, the latest signal of
+       the tile's result buffer write path, keeps about 36 ps in the fast
+       tile before the recovery. Two RVT gates with 15 um of wire and the
+       extra load take about 90 ps at SS, so a metal-only change there ends
+       near -53 ps.
+     - high
+     - The change goes to the top's output register path (DR-25). The 1.2
+       record shows that path's setup at SS on the recovered top of both
+       grades and the spares within 15 um of the output data registers. The
+       first trial showed three gate levels through spares cost 110 to
+       290 ps there, against 63 to 118 ps of slack, so the base now keeps
+       170 ps of setup on those paths and the recovery leaves their fan-in
+       alone (specification, Spare cells).
+     - the readiness report at SS and FF on both grades' recovered tops
+       (runs 41 and 43, record r17); release 1.3: the top's sign-off at SS
+       in both grades
+   * - DR-27
+     - Sign-off's structure check reports constant output ports, unread
+       input ports, latches, loops and badly driven nets. Spare cells with
+       tied inputs and open outputs give no finding, so an exception naming
+       ``spare_*`` would match nothing and fail the check.
+     - low
+     - No exception is listed for the spare cells. Should a check flag
+       them, the finding is read first and the exception written for what
+       it names, with its reason.
+     - the structure check of all eight sign-off configurations on the
+       spare-cell base, with no exception listed (runs 42 and 43)

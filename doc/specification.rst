@@ -654,6 +654,124 @@ top     2.0%    1.36%     run 13, and the recovered top in run 17 (Leakage
 Added, the two come to 1.60%. The top's figure is an estimate, because the
 SRAMs have a typical view only and are taken at 5 mW each.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both levels of both grades hold spare cells in their base
+layers, so that a functional fix after tape-out can be made by metal and
+via edits alone. The first such change is planned for release 1.3: every
+16-bit part of ``m_axis_tdata`` that would leave as 0x8000 leaves as
+0x8001, made once at the top on the path into the output data register
+(design review, DR-25 and DR-26). The tiles' spares serve later changes.
+
+A spare group is 18 cells in one row, 8.316 um long:
+
+=============== ======= =======================================
+cell            count   inputs held
+=============== ======= =======================================
+``SDFHx1``      1       ``CLK``, ``D``, ``SI``, ``SE`` low
+``NOR3x1``      4       low
+``NAND3x1``     2       high
+``NOR2x1``      2       low
+``NAND2x1``     1       high
+``AOI21x1``     1       low
+``OAI21x1``     1       high
+``XNOR2x1``     1       low
+``INVx1``       2       low
+``BUFx2``       1       low
+``TIEHIx1``     1       holds the group's high inputs
+``TIELOx1``     1       holds the group's low inputs
+=============== ======= =======================================
+
+The types follow the netlists' own cell histograms. Synthesis maps most
+logic to inverters and non-inverting AND-OR gates, which are two stages
+inside. Inverters are the most used logic cell at both levels (2,625 in
+the tile, 3,567 at the top), and the inverting NAND, NOR, AOI and OAI gates
+give any function in the fewest stages, so they carry a change best. The
+tile's arithmetic uses 1,989 XOR and XNOR gates, hence one ``XNOR2x1``.
+The flop is the scan type that the swap gives most (``SDFHx1``, 5,374 of
+the top's 6,130 scan flops in release 1.1). The counts are weighted towards
+the planned change: the detect of 0x8000 in one part and its OR into bit 0
+take four ``NOR3``, one ``NOR2``, two ``NAND3``, an inverter and an
+``OAI21``, so one group builds one part's change. Each group has its own tie
+cells, and every output is left open.
+
+=========================== ======== ========= ===========================
+level                       groups   cells     share of synthesized cells
+=========================== ======== ========= ===========================
+``vdsp_tile``               16       288       1.52% of 18,952
+``vdsp_cluster``            16       288       1.95% of 14,802
+=========================== ======== ========= ===========================
+
+* Tile. A 4 x 4 grid over the core, each group centred in its grid cell as
+  near as the taps allow. Groups are named ``spare_r<row>c<column>`` from
+  the south-west.
+* Top. Ten groups stand where the output data registers settle: two over
+  the east end of the SRAM row beside the east spine
+  (``spare_output_0``, ``_1``), two east of the SRAM row (``_2``, ``_3``)
+  and six up the east spine beside the first tile row, 16 um apart
+  (``_4`` to ``_9``). Each of the eight parts then has a whole group within
+  15 um of its registers, with two groups to spare. Two more stand on each
+  spine (``spare_west_1``, ``_3``, ``spare_east_2``, ``_3``, at the middle
+  of tile rows 1 to 3) and two in the band (``spare_band_west``,
+  ``spare_band_middle``). The share is above the 1.5% first planned
+  because the parts' registers spread along some 120 um of the east spine
+  and the band.
+
+Cells are named ``spare_<group>_<type>_<index>`` and the tie nets
+``spare_<group>_high`` and ``spare_<group>_low``. The flow finds the spare
+cells by that name. A stage of its own places the groups after the scan
+flop swap and before global placement, as fixed cells, so the placer and
+legalizer work round them. The combinational cells, the ties and the tie
+nets are marked dont-touch, so repair and resizing leave them alone. The
+flop is not marked, because a marked flop stops the tree builder, but it
+has no clock net and no load, so neither the tree nor repair sees it.
+Scan stitching and the chain traces leave spare flops out, and the timing
+scripts take registers by their clock, which a spare flop has not. Spare
+flops therefore stay outside the chains and off the clock tree.
+
+The base is built with the spares in LVT. The leakage recovery leaves them
+out of its own swaps and sets each group's flavour from the frozen layout:
+a group with a register within 15 um whose setup at SS is under 200 ps
+stays in LVT, because a change through it would need the speed, and the
+others go to RVT. The Vt mix and the leakage report count the spare cells
+with the rest.
+
+The own floorplan and scan check counts the spare cells at each level,
+checks that each group has its 18 cells and its own ties, and judges the
+spread: every cell of a 4 x 4 grid over the tile holds a group, and the
+top has at least eight groups by the output data registers and two on each
+spine and in the band. It fails on a level without spares. The starting
+utilization is judged on the netlist's cells, with the spare share beside
+it (0.63% of the tile's core).
+
+Slack for the planned change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The planned change puts three gate levels of spares, with wires of up to
+some 15 um, on the path into the output data registers. In a trial on the
+first spare-cell builds that cost 110 to 290 ps at SS (run 41, Spare-cell
+base), and a metal-only change cannot resize or swap cells to win it back.
+The top's setup repair at placement, after the tree and at global route
+therefore times those 128 registers with 170 ps more setup uncertainty than
+the constraints give, and the recovery leaves their fan-in (about 3,400
+cells) as the base built it. Hold repair, the stage reports, sign-off and
+the views time them as the constraints do.
+
+The readiness report (``make readiness``) times the recovered top of a
+grade at SS and at FF. It lists each part's worst slack into its registers
+and the spares within 15 um of them, then builds the change from the
+spares in a session of its own, writing no database. Bit 0 becomes
+``d0 | (d15 & !d14 & ... & !d1)``, which equals ``d0 | detect`` because a
+part with ``d0`` high is not 0x8000. Four ``NOR3`` and a ``NOR2`` take
+bits 1 to 14, two ``NAND3`` join them with bit 15, and an ``OAI21`` with an
+inverted ``d0`` gives the new bit 0. Each part is matched to a whole group
+within 15 um of its registers, with the inverter and the ``OAI21`` taken
+beside bit 0. The slack after the change is the extracted slack plus the
+difference between two timings on placement estimates, before and after
+the rewiring. The report fails unless every part is built within 15 um
+and meets setup at SS and hold at FF.
+
 Clocking
 --------
 
@@ -714,8 +832,15 @@ Top clock tree
 ~~~~~~~~~~~~~~
 
 The top's tree runs from ``clk`` to the top's registers, its clock gates
-and the sixteen tiles' clock pins, from the same LVT buffers on M4 to M7
-with the same skew target. Two groups of clock pins are taken off the tree
+and the sixteen tiles' clock pins, from the same LVT buffers on M4 to M7.
+Its skew target is 45 ps in the standard grade and 30 ps in the fast one.
+The builder keeps back some 60 ps of the target for legalizing and
+routing, so at 30 ps the top's tree had no room of its own and padded its
+gated branches: release 1.0.1 got 769 tree buffers against 547 in release
+1.0, with the same sinks, options and script. With 45 ps the standard top
+gets 647 clock buffers against 801 in release 1.1 (run 42, Spare-cell base). In the
+fast grade 45 ps left the scan output ports, which have 450 of its
+813.8 ps, 30 ps short of setup at the finish stage, so it keeps 30 ps. Two groups of clock pins are taken off the tree
 builder and hung on taps by the flow:
 
 * SRAM pairs. The builder would put the SRAMs on one tree with the tiles,
