@@ -138,7 +138,8 @@ def trace_chains(module, chains, cells, tile_chains):
         if master not in cells:
             continue
         directions = cells[master]
-        if "SI" in directions:
+        # Spare flops stay off the chains
+        if "SI" in directions and not name.lstrip("\\").startswith("spare_"):
             scan_flops.add(name)
         for pin, direction in directions.items():
             if direction == "output" and pin in pins:
@@ -170,6 +171,8 @@ def trace_chains(module, chains, cells, tile_chains):
             else:
                 _kind, name, master, pin, pins = driver
                 if "SI" in cells[master]:
+                    if name.lstrip("\\").startswith("spare_"):
+                        raise Broken(f"scan_out[{chain}]: spare flop {name} is on the chain")
                     if name in passed:
                         raise Broken(f"scan_out[{chain}]: flop {name} is passed twice")
                     passed.add(name)
