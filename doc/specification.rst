@@ -699,8 +699,8 @@ cells, and every output is left open.
 =========================== ======== ========= ===========================
 level                       groups   cells     share of synthesized cells
 =========================== ======== ========= ===========================
-``vdsp_tile``               16       288       1.52% of 18,952
-``vdsp_cluster``            16       288       1.95% of 14,802
+``vdsp_tile``               16       288       1.52% of 18,952 (fast 19,424)
+``vdsp_cluster``            16       288       1.93% of 14,923 (fast 14,941)
 =========================== ======== ========= ===========================
 
 * Tile. A 4 x 4 grid over the core, each group centred in its grid cell as
