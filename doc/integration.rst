@@ -103,15 +103,19 @@ own registers. The chip must therefore clock the registers that meet the
 cluster's ports at that time, which is the arrival at ``clk`` plus the
 cluster's insertion delay. The cluster's Liberty views carry that delay as
 the clock-tree path of ``clk``. The own flat timing check of the recovered
-pair (run 34, Release 1.0.1) gives the mean arrival at the top's registers.
+pair (run 43, Release 1.2) gives the mean arrival at the top's registers.
 
 ======= ======================== ==================================
 corner  clock-tree path of clk   mean arrival at the top's registers
 ======= ======================== ==================================
-SS      452 to 658 ps            640 ps
-TT      340 to 494 ps            474 ps
-FF      275 to 400 ps            378 ps
+SS      412 to 554 ps            537 ps
+TT      306 to 417 ps            397 ps
+FF      245 to 341 ps            317 ps
 ======= ======================== ==================================
+
+Release 1.2's tree is shorter than release 1.1's (452 to 658 ps at SS),
+since the standard top's tree builder now has a skew target of 45 ps
+(Iwakiite-VDSP specification, Top clock tree).
 
 The clock-tree paths are the views' rising-edge figures at a clock slew of
 0 ps, shortest and longest over the cluster's registers and macros.
@@ -203,24 +207,20 @@ what the cluster's figures mean:
   still an estimate. The SRAM clocks stand about 75 ps ahead of the nearby
   registers, and every SRAM input has room for hold buffers.
 * The SRAM paths' worst slacks on the recovered top, on sign-off's own
-  extraction, mode ``func`` (run 34, ``make sram-paths``), in ps:
+  extraction, mode ``func`` (run 43, ``make sram-paths``), in ps:
 
   ========================= ========== ==========
   path                      SS         FF
   ========================= ========== ==========
-  into the SRAMs, setup     +85.5      +450.0
-  into the SRAMs, hold      +92.4      +15.9
-  out of the SRAMs, setup   +340.1     +500.6
-  out of the SRAMs, hold    +114.1     +148.2
+  into the SRAMs, setup     +175.1     +438.7
+  into the SRAMs, hold      +116.5     +17.8
+  out of the SRAMs, setup   +353.3     +497.1
+  out of the SRAMs, hold    +140.2     +166.7
   ========================= ========== ==========
 
-  The tightest is hold at FF into the write enable of ``u_sram_smp1_a``.
-  The top's worst hold at FF overall, +6.4 ps, is a broadcast path on the
-  east spine (``foot_data[49]`` into a row's ``row_data[49]``), not an
-  SRAM path. (Release 1.0 quoted +4.9 ps here, which was
-  also a scan path, on the west spine, from ``row_data[106]`` into a
-  ``merge_data[26]`` scan input; its worst hold into an SRAM was +15.7 ps
-  against 50 ps, +10.7 ps against 55.)
+  The tightest is hold at FF into the write enable of ``u_sram_smp0_a``.
+  The top's worst hold at FF overall, +5.6 ps, is a broadcast path on the
+  east spine (``row_data[84]`` from row 0 into row 2), not an SRAM path.
 * It has no layout in the kit, so the cluster's GDS holds each SRAM as an
   empty cell of that name. Chip integration must merge the real SRAM layout,
   and the cluster's DRC ran on a GDS with the SRAMs empty.
@@ -229,20 +229,23 @@ what the cluster's figures mean:
 Power and leakage
 -----------------
 
-Sign-off gives the recovered cluster 175.04 mW at TT over the bench's
-sustained workload, with each SRAM at 5 mW (run 34, Release 1.0.1).
+Sign-off gives the recovered cluster 174.43 mW at TT over the bench's
+sustained workload, with each SRAM at 5 mW (run 43, Release 1.2).
 Leakage is reported by ``make leakage-report`` from the router's power
 engine with no clock and no switching, at SS (0.63 V, 100 C, the kit's
-only hot corner: hot idle), at TT and at FF (0.77 V, 0 C) (run 34):
+only hot corner: hot idle), at TT and at FF (0.77 V, 0 C) (run 43):
 
 =============================== ============== ============== ==============
 term (mW)                       hot idle       TT 25 C        FF 0 C
 =============================== ============== ============== ==============
-the top's own cells             0.060          0.005          0.003
-16 tiles                        0.891          0.078          0.052
+the top's own cells             0.058          0.005          0.003
+16 tiles                        0.930          0.082          0.054
 8 SRAMs, typical view           1.031          1.031          1.031
-cluster                         1.982          1.114          1.086
+cluster                         2.020          1.118          1.088
 =============================== ============== ============== ==============
+
+The spare cells are counted in these figures (a tile's 288 take 1.7 uW of
+its 58.1 uW at hot idle).
 
 * Each hand-off Liberty view carries its level's figure at its own corner
   as ``cell_leakage_power`` (the cluster's with its tiles and SRAMs), and
@@ -306,7 +309,7 @@ target                           builds
 ``make signoff``                 both levels and both recoveries of both
                                  grades from a clean build, with sign-off,
                                  the own checks and the hand-off sets
-                                 (122 minutes in run 39)
+                                 (134 minutes in run 43)
 ================================ ==============================================
 
 Fast grade
@@ -322,15 +325,14 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
   Mode ``shift`` is the same 10 ns.
 * The clock. The fast top's own tree gives these clock-tree paths of
   ``clk`` in its views and mean arrivals at its registers in the own flat
-  timing check of the recovered fast pair (run 30, after the tile clock
-  fix):
+  timing check of the recovered fast pair (run 43):
 
   ======= ======================== ==================================
   corner  clock-tree path of clk   mean arrival at the top's registers
   ======= ======================== ==================================
-  SS      477 to 626 ps            616 ps
-  TT      354 to 467 ps            454 ps
-  FF      283 to 377 ps            361 ps
+  SS      453 to 601 ps            592 ps
+  TT      339 to 451 ps            440 ps
+  FF      273 to 364 ps            353 ps
   ======= ======================== ==================================
 
 * Views. ``make GRADE=fast handoff`` builds the fast set into
@@ -340,16 +342,36 @@ outlines, pins, supplies and bumps, so a chip floorplan takes either grade
   the same files byte for byte at both levels (runs 34 and 36); the
   Liberty views differ in timing and leakage.
 * Leakage. The fast grade's recovered cluster, with its tiles and SRAMs,
-  leaks 2.025 mW at hot idle (SS, 100 C) and 1.118 mW at TT with no
-  switching (``make GRADE=fast leakage-report``, runs 30 and 39); the
-  standard grade's figures are under Power and leakage. Sign-off gives the
-  recovered fast cluster 189.21 mW at TT over the bench's workload, with
-  each SRAM at 5 mW (run 39).
+  leaks 2.052 mW at hot idle (SS, 100 C) and 1.121 mW at TT with no
+  switching (``make GRADE=fast leakage-report``, run 43); the standard
+  grade's figures are under Power and leakage. Sign-off gives the
+  recovered fast cluster 191.28 mW at TT over the bench's workload, with
+  each SRAM at 5 mW (run 43).
 * SRAM paths. The recovered fast top's worst slacks on sign-off's
-  extraction, mode ``func`` (run 39, ``make GRADE=fast sram-paths``), in
-  ps: into the SRAMs setup +175.6 at SS and hold +13.6 at FF (``wd_in[25]``
-  of ``u_sram_smp1_a``, against the derated 55 ps check), out of them setup
-  +291.0 at SS and hold +134.2 at FF.
+  extraction, mode ``func`` (run 43, ``make GRADE=fast sram-paths``), in
+  ps: into the SRAMs setup +153.3 at SS and hold +23.0 at FF (``wd_in[43]``
+  of ``u_sram_ch0_b``, against the derated 55 ps check), out of them setup
+  +296.6 at SS and hold +131.9 at FF.
+
+Spare cells
+-----------
+
+From release 1.2 both levels of both grades carry spare cells in their
+base layers for a later metal-only change: sixteen groups of 18 cells in
+the tile and sixteen at the top, ten of them by the output data registers
+(Iwakiite-VDSP specification, Spare cells). Each group holds a scan flop,
+NAND, NOR, AOI, OAI, XNOR, inverter and buffer cells and its own tie cells.
+Every input is tied and every output open, and none is connected to the
+function. The instances are named ``spare_*`` in the netlists, DEF and GDS.
+
+* The outlines, pins, supply pins and LEF abstracts are those of release
+  1.1 byte for byte, so a chip floorplan built for release 1.1 takes
+  release 1.2 unchanged.
+* The spare flops are in no scan chain and on no clock net; the chain
+  lengths are unchanged.
+* A metal-only change keeps the ports, placement, base layers, pins and
+  outline; one that uses a spare flop also changes the clock tree, and its
+  sign-off says so.
 
 Known limits
 ------------
@@ -370,8 +392,7 @@ Known limits
 * The broadcast timing and Gram keep-count checks are RTL assertions, which
   do not run in the mutant simulations, so they do not count toward the
   mutant score.
-* Flat setup across the recovered pair is +4.9 ps at SS (+20.4 ps before
-  the recovery), with hold +6.3 ps at FF (run 34). The worst path lies
-  inside a tile (``u_tile_12``, from ``op[16]`` to a CMAC register). There
-  its clock comes through the top's tree, and the path reads 7.9 ps worse
-  than in the recovered tile's own sign-off (+12.8 ps).
+* Flat setup across the recovered pair is +2.5 ps at SS (+19.4 ps before
+  the recovery), with hold +5.5 ps at FF (run 43). The worst path runs from
+  the output data register of ``m_axis_tdata[2]`` through its port buffers
+  to the port, against the 400 ps that the chip is given there.

@@ -2,7 +2,7 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-40 are on that RTL, and a later RTL change needs a reason from a report, a
+43 are on that RTL, and a later RTL change needs a reason from a report, a
 review or a failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
@@ -430,3 +430,33 @@ in um2 without taps and fill.
      - 0
      - 3,576 / 3,853; fast 3,600 / 3,836
      - Release 1.1
+   * - 41
+     - both, both grades
+     - spare-cell base trials from the floorplan to the recovered top and the readiness report, at commits 4d54e80 to bbbe0c3; the top's tree at 45 ps skew tried on release 1.1's placement from the clock stage on
+     - frozen top +81.8 (standard) and +28.1 (fast) at the last trial
+     - 0
+     - --
+     - 0
+     - 0
+     - --
+     - Spare-cell base
+   * - 42
+     - both, both grades
+     - all eight configurations on the spare-cell base, whole runs with ``--record`` on the layouts of bbbe0c3's flow, which the later commits to d2a2e9d do not change (all PASS; the four recoveries again after the disk filled)
+     - +15.1 / +81.8 / +12.4 / +21.7; fast +23.1 / +28.1 / +18.6 / +16.3
+     - 0
+     - +9.1 / +5.6 / +8.9 / +5.6; fast +9.5 / +7.2 / +9.5 / +7.2
+     - 0
+     - 0
+     - 3,619 / 3,753; fast 3,651 / 3,761
+     - Spare-cell base
+   * - 43
+     - both, both grades
+     - make signoff at the release commit d2a2e9d from a checkout beside the limits, clean rebuild of both grades (all eight PASS with the lock check passing, recoveries with ``--release``; every own check; readiness READY at SS and FF in both grades), both hand-off sets
+     - +15.1 / +81.8 / +12.4 / +21.7; fast +23.1 / +28.1 / +18.6 / +16.3
+     - 0
+     - +9.1 / +5.6 / +8.9 / +5.6; fast +9.5 / +7.2 / +9.5 / +7.2
+     - 0
+     - 0
+     - 3,619 / 3,753; fast 3,651 / 3,761
+     - Release 1.2

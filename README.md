@@ -11,106 +11,84 @@ descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit `8c1c070`, on the RTL frozen at `7dd673c`.
-It adds the fast grade, 1,228.8 MHz (813.8 ps), ten times the 122.88 MHz
-sample rate, built from the same RTL into the same tile and cluster
-outlines, pins, supplies and bumps, so that a chip floorplan takes either
-grade (Iwakiite-VDSP specification, Speed grades). The standard grade at
-1,105.92 MHz is unchanged: its layouts at both levels and both recoveries
-are byte for byte release 1.0.1's.
+Release 1.2 is built from commit `d2a2e9d`, on the RTL frozen at `7dd673c`.
+It rebuilds both levels of both grades with spare cells in the base layers,
+so that a later fix can be made by metal and via edits alone
+(Iwakiite-VDSP specification, Spare cells). The outlines, pins, supply pins
+and LEF abstracts are release 1.1's byte for byte, and no cycle count
+changes.
 
-`make signoff` from an empty build folder at the release commit (run 39,
-122 minutes, exit 0) built both grades, each tile, top and recovery from
-synthesis to GDS, and gave SIGNOFF PASS for all eight sign-off runs:
-`vdsp_tile`, `vdsp_cluster`, `vdsp_tile_fast` and `vdsp_cluster_fast`
-against their records, and the four recoveries `vdsp_tile_eco`,
-`vdsp_cluster_eco`, `vdsp_tile_fast_eco` and `vdsp_cluster_fast_eco` with
+`make signoff` from an empty build folder at the release commit, in a
+checkout beside the locked limits (run 43, 134 minutes, exit 0), built
+both grades from synthesis to GDS and gave SIGNOFF PASS for all eight
+sign-off runs with the lock check passing in each: `vdsp_tile`,
+`vdsp_cluster`, `vdsp_tile_fast` and `vdsp_cluster_fast` against the
+records taken on the new base (run 42), and the four recoveries with
 `--release`. Every own check of both grades passed (floorplan and scan
-targets, scan shift through every chain, four-state reset on the RTL and
-the netlists, flat timing of the frozen and the recovered pair, Vt mix),
-and both hand-off sets were built with their manifests, each Liberty view
-agreeing with its grade's leakage report. That build folder had no copy of
-the locked limits beside it, so its four release runs read the lock check
-as not applicable; the four recoveries were judged again with `--release`
-on the same build from a checkout beside the locked limits (run 40): all
-four SIGNOFF PASS with the lock check passing and every other check run,
-figures equal to run 39's. No item is pending. The build's hand-off files have the checksums of
-the recorded runs' (runs 31 to 36 for the fast grade, run 34 for the
-standard grade).
+targets with the spare count, scan shift through every chain, four-state
+reset on the RTL and the netlists, flat timing of the frozen and the
+recovered pair, Vt mix with the spares counted), both hand-off sets were
+built with their manifests, and the readiness report read READY on both
+grades' recovered tops. No item is pending.
 
-Changed since release 1.0.1 (commit `666c01a`):
+Spare cells by level, in both grades:
 
-- `make GRADE=fast` builds the fast grade into `build/*_fast`, and `make
-  signoff` runs both grades. The fast grade's functional constraints and
-  design descriptions are written by `flow/common/grades.py` from the
-  standard grade's, and CI fails if they are stale.
-- `rst_n` into the tile has its own 25% / 75% split in the fast grade
-  (196.7 ps outside, 590.1 ps inside; design review DR-20). The fast
-  tile's hold repair and recovery keep 8 ps of hold at FF (DR-21) and its
-  recovery 15 ps of setup at SS.
-- Both grades share the tile outline that the standard netlist gives
-  (282 rows of 1,393 sites); the fast tile starts at 58.9%.
-- Each level's sign-off configuration has a part both grades share and a
-  common part for each grade (DR-23); the fast configurations name the
-  fast tile's runs for the top's macro.
-- Synthesis maps for the grade's period, so the fast grade met timing
-  without SLVT at any stage of either level.
-- `make path-classes` groups a stage's worst setup endpoints by class.
+| level | groups | cells | where |
+|---|---|---|---|
+| `vdsp_tile` | 16 | 288 (1.5% of the synthesized cells) | a 4 x 4 grid over the core |
+| `vdsp_cluster` | 16 | 288 (1.9%) | ten by the output data registers, two on each spine, two in the band |
 
-The record of the fast grade is r15 in `runs/`, with the release run in
-record r16.
+A group is 18 cells: a scan flop (`SDFHx1`), four `NOR3x1`, two
+`NAND3x1`, two `NOR2x1`, a `NAND2x1`, an `AOI21x1`, an `OAI21x1`, an
+`XNOR2x1`, two inverters, a buffer and its own tie-high and tie-low cells.
 
-## Release 1.0.1 (previous)
+Changed since release 1.1 (commit `8c1c070`):
 
-Release 1.0.1 is commit `666c01a`, on the RTL frozen at `7dd673c`. It
-corrects release 1.0's timing of the SRAMs and puts each level's leakage
-into its hand-off Liberty; the tile is unchanged. `make signoff` from a
-clean build at the release commit (run 34, 77 minutes) rebuilt both levels
-and both recoveries, gave SIGNOFF PASS for `vdsp_tile` and `vdsp_cluster`,
-and SIGNOFF PASS at the release bars (`--release`, nothing open) for
-`vdsp_tile_eco` and `vdsp_cluster_eco`. Every own check passed, the flat
-timing of both pairs included, and the hand-off set was built with its
-manifest, each Liberty view agreeing with the leakage report. No item is
-pending. A first release run at `dad38f0` (run 27) passed every sign-off
-run but failed the own flat timing check by 0.6 ps (a tile's port registers
-30.6 ps from the top's mean at FF); the top's tile clock rule was mended
-(record r14).
+- A flow stage `spares` at both levels places the groups as fixed cells
+  after the scan flop swap and before global placement. Repair, resizing,
+  the scan chains, the clock tree and the leakage recovery leave them
+  alone; the recovery sets each group's flavour by the setup slack of the
+  registers around it (LVT under 200 ps).
+- The top keeps 170 ps of setup on the paths into its 128 output data
+  registers for the change planned next (DR-25, DR-26): setup repair
+  reserves it, and the recovery leaves their fan-in as built.
+  `make readiness` builds that change from spares in a trial session and
+  times it at SS and FF.
+- The standard top's clock tree has a skew target of 45 ps. At 30 ps the
+  tree builder had no room of its own and padded the gated branches
+  (769 tree buffers since release 1.0.1 against 547 in 1.0). On the new
+  base the standard top has 647 buffers on clock nets (801 in release 1.1),
+  the mean clock arrival at its clock pins 572 ps at SS (681) and 4.13 mW of clock
+  power at TT (4.54) by `make clock-report`. The fast top keeps 30 ps,
+  since 45 ps left its scan output ports short of setup.
+- The floorplan and scan check counts the spare cells and their spread
+  and fails on a level without them (seen failing in CI's self-test); the
+  scan shift check leaves spare flops out of the chains; the leakage
+  report shows the spares as a class of their own.
+- Design review rows DR-25 to DR-27 (the review of the spare-cell plan)
+  are in the review table.
 
-Changed since release 1.0 (commit `76e96b3`):
+The record of this release is r17 in `runs/`.
 
-- Both modes of the top derate the SRAM macro's setup and hold checks by
-  10% beside its delays, so they are timed at 55 ps, as the specification
-  and design review DR-8 state (DR-22). The top was rebuilt through every
-  stage with the derated checks, and its hold repair reads them. On release
-  1.0's layout the worst hold into an SRAM at FF fell from +15.7 to
-  +10.7 ps with the derate (run 23); the rebuilt top holds +15.9 ps there.
-- The top's leakage recovery is timed on OpenROAD's extraction of the
-  frozen top. On the router's own extraction it had read a spine path
-  25.6 ps better than sign-off's and missed setup by 0.1 ps in sign-off
-  (run 25); the flat timing check reads the same extraction for the top.
-- The hand-off Liberty of both levels carries the level's leakage at SS,
-  TT and FF from the leakage report with no switching, the top's with its
-  sixteen tiles and eight SRAMs; `make handoff` checks each view against
-  the report.
-- The SRAM paths' worst slacks into and out of the SRAMs at SS and FF are
-  reported on sign-off's extraction (`make sram-paths`).
-- The top's finish stage puts its extra clock buffer only on a tile over
-  20 ps ahead of the top's mean (12 before), and moves a tile over 12 ps
-  late to an earlier tap.
-- Design review rows DR-20 to DR-24 (the review of the fast grade) are in
-  the review table.
+![Recovered top of the standard grade with its spare groups highlighted: ten by the output data registers at the foot of the east spine, two on each spine, two in the band](runs/pictures/cluster_eco_spares.png)
 
-The rebuilt top's clock tree came out longer than release 1.0's: the
-clock-tree path of `clk` is 452 to 658 ps at SS (397 to 568 before), with
-769 tree buffers against 547. Sign-off's clock checks pass. The record of the whole work is
-in `runs/` (record r14 for this release).
+## Release 1.1 (previous)
+
+Release 1.1, commit `8c1c070`, added the fast grade at 1,228.8 MHz
+(813.8 ps), built from the same RTL into the same outlines, pins, supplies
+and bumps (Iwakiite-VDSP specification, Speed grades). `make signoff` at
+its commit (run 39, 122 minutes) gave SIGNOFF PASS for all eight
+configurations, and the four recoveries passed at the release bars with
+the lock check from a checkout beside the locked limits (run 40). It held
+no spare cells. Release 1.1 stays buildable from its commit; its records
+are r15 and r16 in `runs/`.
 
 ## Targets and results
 
 Figures are of the recovered design unless the row says otherwise, from
-run 39 (`make signoff` of both grades at the release commit) unless another
+run 43 (`make signoff` of both grades at the release commit) unless another
 run is named in `runs/runs.rst`. Slack is in mode `func` with 5% derate and
 27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
 view only, so figures that rest on them (the top's hold into the SRAMs, its
@@ -118,27 +96,28 @@ power, drop and leakage) are estimates.
 
 | target | required | standard grade, 1,105.92 MHz | fast grade, 1,228.8 MHz |
 |---|---|---|---|
-| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.8 ps, top +20.7 ps (frozen +15.5 / +40.5) | tile +18.4 ps, top +20.5 ps (frozen +26.8 / +44.3) |
-| hold at FF | met | tile +8.5 ps, top +6.4 ps (frozen +8.3 / +6.4) | tile +4.7 ps, top +5.7 ps (frozen +5.0 / +5.7) |
-| hold at SS | met | tile +31.7 ps, top +33.5 ps | tile +27.1 ps, top +21.2 ps |
-| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +15.9 ps at FF | timed at 55 ps; worst hold into an SRAM +13.6 ps at FF |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +4.9 ps at SS, hold +6.3 ps at FF, within 25.5 ps (frozen +20.4 / +6.3) | setup +9.9 ps at SS, hold +5.8 ps at FF, within 20.4 ps (frozen +22.9 / +5.8) |
+| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.4 ps, top +21.7 ps (frozen +15.1 / +81.8) | tile +18.6 ps, top +16.3 ps (frozen +23.1 / +28.1) |
+| hold at FF | met | tile +8.9 ps, top +5.6 ps (frozen +9.1 / +5.6) | tile +9.5 ps, top +7.2 ps (frozen +9.5 / +7.2) |
+| hold at SS | met | tile +32.7 ps, top +33.1 ps | tile +31.6 ps, top +36.0 ps |
+| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +17.8 ps at FF | timed at 55 ps; worst hold into an SRAM +23.0 ps at FF |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +2.5 ps at SS, hold +5.5 ps at FF, within 26.4 ps (frozen +19.4 / +5.5) | setup +14.1 ps at SS, hold +7.0 ps at FF, within 24.7 ps (frozen +19.1 / +7.0) |
 | complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 48 |
 | Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles, 288.4 ns | 319 cycles, 259.6 ns |
 | matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles, 600.4 ns | 664 cycles, 540.4 ns |
-| tile starting utilization | 58% | 58.0% | 58.9% (same outline) |
+| tile starting utilization | 58% | 58.0%, spare cells 0.63% more | 58.9% (same outline), spares 0.63% more |
 | tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | the same |
 | cluster outline | at most 146,100 um2 (fast grade's limit) | 354.3 x 412.3 um (sign-off's die area 1.4609e+05 um2) | the same |
 | plain channels between tiles | at most 12 um | 8.1 um | 8.1 um |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.24%, top 1.36% (SRAMs at 5 mW) | tile 0.32%, top 1.41% |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.32%, top 1.36% (SRAMs at 5 mW) | tile 0.31%, top 1.41% |
 | SLVT share | at most 35% of cells | 0% at every stage of both levels | 0% at every stage of both levels |
-| RVT share after leakage recovery | at least 30% | tile 90.6% (68.6% before), top 95.7% (88.7% before) | tile 88.3% (66.5% before), top 96.1% (79.4% before) |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0829 to 0.0557 mW; top with tiles and SRAMs 2.429 to 1.982 mW | tile 0.0871 to 0.0584 mW; top 2.513 to 2.025 mW |
-| leakage at TT, no switching | recovered | tile 0.0078 to 0.0049 mW; top 1.162 to 1.114 mW | tile 0.0082 to 0.0051 mW; top 1.171 to 1.118 mW |
-| power over the workload at TT | reported | tile 6.27 mW, top 175.04 mW (SRAMs at 5 mW) | tile 6.93 mW, top 189.21 mW (SRAMs at 5 mW) |
+| RVT share after leakage recovery | at least 30% | tile 89.7% (74.6% before), top 94.7% (90.0% before) | tile 88.2% (72.1% before), top 92.7% (82.0% before) |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0771 to 0.0581 mW; top with tiles and SRAMs 2.330 to 2.020 mW | tile 0.0814 to 0.0599 mW; top 2.413 to 2.052 mW |
+| leakage at TT, no switching | recovered | tile 0.0071 to 0.0051 mW; top 1.151 to 1.118 mW | tile 0.0076 to 0.0053 mW; top 1.160 to 1.121 mW |
+| power over the workload at TT | reported | tile 6.25 mW, top 174.43 mW (SRAMs at 5 mW) | tile 7.06 mW, top 191.28 mW (SRAMs at 5 mW) |
 | scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | the same chain lengths, each shifted in simulation |
 | coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars |
-| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,802 of the top after synthesis | 19,424 a tile and 14,926 of the top |
+| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,923 of the top after synthesis, and 288 spare cells at each level | 19,424 a tile and 14,941 of the top, and 288 spares at each level |
+| spare cells for a metal-only change | about 1.5% of each level's cells, enough by the output data registers for the planned change | 16 groups a level; readiness READY at SS and FF | the same; READY at SS and FF |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
@@ -146,7 +125,7 @@ CMACs (design review DR-17). Sign-off times the top with the tile's views
 as the router writes them, without leakage, so sign-off's leakage figure
 for the top leaves the tiles out; the leakage report and the hand-off
 Liberty count each tile from the tile's own report, and the SRAMs at their
-typical view at every corner (1.031 mW of the top's 1.982 mW at hot idle).
+typical view at every corner (1.031 mW of the top's 2.020 mW at hot idle).
 
 ## Hand-off
 
@@ -165,7 +144,7 @@ layout. Each grade's set holds:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-| grade | folder | committed views | manifest of run 39 |
+| grade | folder | committed views | manifest of run 43 |
 |---|---|---|---|
 | standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest.tsv` |
 | fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast.tsv` |
@@ -178,9 +157,9 @@ generated by `make views-update` (with `GRADE=fast` for the fast grade),
 and the recovered levels' sign-off compares them with the rebuilt ones.
 The LEF abstracts of the two grades are the same files byte for byte at
 both levels, so a chip floorplan takes either grade with one abstract; the
-Liberty views differ in timing and leakage. In run 39 every hand-off file
-of both grades had the checksum of the recorded runs' (run 34 for the
-standard grade, runs 31 to 36 for the fast grade).
+Liberty views differ in timing and leakage. In run 43 the recovered
+layouts of both grades had the checksums of the recorded runs' (run 42),
+and the LEF abstracts those of release 1.1.
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster, and what differs in the fast grade.
@@ -193,11 +172,13 @@ clock and connect one cluster, and what differs in the fast grade.
   from reset on the flat cluster with the equivalence tool ended undecided
   in both directions after about 29 minutes each (run 20, and Tools of the
   flow, Mutant proofs).
-- Flat setup across the recovered pair is +4.9 ps at SS (+9.9 ps in the
-  fast grade). The worst path lies inside a tile, whose own sign-off reads
-  it some 8 ps better.
+- Flat setup across the recovered pair is +2.5 ps at SS in the standard
+  grade (+14.1 ps in the fast grade). The worst path runs from an output
+  data register to `m_axis_tdata[2]` through its port buffers, which the
+  recovery put in RVT; the register's gated clock arrives some 30 ps after
+  the top's mean. The frozen pair reads +19.4 ps.
 - The SRAMs have a typical view only: timing into and out of them (hold at
-  FF +15.9 ps against the derated 55 ps), the top's power, its drop and the
+  FF +17.8 ps against the derated 55 ps), the top's power, its drop and the
   SRAMs' leakage at hot idle are estimates. The top's GDS holds the SRAMs as
   empty cells.
 - The sign-off runs of the top read the tile's timing views as the router
@@ -209,14 +190,19 @@ clock and connect one cluster, and what differs in the fast grade.
   timing check therefore read OpenROAD's extraction, and the flow's other
   stages still the router's. The tile's short nets read within a few
   picoseconds on both and were left on the router's.
-- The rebuilt top's clock tree is longer than release 1.0's (clock-tree
-  path 452 to 658 ps at SS against 397 to 568, 769 tree buffers against
-  547); sign-off's clock checks pass, and it was not investigated further.
-- The fast grade's hold at FF is the closest figure at either level:
-  tile +4.7 ps and top +5.7 ps in their own sign-off, +5.8 ps flat.
-- The top's recovery saves little at the top itself (own cells 88.7% RVT
+- The standard grade's hold at FF is the closest figure: top +5.6 ps in
+  its own sign-off and +5.5 ps flat (the fast grade's rose to +7.2 and
+  +7.0 ps in release 1.2).
+- The top's recovery saves little at the top itself (own cells 90.0% RVT
   before it); at hot idle its leakage lies in the SRAMs (1.031 mW, typical
-  view) and the tiles (0.891 mW after their recovery).
+  view) and the tiles (0.930 mW after their recovery).
+- The readiness of the spares for the planned change rests on a trial
+  with placement estimates for the new wires; the change itself, its bench
+  runs (DR-25) and its sign-off belong to the next release and have not
+  been run.
+- The top holds 288 spare cells, 1.9% of its synthesized cells against the
+  1.5% first planned, so that each 16-bit part of the output has a whole
+  group within 15 um of its registers.
 - The bench's matched-filter rate run has 4 cycles to spare (664 against
   668).
 - The DRC deck samples windows of the die (36 of 64 in the tile, 303 of
@@ -260,17 +246,21 @@ placement and scan stitching with its checks, the equivalence proof of that
 netlist (guided by synthesis's inner stages), the self-tests of the
 floorplan check and the views' leakage writer, and the early sign-off of
 both levels of both grades, for which each grade's tile is routed to its
-hand-off views. It took 8 min 33 s in a clean clone at commit `b478c86`
-(release 1.1's documents) on an otherwise idle machine, and 11 min 9 s at
-`d449cd5` beside a whole sign-off run; the cluster's
-mutants are its longest part.
+hand-off views. It took 10 min 46 s in a clean clone at the release
+commit `d2a2e9d` beside the release's sign-off run (8 min 33 s at release
+1.1's `b478c86` on an otherwise idle machine); the cluster's mutants are
+its longest part. The floorplan check's self-test includes a tile without
+spare cells and one with a group missing.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
 and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
 recovery on a frozen layout, `make handoff` builds the hand-off set and
 `make leakage-report` the leakage of each level before and after its
-recovery, and `make sram-paths` the SRAM paths on sign-off's extraction.
-`make signoff` does all of it from a clean build for both grades (122 minutes in run 39), with
+recovery, `make sram-paths` the SRAM paths on sign-off's extraction,
+`make readiness` the spare cells' readiness for the planned change on the
+recovered top, and `make clock-report` the frozen top's clock buffers,
+insertion delay and clock power. `make signoff` does all of it but the
+clock report from a clean build for both grades (134 minutes in run 43), with
 every sign-off run and the project's own checks (outside CI); `make
 signoff-grade GRADE=standard` does one grade. Every target takes
 `GRADE=fast` for the fast grade. `make path-classes` groups a stage's worst
