@@ -895,11 +895,11 @@ Measured clocks
 
 The recovery swaps no cell that drives a clock net and no clock gate, so
 both trees stand as built in the accepted layouts. On the recovered pair
-of release 1.0.1 (run 34) the top's clock reaches its registers 640.0 ps
-after ``clk`` at SS in its sign-off (536.5 ps in release 1.0, whose tree
-had 547 buffers against 769 now), and the own flat timing check gives
-setup +4.9 ps at SS and hold +6.3 ps at FF, with the tiles' port registers
-within 25.5 ps of the top's mean (639.9 ps at SS). A tile whose clock the
+of release 1.2 (run 43) the top's clock reaches its registers 537.3 ps
+after ``clk`` at SS in its sign-off (640.0 ps in releases 1.0.1 and 1.1,
+536.5 ps in release 1.0), and the own flat timing check gives setup
++2.5 ps at SS and hold +5.5 ps at FF, with the tiles' port registers within
+26.4 ps of the top's mean (537.2 ps at SS). A tile whose clock the
 tree stage leaves more than 20 ps ahead of that mean gets one buffer more
 after routing, and one more than 12 ps late moves to an earlier tap of the
 tree.
