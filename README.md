@@ -247,9 +247,9 @@ netlist (guided by synthesis's inner stages), the self-tests of the
 floorplan check and the views' leakage writer, and the early sign-off of
 both levels of both grades, for which each grade's tile is routed to its
 hand-off views. It took 10 min 46 s in a clean clone at the release
-commit `d2a2e9d` beside the release's sign-off run (8 min 33 s at release
-1.1's `b478c86` on an otherwise idle machine); the cluster's mutants are
-its longest part. The floorplan check's self-test includes a tile without
+commit `d2a2e9d` beside the release's sign-off run, and 8 min 58 s at
+`87566d2` (release 1.2's documents) on an otherwise idle machine; the
+cluster's mutants are its longest part. The floorplan check's self-test includes a tile without
 spare cells and one with a group missing.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
