@@ -102,12 +102,31 @@ proc output_data_registers {} {
   return $registers
 }
 
+# The reserve adds to the clock's setup uncertainty, read from the
+# constraints as they set it
+proc clock_setup_uncertainty {} {
+  set found {}
+  foreach sdc $::env(CLUSTER_SDC) {
+    set file [open $sdc]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $line -> value]} {
+        lappend found $value
+      }
+    }
+    close $file
+  }
+  if {[llength $found] != 1} {
+    error "the constraints set the setup uncertainty of clk [llength $found] times, not once"
+  }
+  return [lindex $found 0]
+}
+
 proc reserve_change_slack {{reserve ""}} {
   if {$reserve eq ""} {
     set reserve $::change_reserve
   }
   set clock_pins [lmap inst [output_data_registers] { get_pins [$inst getName]/CLK }]
-  set_clock_uncertainty -setup [expr {27 + $reserve}] $clock_pins
+  set_clock_uncertainty -setup [expr {[clock_setup_uncertainty] + $reserve}] $clock_pins
 }
 
 # ROUTER OPTIONS
