@@ -250,6 +250,7 @@ vdsp_tile-check: $(TILE)/spares.odb $(TILE)/stitch.odb
 
 # VDSP_CLUSTER
 -include flow/vdsp_cluster/cluster.mk
+-include eco/saturation/saturation.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 

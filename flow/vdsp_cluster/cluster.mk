@@ -234,3 +234,8 @@ clock-report: $(CLUSTER)/final.odb $(CLUSTER)/final_rcx.spef
 	  || { echo "clock report at $$corner failed: see $(CLOCK_REPORT)/$$corner.log"; exit 1; }; \
 	  sed -n '1,5p;/^Clock/p;/^Total/p' $(CLOCK_REPORT)/$$corner.txt; \
 	done
+
+# SYMMETRIC SATURATION
+# Release 1.3's metal-only change on the recovered top: spare gates rewired
+# into bit 0 of each part's output data register
+CLUSTER_SAT := build/vdsp_cluster$(G)_saturation
