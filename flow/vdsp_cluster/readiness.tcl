@@ -232,6 +232,7 @@ proc wire {inst pin net} {
 }
 
 set missing {}
+set part_gates [dict create]
 for {set part 0} {$part < $parts} {incr part} {
   set data {}
   for {set index 0} {$index < $part_bits} {incr index} {
@@ -250,6 +251,7 @@ for {set part 0} {$part < $parts} {incr part} {
     lappend gates $inst
   }
   if {[llength $gates] != 9} continue
+  dict set part_gates $part $gates
   lassign $gates zero_a zero_b zero_c zero_d zero_e join_a join_b invert merge
   set zeros {}
   foreach gate [list $zero_a $zero_b $zero_c $zero_d $zero_e] first {1 4 7 10 13} {
@@ -321,6 +323,24 @@ for {set part 0} {$part < $parts} {incr part} {
   puts $paths [sta::redirect_string_begin; report_checks -path_delay $kind -to [get_pins [[dict get $registers [expr {$part * $part_bits}]] getName]/D] -fields {cap slew input_pins} -digits 1; sta::redirect_string_end]
 }
 close $paths
+
+# MAPPING TABLE
+# The trial's gates and their wiring, one row a gate, as the change's
+# starting table. Signals d0 to d15 are the data into the part's registers
+# and bit0 the new data into bit 0.
+if {[info exists ::env(MAPPING_FILE)] && [llength $missing] == 0} {
+  set mapping [open $::env(MAPPING_FILE) w]
+  puts $mapping "part\tgate\tcell\tpins"
+  dict for {part gates} $part_gates {
+    foreach gate $gates name {zero_a zero_b zero_c zero_d zero_e join_a join_b invert merge} \
+      pins {{A=d1 B=d2 C=d3} {A=d4 B=d5 C=d6} {A=d7 B=d8 C=d9} {A=d10 B=d11 C=d12} {A=d13 B=d14}
+            {A=zero_a B=zero_b C=zero_c} {A=zero_d B=zero_e C=d15} {A=d0} {A1=join_a A2=join_b B=invert}} {
+      set output [expr {$name eq "merge" ? "bit0" : $name}]
+      puts $mapping "$part\t$name\t[$gate getName]\t$pins Y=$output"
+    }
+  }
+  close $mapping
+}
 foreach item $missing {
   puts $report "missing within $radius um: $item"
 }
