@@ -108,6 +108,19 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", match.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            directions[match.group(1)] = pins
+    return directions
+
+
 def box(design, name, sizes):
     master, x, y, orientation = design["components"][name]
     width, height, _ = sizes[master]
@@ -204,7 +217,75 @@ def check_chains(design, count, tile_lengths, failures):
 
 
 # SPARE CELLS
-def check_spares(design, level, failures):
+def count_spare_use(design, spares, directions, failures):
+    # A gate or flop is used once an input leaves its tie net or an output
+    # drives a load. A tie cell always has loads, so it counts as used only
+    # when it feeds a used cell or anything that is not a spare.
+    components = design["components"]
+    cell_pins = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN" or component in components:
+                cell_pins.setdefault(component, []).append((pin, net))
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component in components and directions.get(components[component][0], {}).get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append(component)
+    is_tie = {name: bool(re.match(r"TIE(HI|LO)", components[name][0])) for name in spares}
+    tie_nets = {net for net, cells in drivers.items() if any(is_tie.get(cell) for cell in cells)}
+
+    used = []
+    for name in spares:
+        if is_tie[name]:
+            continue
+        master = components[name][0]
+        pins = directions.get(master)
+        if not failures.check(pins is not None, f"spare cell {name}: no pin directions for {master}"):
+            continue
+        nets = dict(cell_pins.get(name, []))
+        reasons = []
+        for pin, direction in sorted(pins.items()):
+            if direction == "INPUT":
+                net = nets.get(pin)
+                failures.check(net is not None, f"spare cell {name}: input {pin} on no net")
+                if net is not None and net not in tie_nets:
+                    reasons.append(f"{pin} on {net}")
+            elif direction == "OUTPUT" and pin in nets:
+                loads = [item for item in design["nets"][nets[pin]]
+                         if (item[0] == "PIN" or item[0] in components) and item != (name, pin)]
+                if loads:
+                    reasons.append(f"{pin} drives {len(loads)}")
+        if reasons:
+            used.append((name, reasons))
+
+    used_names = {name for name, _reasons in used}
+    ties_used = 0
+    for name in spares:
+        if not is_tie[name]:
+            continue
+        loads = [component for pin, net in cell_pins.get(name, [])
+                 for component, _pin in design["nets"][net]
+                 if component != name and (component == "PIN" or component in components)]
+        if any(component == "PIN" or not component.startswith("spare_") or component in used_names
+               for component in loads):
+            ties_used += 1
+    gates = sum(1 for name in spares if not is_tie[name])
+    ties = len(spares) - gates
+    print(f"spare use {len(used)} used, {gates - len(used)} free of {gates} gates and flops; "
+          f"{ties_used} of {ties} tie cells feed a used cell or other logic")
+    by_group = {}
+    for name, _reasons in used:
+        match = SPARE_NAME.match(name)
+        by_group.setdefault(match.group(1) if match else name, []).append(name)
+    for group, cells in sorted(by_group.items()):
+        print(f"spare use {group} {len(cells)} used")
+    for name, reasons in used:
+        print(f"spare used {name} {components[name][0]}: {', '.join(reasons)}")
+    return len(used)
+
+
+def check_spares(design, level, failures, directions):
     components = design["components"]
     logic = [name for name, (master, *_rest) in components.items()
              if "_ASAP7_" in master and not re.match(r"(TAPCELL|FILL|DECAP)", master)]
@@ -233,6 +314,7 @@ def check_spares(design, level, failures):
         kind = re.sub(r"_ASAP7_75t_[A-Z]+$", "", components[name][0])
         types[kind] = types.get(kind, 0) + 1
     print("spare types " + " ".join(f"{kind}={count}" for kind, count in sorted(types.items())))
+    count_spare_use(design, spares, directions, failures)
 
     # Spread: every cell of a grid over the die holds a group (tile), or
     # every place that the plan names (top)
@@ -383,7 +465,7 @@ def main():
     parser.add_argument("--utilization", action="store_true", help="judge the starting utilization")
     parser.add_argument("--chains", action="store_true", help="trace the scan chains")
     parser.add_argument("--tile-chains", default="", help="flops in each tile chain")
-    parser.add_argument("--spares", action="store_true", help="count the spare cells and their spread")
+    parser.add_argument("--spares", action="store_true", help="count the spare cells, their spread and their use")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -396,7 +478,7 @@ def main():
         check_cluster(design, sizes, args, failures)
 
     if args.spares:
-        check_spares(design, args.level, failures)
+        check_spares(design, args.level, failures, read_lef_directions(args.lef))
 
     for item in failures.items:
         print(f"FAIL {item}")
