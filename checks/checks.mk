@@ -180,3 +180,103 @@ check-selftest:
 	grep -E '^flat timing slow: FAIL .*[0-9]+ loaded nets without parasitics' $(SELFTEST)/flat_one_net.log
 	! grep -q '^flat timing' $(SELFTEST)/flat_missing.log
 	@echo "self-test: every check failed on its bad input"
+
+# RELEASE 1.3 TOP
+# The saturation change's top with release 1.2's recovered tile. The change
+# rewires spare cells by metal alone, so the tile, the chains and the
+# floorplan stay release 1.2's, and every check reads the tile's released
+# views.
+SATURATION_CHECKS := $(CHECKS)/saturation
+SATURATION_LAYOUT = CHECKS=$(SATURATION_CHECKS) CHECK_STAGE=final \
+  CHECK_TILE_NETLIST=$(TILE_ECO)/views/vdsp_tile.v CHECK_TILE_DEF=$(TILE_ECO)/final.def \
+  CHECK_TILE_SPEF=$(TILE_ECO)/views/vdsp_tile_CORNER.spef TILE_VIEW_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_SAT)/final.v CHECK_CLUSTER_DEF=$(CLUSTER_SAT)/final.def \
+  CHECK_CLUSTER_SPEF=$(CLUSTER_SAT)/final_rcx.spef CHECK_INPUTS=$(CLUSTER_SAT)/final_rcx.spef
+SATURATION_CHECK_TARGETS := vdsp_cluster-check-saturation check-scan-saturation check-reset-saturation \
+  check-flat-timing-saturation check-vt-saturation check-gds-saturation
+.PHONY: $(SATURATION_CHECK_TARGETS) checks-saturation check-saturation-selftest
+
+checks-saturation: $(SATURATION_CHECK_TARGETS)
+
+# Floorplan, pins and chains on the routed DEF, with the spare cells that
+# the change took counted apart from the free ones
+vdsp_cluster-check-saturation: $(CLUSTER_SAT)/final.odb $(TILE_ECO)/final.odb $(TILE_ECO_VIEWS)
+	@mkdir -p $(SATURATION_CHECKS)
+	$(FLOORPLAN_CHECK) vdsp_cluster $(CLUSTER_SAT)/final.def --chains --spares --setup flow/vdsp_cluster/setup.tcl \
+	  --tile-chains $$($(FLOORPLAN_CHECK) vdsp_tile $(TILE_ECO)/final.def --chains --setup flow/vdsp_tile/setup.tcl \
+	    $(KIT_LEFS) | sed -n 's/^chains //p' | tr ' ' ',') \
+	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_ECO)/views/vdsp_tile.lef | tee $(SATURATION_CHECKS)/floorplan.txt
+
+check-scan-saturation: $(CLUSTER_SAT)/final.odb $(TILE_ECO)/final.odb $(TILE_ECO_VIEWS)
+	$(MAKE) check-scan-cluster $(SATURATION_LAYOUT)
+
+# The change shows at the ports, so the netlist is judged against the case
+# files with every 16-bit part of 0x8000 turned into 0x8001. The stream's
+# input cases are copied as they are.
+SATURATION_CASES := $(SATURATION_CHECKS)/cases
+check-reset-saturation: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS) checks/saturation_cases.py
+	python3 checks/saturation_cases.py --cases tests/cases --out $(SATURATION_CASES) \
+	  $(patsubst --case,,$(RESET_CASES))
+	python3 checks/reset_xcheck.py --netlist $(CLUSTER_SAT)/final.v --tile-netlist $(TILE_ECO)/views/vdsp_tile.v \
+	  $(RESET_CASES) --cases $(SATURATION_CASES) --work $(SATURATION_CHECKS)/reset_netlist --timeout $(CHECK_TIMEOUT)
+
+# The change keeps every other wire, but its own wires are new: the top is
+# timed on its own extraction.
+check-flat-timing-saturation: $(TILE_ECO_VIEWS) $(CLUSTER_SAT)/final.odb $(CLUSTER_SAT)/final_rcx.spef
+	$(MAKE) check-flat-timing $(SATURATION_LAYOUT)
+
+check-vt-saturation: $(CLUSTER_SAT)/final.odb
+	@mkdir -p $(CHECKS)
+	python3 checks/vt_mix.py vdsp_tile/eco=$(TILE_ECO)/final.def vdsp_cluster/eco=$(CLUSTER_ECO)/final.def \
+	  vdsp_cluster/saturation=$(CLUSTER_SAT)/final.def $(CHECK_MACROS) --min-rvt 30 --report $(CHECKS)/vt_saturation.txt
+
+# LAYERS THAT THE CHANGE TOUCHED
+# Release 1.2's and 1.3's top of the grade, cell by cell. Only the signal
+# layers from M2 to M7 and their vias may differ. M1, which carries the
+# rails alone at the top, the base layers and the placement of every cell
+# that is not a via must be equal.
+GDS_LAYERS := $(PYTHON_EXE) checks/gds_layers.py
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyp
+SATURATION_LAYERS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+check-gds-saturation: $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds
+	@mkdir -p $(SATURATION_CHECKS)
+	$(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds --layer-map $(LAYER_MAP) \
+	  --allow $(SATURATION_LAYERS) --report $(SATURATION_CHECKS)/gds_layers.txt
+
+# SELF-TEST OF THE RELEASE 1.3 CHECKS
+# The layer comparison must pass on a copy of release 1.2's top and fail on
+# one box added on the active layer inside the top cell and on one tile
+# moved by a site, and a box added on M3 must show as allowed. The spare
+# count must find a gate wired off its tie as used, and still pass, and must
+# fail on a spare input left on no net.
+SATURATION_SELFTEST := $(SATURATION_CHECKS)/selftest
+check-saturation-selftest: $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO)/final.odb $(TILE_ECO)/final.odb $(TILE_ECO_VIEWS)
+	@mkdir -p $(SATURATION_SELFTEST)
+	$(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO)/final.gds --layer-map $(LAYER_MAP) \
+	  --allow $(SATURATION_LAYERS) > $(SATURATION_SELFTEST)/gds_same.log
+	grep -x 'layers that differ: none' $(SATURATION_SELFTEST)/gds_same.log
+	$(PYTHON_EXE) checks/gds_plant.py $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/active.gds --shape 11/0
+	! $(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/active.gds --layer-map $(LAYER_MAP) \
+	  --allow $(SATURATION_LAYERS) > $(SATURATION_SELFTEST)/gds_active.log
+	grep -x 'FAIL layer 11/0 Active drawing differs' $(SATURATION_SELFTEST)/gds_active.log
+	$(PYTHON_EXE) checks/gds_plant.py $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/moved.gds --move vdsp_tile
+	! $(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/moved.gds --layer-map $(LAYER_MAP) \
+	  --allow $(SATURATION_LAYERS) > $(SATURATION_SELFTEST)/gds_moved.log
+	grep -x 'FAIL 2 instance placements differ' $(SATURATION_SELFTEST)/gds_moved.log
+	$(PYTHON_EXE) checks/gds_plant.py $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/metal.gds --shape 30/0
+	$(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(SATURATION_SELFTEST)/metal.gds --layer-map $(LAYER_MAP) \
+	  --allow $(SATURATION_LAYERS) > $(SATURATION_SELFTEST)/gds_metal.log
+	grep -x 'layers that differ: 30/0 M3 drawing' $(SATURATION_SELFTEST)/gds_metal.log
+	sed -e 's/ ( spare_output_0_nand2_0 A )//' \
+	  -e '/^NETS [0-9]* ;/a\    - selftest_spare ( spare_output_0_nand2_0 A ) ( spare_output_0_nand2_0 Y ) + USE SIGNAL ;' \
+	  $(CLUSTER_ECO)/final.def > $(SATURATION_SELFTEST)/spare_used.def
+	$(FLOORPLAN_CHECK) vdsp_cluster $(SATURATION_SELFTEST)/spare_used.def --spares --setup flow/vdsp_cluster/setup.tcl \
+	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_ECO)/views/vdsp_tile.lef > $(SATURATION_SELFTEST)/spare_used.log
+	grep -E '^spare use 1 used, 255 free of 256 gates and flops' $(SATURATION_SELFTEST)/spare_used.log
+	grep -x 'spare used spare_output_0_nand2_0 NAND2x1_ASAP7_75t_L: A on selftest_spare, Y drives 1' \
+	  $(SATURATION_SELFTEST)/spare_used.log
+	sed 's/ ( spare_output_0_nand2_0 A )//' $(CLUSTER_ECO)/final.def > $(SATURATION_SELFTEST)/spare_open.def
+	! $(FLOORPLAN_CHECK) vdsp_cluster $(SATURATION_SELFTEST)/spare_open.def --spares --setup flow/vdsp_cluster/setup.tcl \
+	  $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_ECO)/views/vdsp_tile.lef > $(SATURATION_SELFTEST)/spare_open.log
+	grep -x 'FAIL spare cell spare_output_0_nand2_0: input A on no net' $(SATURATION_SELFTEST)/spare_open.log
+	@echo "self-test: the release 1.3 checks failed on each bad input and passed on the good ones"
