@@ -334,8 +334,9 @@ ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 # RELEASE SIGN-OFF
 # Both grades, each from a clean build to GDS, its whole sign-off runs, and
 # the project's own checks on the routed layouts, then its hand-off set. The
-# recovered levels, which are the accepted design, are judged against the
-# release bars. Outside CI.
+# recovered levels and release 1.3's top, which are the accepted design, are
+# judged against the release bars. Release 1.2's hand-off set is built
+# beside 1.3's. Outside CI.
 SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-grade
 signoff:
@@ -344,11 +345,15 @@ signoff:
 
 signoff-grade:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
-	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE) $(SRAM_PATHS) build/views/vdsp_tile$(G) build/views/vdsp_cluster$(G)
+	rm -rf $(CLUSTER_SAT) $(CHECKS) $(HANDOFF) $(HANDOFF_1.2) $(LEAKAGE) $(SRAM_PATHS) build/sram_paths$(G)_saturation \
+	  build/views/vdsp_tile$(G) build/views/vdsp_cluster$(G) build/views/vdsp_cluster$(G)_saturation
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
 	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
+	$(MAKE) vdsp_cluster-saturation
+	$(MAKE) vdsp_cluster-saturation-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness
+	$(MAKE) checks-saturation
+	$(MAKE) handoff-1.2 handoff leakage-report pictures-eco sram-paths sram-paths-saturation readiness
