@@ -496,6 +496,114 @@ def case_mf_rate(rng):
     return emit("mf_rate", stream, marked_blocks=[0])
 
 
+# SYMMETRIC SATURATION
+# Matched filters over a diagonal channel: antenna 16i + u holds weight w[i]
+# for user u alone, so each result is the weighted sum of its own vector's
+# samples at those antennas and can be set to any kept value. The kept
+# values are chosen by the specification's rounding, so that every 16-bit
+# part of the output carries 0x8000 from each cause and each value one bit
+# away from it.
+
+SATURATION_NEAR = [0] + [-32768 + (1 << bit) for bit in range(15)]
+SATURATION_CAUSES = ("below", "exact", "rounded")
+
+
+def saturation_kinds(shift, weights):
+    """Kept values a part may carry at the shift, each kind with its variants."""
+    step = 1 << shift
+    half = step >> 1
+    lowest = -32767 * sum(weights)
+    kinds = [("below", [-32768 * step - half - 1, lowest]), ("exact", [-32768 * step])]
+    rounded = [x for x in (-32768 * step - half, -32768 * step + half - 1) if x != -32768 * step]
+    if rounded:
+        kinds.append(("rounded", rounded))
+    for near in SATURATION_NEAR:
+        kinds.append((near, [near * step, near * step - half] if shift else [near]))
+    return kinds
+
+
+def round_unsaturated(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift else value
+
+
+def saturation_kind(value, shift):
+    rounded = round_unsaturated(value, shift)
+    if rounded < -32768:
+        return "below"
+    if rounded == -32768:
+        return "exact" if value == rounded << shift else "rounded"
+    return rounded if rounded in SATURATION_NEAR else None
+
+
+def split_weighted(value, weights):
+    """Samples whose weighted sum is the value, one for each weight."""
+    samples = []
+    rest = value
+    for weight in weights:
+        sample = max(-32768, min(32767, round(rest / weight)))
+        samples.append(sample)
+        rest -= weight * sample
+    if rest:
+        raise RuntimeError(f"saturation: {value} is not a weighted sum for weights {weights}")
+    return samples
+
+
+def saturation_channel(weights):
+    return [[(weights[k // vm.TILES], 0) if user == k % vm.TILES else (0, 0) for user in range(vm.TILES)]
+            for k in range(vm.TILES * len(weights))]
+
+
+def saturation_vectors(descriptor, weights, offset):
+    """Samples that give each output part its kept value; the kind of part p of beat b turns with 5p + b."""
+    kinds = saturation_kinds(descriptor.shift, weights)
+    if len({5 * part % len(kinds) for part in range(2 * vm.LANES)}) != 2 * vm.LANES:
+        raise RuntimeError("saturation: two parts of one beat would carry the same kind")
+    ants = vm.TILES * len(weights)
+    channel = saturation_channel(weights)
+    zeros = [[[(0, 0)] * vm.LANES] * ants for _ in range(3)]
+    tiles = [vm.matched_tile(tile, 0, channel, zeros, descriptor.operand_bits()) for tile in range(vm.TILES)]
+    vectors = [[(0, 0)] * ants for _ in range(vm.VECTORS_PER_PASS)]
+    sign = -1 if descriptor.neg else 1
+    for position, (_, user, vector, _) in enumerate(vm.readout_order(tiles)):
+        beat, lane = divmod(position, vm.LANES)
+        parts = []
+        for part in (2 * lane, 2 * lane + 1):
+            _, variants = kinds[(beat + 5 * part + offset) % len(kinds)]
+            value = variants[(beat // len(kinds) + part) % len(variants)]
+            parts.append(split_weighted(sign * value, weights))
+        for i in range(len(weights)):
+            vectors[vector][vm.TILES * i + user] = (parts[0][i], parts[1][i])
+    return vectors
+
+
+def case_saturation(rng):
+    stream = Stream()
+    for weights, shifts in (((4, 1), (0, 1, 2)), ((4096, 64, 1), (7, 12))):
+        ants = vm.TILES * len(weights)
+        descriptors = [vm.Descriptor(op=vm.OP_MATCHED, ants=ants, passes=1, shift=shift,
+                                     release_h=d == len(shifts) - 1, release_y=True, neg=d % 2 == 1)
+                       for d, shift in enumerate(shifts)]
+        stream.sequence(descriptors)
+        stream.channel(saturation_channel(weights))
+        for descriptor in descriptors:
+            stream.samples(saturation_vectors(descriptor, weights, rng.randrange(64)))
+    files, model = emit("saturation", stream)
+    check_saturation(model)
+    return files, model
+
+
+def check_saturation(model):
+    seen = set()
+    for block in model.blocks:
+        for position, value in enumerate(block.raw):
+            for part, kept in enumerate(value):
+                seen.add((2 * (position % vm.LANES) + part, saturation_kind(kept, block.descriptor.shift)))
+    wanted = {(part, kind) for part in range(2 * vm.LANES) for kind in SATURATION_CAUSES + tuple(SATURATION_NEAR)}
+    missing = sorted(wanted - seen, key=str)
+    if missing:
+        raise RuntimeError(f"saturation: parts without their kind of value: {missing[:8]}")
+
+
 # MAIN
 
 def main():
@@ -504,7 +612,8 @@ def main():
     # the data of the others alone.
     cases = [(1, case_workload), (2, case_conflicts), (3, case_backpressure), (4, case_config_during_sequence),
              (5, case_reset), (6, case_extremes), (7, case_alternating), (8, case_mf_small),
-             (9, case_after_reset_back_to_back), (10, case_buffers), (11, case_random), (13, case_mf_rate)]
+             (9, case_after_reset_back_to_back), (10, case_buffers), (11, case_random), (13, case_mf_rate),
+             (14, case_saturation)]
     written = []
     for seed, case in cases:
         files, _ = case(random.Random(seed * 7919))
