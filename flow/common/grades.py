@@ -10,6 +10,8 @@ what is derived from it changed, and nothing else:
   constraints/vdsp_cluster_func.sdc  -> constraints/vdsp_cluster_fast_func.sdc
   designs/vdsp_tile.json             -> designs/vdsp_tile_fast.json
   designs/vdsp_cluster.json          -> designs/vdsp_cluster_fast.json
+  designs/vdsp_cluster_saturation.json
+                                     -> designs/vdsp_cluster_fast_saturation.json
 
 The shift mode's constraints and the tile's driving cells do not follow the
 functional period and are shared as they are. Each edit must match exactly
@@ -93,6 +95,7 @@ FILES = (
     ("constraints/vdsp_cluster_func.sdc", "constraints/vdsp_cluster_fast_func.sdc", cluster_sdc, True),
     ("designs/vdsp_tile.json", "designs/vdsp_tile_fast.json", design_json, False),
     ("designs/vdsp_cluster.json", "designs/vdsp_cluster_fast.json", design_json, False),
+    ("designs/vdsp_cluster_saturation.json", "designs/vdsp_cluster_fast_saturation.json", design_json, False),
 )
 
 
