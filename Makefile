@@ -249,8 +249,8 @@ vdsp_tile-check: $(TILE)/spares.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --spares --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 
 # VDSP_CLUSTER
--include flow/vdsp_cluster/cluster.mk
 -include eco/saturation/saturation.mk
+-include flow/vdsp_cluster/cluster.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 

@@ -9,7 +9,7 @@ SAT_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
 SAT_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv) tests/gen_cases.py
 
 # Same files and order as CLUSTER_RTL
-SAT_CLUSTER_RTL := $(addprefix $(SAT_COPY)/,$(CLUSTER_RTL))
+SAT_CLUSTER_RTL = $(addprefix $(SAT_COPY)/,$(CLUSTER_RTL))
 
 # $(call sat_patch,FOLDER,PATCH[,OPTIONS]) applies one patch and fails on
 # any hunk that needs an offset or fuzz, since such a hunk may have landed
