@@ -344,3 +344,12 @@ vdsp_cluster-saturation-signoff: vdsp_cluster-saturation
 	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
 	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
 	signoff run signoff/vdsp_cluster$(G)_saturation.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation
+
+# Picture of the changed top: the changed nets over the cells, whole and
+# around the output data registers
+.PHONY: vdsp_cluster-saturation-picture
+vdsp_cluster-saturation-picture: $(CLUSTER_SAT)/changes.png
+$(CLUSTER_SAT)/changes.png: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS) flow/vdsp_cluster/saturation_picture.tcl
+	PICTURE_DEF=$(CLUSTER_SAT)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 PICTURE_ZOOM="230 60 320 190" \
+	PICTURE_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" CHANGED_NETS=$(CLUSTER_SAT)/changed_nets.txt \
+	$(PICTURE_RUN) flow/vdsp_cluster/saturation_picture.tcl 2>&1 | tee $(CLUSTER_SAT)/logs/picture_changes.log
