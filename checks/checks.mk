@@ -14,6 +14,7 @@ CHECK_MACROS := --macro vdsp_tile --macro fakeram_256x64
 # parasitics estimated from their placement, which only stages from the
 # clock tree on can time.
 CHECK_STAGE ?= final
+CHECK_TILE_LEF ?= $(TILE_VIEW_LEF)
 ifeq ($(CHECK_STAGE),final)
 CHECK_TILE_NETLIST ?= $(TILE)/views/vdsp_tile.v
 CHECK_TILE_DEF ?= $(TILE)/final.def
@@ -41,7 +42,7 @@ endif
 tile_chains = $(FLOORPLAN_CHECK) vdsp_tile $(CHECK_TILE_DEF) --chains --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS) \
   | sed -n 's/^chains //p' | tr ' ' ,
 cluster_chains = $(FLOORPLAN_CHECK) vdsp_cluster $(CHECK_CLUSTER_DEF) --chains --setup flow/vdsp_cluster/setup.tcl \
-  --tile-chains "$$($(tile_chains))" $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(TILE_VIEW_LEF) | sed -n 's/^chains //p' | tr ' ' ,
+  --tile-chains "$$($(tile_chains))" $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(CHECK_TILE_LEF) | sed -n 's/^chains //p' | tr ' ' ,
 
 .PHONY: check-scan-tile check-scan-cluster check-reset check-reset-netlist check-flat-timing check-vt \
   check-vt-leakage check-vt-eco check-flat-timing-eco check-selftest
@@ -189,7 +190,7 @@ check-selftest:
 SATURATION_CHECKS := $(CHECKS)/saturation
 SATURATION_LAYOUT = CHECKS=$(SATURATION_CHECKS) CHECK_STAGE=final \
   CHECK_TILE_NETLIST=$(TILE_ECO)/views/vdsp_tile.v CHECK_TILE_DEF=$(TILE_ECO)/final.def \
-  CHECK_TILE_SPEF=$(TILE_ECO)/views/vdsp_tile_CORNER.spef TILE_VIEW_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
+  CHECK_TILE_SPEF=$(TILE_ECO)/views/vdsp_tile_CORNER.spef CHECK_TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef \
   CHECK_CLUSTER_NETLIST=$(CLUSTER_SAT)/final.v CHECK_CLUSTER_DEF=$(CLUSTER_SAT)/final.def \
   CHECK_CLUSTER_SPEF=$(CLUSTER_SAT)/final_rcx.spef CHECK_INPUTS=$(CLUSTER_SAT)/final_rcx.spef
 SATURATION_CHECK_TARGETS := vdsp_cluster-check-saturation check-scan-saturation check-reset-saturation \
@@ -232,12 +233,13 @@ check-vt-saturation: $(CLUSTER_SAT)/final.odb
 
 # LAYERS THAT THE CHANGE TOUCHED
 # Release 1.2's and 1.3's top of the grade, cell by cell. Only the signal
-# layers from M2 to M7 and their vias may differ. M1, which carries the
-# rails alone at the top, the base layers and the placement of every cell
-# that is not a via must be equal.
+# layers from M1 to M7 and the vias between them may differ: the new
+# routes run on M2 to M7, and each V1 via that they drop onto a pin brings
+# its M1 pad. The base layers and the placement of every cell that is not
+# a via must be equal.
 GDS_LAYERS := $(PYTHON_EXE) checks/gds_layers.py
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyp
-SATURATION_LAYERS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+SATURATION_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 check-gds-saturation: $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds
 	@mkdir -p $(SATURATION_CHECKS)
 	$(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds --layer-map $(LAYER_MAP) \
