@@ -373,6 +373,39 @@ function. The instances are named ``spare_*`` in the netlists, DEF and GDS.
   outline; one that uses a spare flop also changes the clock tree, and its
   sign-off says so.
 
+Release 1.3: symmetric saturation
+---------------------------------
+
+Release 1.3 changes the top of each grade by metal and vias alone, on
+release 1.2's recovered top, and keeps release 1.2's tile. Every 16-bit
+part of ``m_axis_tdata`` now lies in -32767 to 32767: a result that
+release 1.2 sent as 0x8000 leaves as 0x8001, and every other value is
+unchanged (Iwakiite-VDSP interface, Ports of ``vdsp_cluster``). Spare gates
+by the output data registers detect 0x8000 and set bit 0 of each part
+(Iwakiite-VDSP specification, Symmetric saturation).
+
+* Masks. M1 to M7 and V1 to V6 change; the base layers, V0, V7, M8, V8
+  and M9 are release 1.2's. The new wires lie in the east spine and over
+  the east end of the SRAM row.
+* Unchanged. Outline, pins, supply pins, the LEF abstract (byte for byte),
+  the cells and their places, the fill, the clock tree, the scan chains and
+  their lengths, and the tile's GDS, LEF, Liberty and netlist.
+* Changed views. The top's GDS, netlist, SPEF and Liberty at SS, TT and FF
+  are 1.3's; the hand-off set of each grade carries them. Release 1.2's set
+  can be built again with ``make handoff-1.2``.
+
+The chip team must re-verify:
+
+* chip DRC and LVS with the 1.3 top's GDS, on the changed masks at least;
+* chip timing with the 1.3 top's Liberty and SPEF, which are written again
+  from the changed top's own extraction and differ from 1.2's in small
+  amounts throughout; inside the top, the paths into the output data
+  registers lose part of their slack;
+* scan test patterns, since 128 output data registers (bit 0 of each part)
+  now load through new logic; the chains and their order are unchanged;
+* chip-level simulation and equivalence with the 1.3 netlist, and any test
+  vectors or detector models that expect 0x8000 on ``m_axis_tdata``.
+
 Known limits
 ------------
 

@@ -177,6 +177,15 @@ modulo 2^40. A kept value x (each part separately) becomes
 A result word is one complex value packed as a lane (I in bits 15 to 0, Q in
 bits 31 to 16).
 
+From release 1.3 every result part leaves the cluster in -32767 to 32767.
+The tiles still round and saturate to -32768 to 32767, and the top maps a
+part of -32768 (0x8000) to -32767 (0x8001) on its way into the output data
+register, so the detector that follows can conjugate any result. The RTL
+of this repository gives release 1.2's range. Release 1.3's is built by the
+saturation change of the top (Spare cells, Symmetric saturation) and by the
+patched copy of the RTL, model and testbench that ``make saturation-copy``
+writes.
+
 Operations
 ----------
 
@@ -771,6 +780,77 @@ beside bit 0. The slack after the change is the extracted slack plus the
 difference between two timings on placement estimates, before and after
 the rewiring. The report fails unless every part is built within 15 um
 and meets setup at SS and hold at FF.
+
+Symmetric saturation
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 is release 1.2's recovered top of each grade with the planned
+change made in metal and vias, beside release 1.2's recovered tile. Every
+16-bit part that would be loaded as 0x8000 is loaded as 0x8001. Bit 0 of
+each part's output data register takes ``d0 | detect`` in place of ``d0``,
+with ``detect = d15 & !d14 & ... & !d1`` on the data into the part's
+registers. No cell is added, removed, moved or resized, the spare flops
+stay free, and the clock tree, fill, pins and outline are release 1.2's.
+
+The stage ``make vdsp_cluster-saturation`` starts from the recovered top's
+database. It finds the output data registers from the ``m_axis_tdata``
+ports and reads the gates of each part from a table of the grade
+(``flow/vdsp_cluster/saturation_standard.tsv``, ``_fast.tsv``), one row a
+gate with its spare cell and the signal on each pin. Each gate must be a
+free combinational spare with every input on its group's tie net. The
+stage moves the gates' inputs from the tie nets to the data, creates one
+net for each output, and moves bit 0's register onto the new ``bit0`` net.
+The changed nets lose their wires. In a scratch session every other net
+becomes special wiring with its shapes as they stand, so the router can
+neither move nor reroute it, and the changed nets alone are routed, M2 to
+M7. Their routes are then written into the edited database, which never
+went through DEF, so the LEF abstract, netlist order and every other wire
+stay release 1.2's.
+
+The tables start from the readiness trial (four ``NOR3``, a ``NOR2``, two
+``NAND3``, an inverter and an ``OAI21`` a part, the detect gates from the
+part's own group, the inverter and ``OAI21`` beside bit 0). A table row
+may also name ``dK.early``, the same bit ahead of the buffers in front of
+register K, or ``dK.inverse``, its complement ahead of the inverter before
+those buffers. The stage checks that only buffers and one inverter stand
+between. The table below gives each part's group for the detect gates and
+the groups (``output_N``) of its inverter and ``OAI21``.
+
+===== ================================== ================================== =======
+part  standard: detect, inverter, OR     fast: detect, inverter, OR         gates
+===== ================================== ================================== =======
+0     ``output_6``, ``4``, ``4``         ``output_0``, ``0``, ``0``         9
+1     ``output_5``, ``7``, ``7``         ``output_1``, ``0``, ``1``         9
+2     ``output_8``, ``7``, ``8``         ``output_4``, ``5``, ``5``         9
+3     ``output_9``, ``9``, ``9``         ``output_5``, ``6``, ``6``         9
+4     ``output_0``, ``0``, ``0``         ``output_8``, ``9``, ``9``         9
+5     ``output_2``, ``2``, ``2``         ``output_7``, ``8``, ``8``         9, fast 11
+6     ``output_3``, ``3``, ``3``         ``output_2``, ``3``, ``3``         9
+7     ``output_1``, ``1``, ``1``         ``output_3``, ``3``, ``2``         9
+===== ================================== ================================== =======
+
+The fast grade's part 5 differs from the trial. Its bits 5, 9 and 15 are
+registered some 50 um south of the others, behind inverters that stand by
+the rest of the part, and its bits 1 to 14 pass two hold buffers of about
+60 ps. As the trial built it, the part missed setup at SS by 31 ps. It now
+reads bits 1 to 14 ahead of the hold buffers and bits 5, 9 and 15 ahead of
+their inverters, with a ``NAND2`` and two inverters more from the same
+group: ``join_b = NAND3(zero_d, INV(NAND2(!d5, !d9)), INV(!d15))``.
+
+The change alters nets, never cells, so its size is counted in nets. Each
+of the 128 data bits is read once, which changes its net (bit 0's also
+loses its register), each gate used gets one output net, and each spare
+group drawn on loses inputs from its two tie nets. With at most 11 gates a
+part and the ten output groups, at most 128 + 88 + 20 = 236 nets are
+rerouted, and sign-off holds both tops to that figure. The standard top
+reroutes 220 nets and the fast top 222.
+
+The new routes run on M2 to M7 and drop onto pins through V1, whose pads
+are on M1. The masks that change are therefore M1 to M7 and V1 to V6;
+the base layers, V0, V7, M8, V8 and M9 are release 1.2's. Sign-off's frozen
+check holds the placement, base layers, clock tree, ports, pins, outline
+and the unchanged layers, and ``make check-gds-saturation`` compares the
+two tops' GDS layer by layer.
 
 Clocking
 --------

@@ -55,6 +55,34 @@ vdsp_cluster_fast_eco,setup_slack_ns,0.016337
 vdsp_cluster_fast_eco,synth_cells,14941
 vdsp_cluster_fast_eco,timed_endpoints,37855
 vdsp_cluster_fast_eco,wire_length_um,458777
+vdsp_cluster_fast_saturation,bench_gram_cycles,319
+vdsp_cluster_fast_saturation,bench_mf_cycles,664
+vdsp_cluster_fast_saturation,cell_area_um2,3760.58
+vdsp_cluster_fast_saturation,core_area_um2,142801
+vdsp_cluster_fast_saturation,die_area_um2,146094
+vdsp_cluster_fast_saturation,excepted_endpoints,0
+vdsp_cluster_fast_saturation,exceptions,1
+vdsp_cluster_fast_saturation,hold_slack_ns,0.006746
+vdsp_cluster_fast_saturation,period_ns,0.8138
+vdsp_cluster_fast_saturation,power_mw,191.289
+vdsp_cluster_fast_saturation,setup_slack_ns,0.015202
+vdsp_cluster_fast_saturation,synth_cells,14981
+vdsp_cluster_fast_saturation,timed_endpoints,37855
+vdsp_cluster_fast_saturation,wire_length_um,461156
+vdsp_cluster_saturation,bench_gram_cycles,319
+vdsp_cluster_saturation,bench_mf_cycles,664
+vdsp_cluster_saturation,cell_area_um2,3753.4
+vdsp_cluster_saturation,core_area_um2,142801
+vdsp_cluster_saturation,die_area_um2,146094
+vdsp_cluster_saturation,excepted_endpoints,0
+vdsp_cluster_saturation,exceptions,1
+vdsp_cluster_saturation,hold_slack_ns,0.005742
+vdsp_cluster_saturation,period_ns,0.9042
+vdsp_cluster_saturation,power_mw,174.44
+vdsp_cluster_saturation,setup_slack_ns,0.015605
+vdsp_cluster_saturation,synth_cells,14960
+vdsp_cluster_saturation,timed_endpoints,37855
+vdsp_cluster_saturation,wire_length_um,459601
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
 vdsp_tile,cell_area_um2,3619.02
