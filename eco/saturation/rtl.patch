@@ -1,13 +1,12 @@
 --- a/rtl/vdsp_collect.sv
 +++ b/rtl/vdsp_collect.sv
-@@ -191,8 +191,21 @@
+@@ -191,8 +191,20 @@
  
    logic out_last;
  
 +  // SYMMETRIC SATURATION
-+  // From release 1.3 a part that would leave as -32768 (0x8000) leaves as
-+  // -32767. Only bit 0 of the part changes, so the metal-only change needs
-+  // the detect and one OR a part.
++  // From release 1.3 a part that would leave as 0x8000 (-32768) leaves as
++  // 0x8001. Only bit 0 of a part is touched, as in the metal-only change.
 +  function automatic logic [LANES*32-1:0] symmetric(input logic [LANES*32-1:0] beat);
 +    logic [LANES*32-1:0] result;
 +

@@ -44,6 +44,9 @@ $(SAT_COPY)/copy.sum: $(SAT_SOURCES) $(SAT_PATCHES) eco/saturation/saturation.mk
 	fi
 	@echo "saturation copy: $$(cut -c1-16 $@), $$(ls $(SAT_COPY)/tests/cases | wc -l) case files"
 
+# Rules that read the copy's RTL get it through the stamp
+$(SAT_CLUSTER_RTL): $(SAT_COPY)/copy.sum ;
+
 # FROZEN RTL AGAINST THE PATCHED BENCH
 # The patched copy's testbench and cases run on release 1.2's RTL, which
 # must fail: the directed cases carry 0x8000 in every part. The copy takes
@@ -69,3 +72,12 @@ saturation-frozen-bench: $(SAT_COPY)/copy.sum
 	grep -q 'BENCH FAIL: output beat [0-9]* differs from the case file' \
 	  $(SAT_FROZEN_OUT)/bench/run.test=saturation,*.log \
 	  || { echo "the frozen RTL did not fail the saturation run on an output beat"; exit 1; }
+
+# DETECT MUTANTS
+# The sign-off draw seldom lands in the detect, so hand-made mutants of it
+# must each fail the saturation run: every bit of the constant inverted,
+# each bit but bit 0 left out of the compare, either end of the loop cut,
+# the OR made an AND, the compare inverted and the next part compared.
+.PHONY: saturation-detect-mutants
+saturation-detect-mutants: $(SAT_COPY)/copy.sum
+	python3 eco/saturation/detect_mutants.py --copy $(SAT_COPY) --out build/saturation_mutants --threads 4
