@@ -280,20 +280,30 @@ ci-model:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 	python3 flow/common/grades.py --check
 
-# The tile's bench runs beside the cluster's, whose mutants take longest
+# The tile's bench, then the benches of the patched saturation copy in both
+# grades, run beside the cluster's, whose mutants take longest
 ci-function:
 	mkdir -p build; \
-	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile \
-	  > build/ci-function-tile.log 2>&1 & tile=$$!; \
+	{ tile_status=0; \
+	  signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile \
+	    > build/ci-function-tile.log 2>&1 || tile_status=$$?; \
+	  saturation_status=0; \
+	  { $(MAKE) --no-print-directory saturation-copy && \
+	    signoff run signoff/vdsp_cluster_saturation.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_saturation && \
+	    signoff run signoff/vdsp_cluster_fast_saturation.toml --only design,bench -j 4 \
+	      --out $(SIGNOFF_OUT)/ci_fast_saturation; } > build/ci-function-saturation.log 2>&1 || saturation_status=$$?; \
+	  echo "tile bench: exit $$tile_status; saturation benches: exit $$saturation_status"; \
+	  test $$tile_status -eq 0 && test $$saturation_status -eq 0; } > build/ci-function-side.log 2>&1 & side=$$!; \
 	cluster_status=0; \
 	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/ci_cluster \
 	  || cluster_status=$$?; \
-	tile_status=0; wait $$tile || tile_status=$$?; \
-	cat build/ci-function-tile.log; \
-	echo "cluster bench: exit $$cluster_status; tile bench: exit $$tile_status"; \
-	test $$cluster_status -eq 0 && test $$tile_status -eq 0
+	side_status=0; wait $$side || side_status=$$?; \
+	cat build/ci-function-tile.log build/ci-function-saturation.log build/ci-function-side.log; \
+	echo "cluster bench: exit $$cluster_status; tile and saturation benches: exit $$side_status"; \
+	test $$cluster_status -eq 0 && test $$side_status -eq 0
 
 # Each grade's early sign-off: the fast grade's after the standard one's
 ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
