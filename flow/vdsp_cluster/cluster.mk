@@ -328,8 +328,11 @@ $(CLUSTER_SAT)/synth.v: $(CLUSTER_SAT)/stamps/synth.sum
 	SYNTH_SDC="$(CLUSTER_FUNC_SDC)" SYNTH_REPORTS=$(@D)/synth_reports SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages \
 	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
 
-# Slack into each part's registers on the router's extraction, setup at SS
-# and hold at FF, one corner a session
+# Slack into each part's registers, setup at SS and hold at FF, one corner
+# a session: on the router's extraction, and on the sign-off run's own
+# once that run is there
+SAT_SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation/parasitics
+.PHONY: vdsp_cluster-saturation-parts-signoff
 vdsp_cluster-saturation-parts: $(CLUSTER_SAT)/final.spef
 	for corner in slow fast; do \
 	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER_SAT)/final.odb \
@@ -338,6 +341,17 @@ vdsp_cluster-saturation-parts: $(CLUSTER_SAT)/final.spef
 	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation_parts.tcl > $(CLUSTER_SAT)/logs/parts_$$corner.log 2>&1 \
 	  || { echo "part report at $$corner failed: see $(CLUSTER_SAT)/logs/parts_$$corner.log"; exit 1; }; \
 	  cat $(CLUSTER_SAT)/reports/parts_$$corner.txt; \
+	done
+vdsp_cluster-saturation-parts-signoff: $(CLUSTER_SAT)/final.odb
+	for corner in slow:SS fast:FF; do \
+	  test -s $(SAT_SIGNOFF_PARASITICS)/$${corner#*:}.spef \
+	    || { echo "no sign-off extraction in $(SAT_SIGNOFF_PARASITICS)"; exit 1; }; \
+	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$${corner%:*} STAGE_INPUT=$(CLUSTER_SAT)/final.odb \
+	  CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" CLUSTER_SPEF=$(SAT_SIGNOFF_PARASITICS)/$${corner#*:}.spef \
+	  REPORT_FILE=$(CLUSTER_SAT)/reports/parts_signoff_$${corner%:*}.txt \
+	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation_parts.tcl > $(CLUSTER_SAT)/logs/parts_signoff_$${corner%:*}.log 2>&1 \
+	  || { echo "part report failed: see $(CLUSTER_SAT)/logs/parts_signoff_$${corner%:*}.log"; exit 1; }; \
+	  cat $(CLUSTER_SAT)/reports/parts_signoff_$${corner%:*}.txt; \
 	done
 
 vdsp_cluster-saturation-signoff: vdsp_cluster-saturation
