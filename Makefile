@@ -205,19 +205,20 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/stamps/views.sum
 	done 2>&1 | tee $(TILE_ECO)/logs/views.log
 
 vdsp_tile-eco-signoff: vdsp_tile-eco
-	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
-	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	$(signoff_guard)
 	signoff run signoff/vdsp_tile$(G)_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_tile$(G)_eco
 
 # From a clean build to the layout, its views and its picture
 vdsp_tile-final: vdsp_tile-gds vdsp_tile-views $(TILE)/final.png
 
 # SIGN-OFF
-# One whole run at a time on the machine: another that is going, one
-# without --only or --early, stops this one before it starts.
+# At most two whole runs at once on the machine, one a grade: two others
+# that are going, without --only or --early, stop this one before it
+# starts. Two top-level runs took some 26 GB together.
+signoff_guard = @if [ $$(pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early' | wc -l) -ge 2 ]; then \
+  echo "two whole sign-off runs are going: wait for one"; exit 1; fi
 vdsp_tile-signoff: vdsp_tile-final
-	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
-	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	$(signoff_guard)
 	signoff run signoff/vdsp_tile$(G).toml --out $(SIGNOFF_OUT)/vdsp_tile$(G)
 
 # CI
@@ -342,7 +343,8 @@ ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 	  --corner slow
 
 # RELEASE SIGN-OFF
-# Both grades, each from a clean build to GDS, its whole sign-off runs, and
+# Both grades side by side, after the patched copy that both read, each
+# from a clean build to GDS, its whole sign-off runs, and
 # the project's own checks on the routed layouts, then its hand-off set. The
 # recovered levels and release 1.3's top, which are the accepted design, are
 # judged against the release bars. Release 1.2's hand-off set is built
@@ -350,8 +352,15 @@ ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-grade
 signoff:
-	$(MAKE) signoff-grade GRADE=standard
-	$(MAKE) signoff-grade GRADE=fast
+	mkdir -p build
+	$(MAKE) saturation-copy
+	$(MAKE) signoff-grade GRADE=standard > build/signoff-standard.log 2>&1 & standard=$$!; \
+	$(MAKE) signoff-grade GRADE=fast > build/signoff-fast.log 2>&1 & fast=$$!; \
+	standard_status=0; wait $$standard || standard_status=$$?; \
+	fast_status=0; wait $$fast || fast_status=$$?; \
+	grep -h '^SIGNOFF' build/signoff-standard.log build/signoff-fast.log; \
+	echo "standard grade: exit $$standard_status (build/signoff-standard.log); fast grade: exit $$fast_status (build/signoff-fast.log)"; \
+	test $$standard_status -eq 0 && test $$fast_status -eq 0
 
 signoff-grade:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
@@ -365,5 +374,6 @@ signoff-grade:
 	$(MAKE) vdsp_cluster-saturation-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) checks-saturation
-	$(MAKE) handoff-1.2 handoff leakage-report pictures-eco sram-paths sram-paths-saturation readiness
+	$(MAKE) checks-saturation check-saturation-selftest
+	$(MAKE) handoff-1.2 handoff leakage-report pictures-eco sram-paths sram-paths-saturation readiness \
+	  vdsp_cluster-saturation-parts vdsp_cluster-saturation-parts-signoff vdsp_cluster-saturation-picture

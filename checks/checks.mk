@@ -232,14 +232,15 @@ check-vt-saturation: $(CLUSTER_SAT)/final.odb
 	  vdsp_cluster/saturation=$(CLUSTER_SAT)/final.def $(CHECK_MACROS) --min-rvt 30 --report $(CHECKS)/vt_saturation.txt
 
 # LAYERS THAT THE CHANGE TOUCHED
-# Release 1.2's and 1.3's top of the grade, cell by cell. Only the signal
-# layers from M1 to M7 and the vias between them may differ: the new
-# routes run on M2 to M7, and each V1 via that they drop onto a pin brings
-# its M1 pad. The base layers and the placement of every cell that is not
-# a via must be equal.
+# Release 1.2's and 1.3's top of the grade, cell by cell. Only the layers
+# that the sign-off configuration lets the change rewire may differ: the new
+# routes run on M2 to M4, and each V1 via that they drop onto a pin brings
+# its M1 pad. In the fast top, nets that are routed again lose wires that
+# they had on M5 to M7. The base layers and the placement of every cell
+# that is not a via must be equal.
 GDS_LAYERS := $(PYTHON_EXE) checks/gds_layers.py
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyp
-SATURATION_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+SATURATION_LAYERS := $(if $(G),M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6,M1 M2 M3 M4 V1 V2 V3)
 check-gds-saturation: $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds
 	@mkdir -p $(SATURATION_CHECKS)
 	$(GDS_LAYERS) $(CLUSTER_ECO)/final.gds $(CLUSTER_SAT)/final.gds --layer-map $(LAYER_MAP) \

@@ -28,8 +28,9 @@ lib = { slow = "build/vdsp_tile_fast_eco/views/vdsp_tile_ss.lib", typical = "bui
 
 # A metal-only change: the cells, their places, the fill, the clock tree,
 # ports, pins and outline stay release 1.2's. The changed nets are routed
-# on M2 to M7 and reach their pins through V1, so M1 to M7 and V1 to V6 may
-# change; V0, M8, M9, V7 and V8 may not.
+# on M2 to M4 and reach their pins through V1. Some of them had wires on M5
+# to M7 in release 1.2, which go, so M1 to M7 and V1 to V6 may change; V0,
+# V7, V8, M8 and M9 may not.
 [frozen]
 start = "build/vdsp_cluster_fast_eco/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "outline"]

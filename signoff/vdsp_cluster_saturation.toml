@@ -26,12 +26,12 @@ lib = { slow = "build/vdsp_tile_eco/views/vdsp_tile_ss.lib", typical = "build/vd
 
 # A metal-only change: the cells, their places, the fill, the clock tree,
 # ports, pins and outline stay release 1.2's. The changed nets are routed
-# on M2 to M7 and reach their pins through V1, so M1 to M7 and V1 to V6 may
-# change; V0, M8, M9, V7 and V8 may not.
+# on M2 to M4 and reach their pins through V1, so M1 to M4 and V1 to V3 may
+# change; V0, V4 to V8 and M5 to M9 may not.
 [frozen]
 start = "build/vdsp_cluster_eco/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "outline"]
-layers = ["V0", "M8", "M9", "V7", "V8"]
+layers = ["V0", "V4", "V5", "V6", "V7", "V8", "M5", "M6", "M7", "M8", "M9"]
 reason = "release 1.3 rewires spare gates into bit 0 of each output data register by metal and vias alone"
 
 [[goal]]

@@ -4,7 +4,7 @@
 # under build/. The case files of the copy are written again by the patched
 # model, so its testbench checks every case against release 1.3's output.
 SAT_COPY := build/saturation
-SAT_STAGING := build/saturation_staging
+SAT_STAGING := build/saturation_staging$(G)
 SAT_PATCHES := $(sort $(wildcard eco/saturation/*.patch))
 SAT_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv) tests/gen_cases.py
 

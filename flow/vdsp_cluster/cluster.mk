@@ -174,8 +174,7 @@ $(CLUSTER_ECO)/final.gds: $(CLUSTER_ECO)/stamps/gds.sum
 	GDS_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" GDS_MACRO_GDS=$(TILE_ECO)/final.gds \
 	GDS_BLACK_BOXES=fakeram_256x64 $(call timed,gds) $(GDS_RUN) flow/vdsp_cluster/gds.py 2>&1 | tee $(CLUSTER_ECO)/logs/gds.log
 vdsp_cluster-eco-signoff: vdsp_cluster-eco
-	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
-	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	$(signoff_guard)
 	signoff run signoff/vdsp_cluster$(G)_eco.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster$(G)_eco
 
 
@@ -261,11 +260,13 @@ $(CLUSTER_SAT)/patched.def: $(CLUSTER_SAT)/stamps/edit.sum
 	$(call timed,edit) $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation.tcl 2>&1 | tee $(@D)/logs/edit.log
 
 # Only the changed nets are routed, every other wire held
+SAT_TOP_LAYER := M4
 $(CLUSTER_SAT)/stamps/route.sum: $(CLUSTER_SAT)/patched.def flow/vdsp_cluster/saturation_route.tcl \
   $(TILE_ECO)/views/vdsp_tile.lef FORCE
-	@$(call stamp,$(filter-out FORCE,$^) $(CLUSTER_SAT)/changed_nets.txt,PNR_RUN PLATFORM_DIR)
+	@$(call stamp,$(filter-out FORCE,$^) $(CLUSTER_SAT)/changed_nets.txt,PNR_RUN PLATFORM_DIR SAT_TOP_LAYER)
 $(CLUSTER_SAT)/routed.def: $(CLUSTER_SAT)/stamps/route.sum
 	PATCHED_DEF=$(CLUSTER_SAT)/patched.def CHANGED_NETS=$(CLUSTER_SAT)/changed_nets.txt ROUTED_DEF=$@ \
+	SAT_TOP_LAYER=$(SAT_TOP_LAYER) \
 	TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef REPORTS_DIR=$(@D)/reports \
 	$(call timed,route) $(PNR_RUN) flow/vdsp_cluster/saturation_route.tcl 2>&1 | tee $(@D)/logs/route.log
 
@@ -355,8 +356,7 @@ vdsp_cluster-saturation-parts-signoff: $(CLUSTER_SAT)/final.odb
 	done
 
 vdsp_cluster-saturation-signoff: vdsp_cluster-saturation
-	@if pgrep -af '[s]ignoff run' | grep -v -e '--only' -e '--early'; then \
-	  echo "a whole sign-off run is going: wait for it"; exit 1; fi
+	$(signoff_guard)
 	signoff run signoff/vdsp_cluster$(G)_saturation.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation
 
 # Picture of the changed top: the changed nets over the cells, whole and

@@ -55,13 +55,20 @@ foreach net [$block getNets] {
 puts "held nets $held, changed nets [dict size $changed]"
 
 # GLOBAL AND DETAILED ROUTE
-# As the top's own stages route: M1 only into pins, wires from M2 to M7
-set_routing_layers -signal M1-M7 -clock M4-M7
-set_global_routing_layer_adjustment M1-M7 0.15
+# M1 only into pins, as at the top's own stages, and wires on M2 to M4.
+# With M7 as the top layer, as the top routes, the new wires ran beside
+# the clock trunks in the east spine and moved the output data registers'
+# clock by some 5 ps at SS, which the flat timing of the standard pair did
+# not have. Up to M4 they leave the trunks alone, and the standard top
+# changes six masks fewer. The fast grade's parts gained setup there,
+# the standard's lost some.
+set top_layer $::env(SAT_TOP_LAYER)
+set_routing_layers -signal M1-$top_layer
+set_global_routing_layer_adjustment M1-$top_layer 0.15
 set_global_routing_layer_adjustment M1 1.0
 global_route -congestion_report_file $::env(REPORTS_DIR)/saturation_congestion.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/saturation_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/saturation_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer -verbose 1
 
 
 # The new routes must be clean: the scratch session has no later pass
