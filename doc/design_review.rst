@@ -307,9 +307,8 @@ Review of the spare-cell plan
 The plan's section on spare cells and metal-only changes (release 1.2 and
 the change planned for release 1.3) was reviewed by reading, with the
 rounding and saturation of the result path (Arithmetic) and the fast
-tile's measured slack. The last column names the runs of release 1.2 that
-cover each finding. The bench runs of the patched design belong to release
-1.3 and have not been run.
+tile's measured slack. The last column names the runs of releases 1.2 and
+1.3 that cover each finding.
 
 .. list-table::
    :header-rows: 1
@@ -333,10 +332,14 @@ cover each finding. The bench runs of the patched design belong to release
        tiles do not change.
      - release 1.2: the readiness report's trial builds the detect of
        0x8000 on the top's output data register inputs from spares (runs 41
-       and 43). Release 1.3: bench runs of the patched design with values
-       that saturate out of range, saturate in range and round exactly to
-       -32768, in both part positions, on the patched RTL and the ECO netlist
-       (not yet run)
+       and 43). Release 1.3: the directed case ``saturation`` puts 0x8000
+       into each of the eight parts from below the range, from exactly
+       -32768 and from a value rounded to -32768, beside 0x0000 and 0x8000
+       with each of bits 0 to 14 set. The patched bench passes on the
+       patched RTL in both grades and fails on release 1.2's RTL (11 of 15
+       runs pass), and 36 hand-made mutants of the detect are all caught
+       (run 46). Sign-off's equivalence, RTL match and gate-level bench
+       pass on both changed tops (run 48)
    * - DR-26
      - The OR into bit 0 after the saturation select, the latest signal of
        the tile's result buffer write path, keeps about 36 ps in the fast
@@ -352,8 +355,11 @@ cover each finding. The bench runs of the patched design belong to release
        170 ps of setup on those paths and the recovery leaves their fan-in
        alone (specification, Spare cells).
      - the readiness report at SS and FF on both grades' recovered tops
-       (runs 41 and 43, record r17); release 1.3: the top's sign-off at SS
-       in both grades
+       (runs 41 and 43, record r17); release 1.3: every part of both
+       changed tops meets setup at SS and hold at FF, beside the prediction
+       (runs 45 and 48, record r18). The fast grade's part 5, predicted at
+       +18.0 ps, missed by 31 ps as the trial built it and now reads its
+       bits ahead of hold buffers and inverters
    * - DR-27
      - Sign-off's structure check reports constant output ports, unread
        input ports, latches, loops and badly driven nets. Spare cells with

@@ -384,9 +384,11 @@ unchanged (Iwakiite-VDSP interface, Ports of ``vdsp_cluster``). Spare gates
 by the output data registers detect 0x8000 and set bit 0 of each part
 (Iwakiite-VDSP specification, Symmetric saturation).
 
-* Masks. M1 to M7 and V1 to V6 change; the base layers, V0, V7, M8, V8
-  and M9 are release 1.2's. The new wires lie in the east spine and over
-  the east end of the SRAM row.
+* Masks. In the standard grade M1 to M4 and V1 to V3 change, and in the
+  fast grade M1 to M7 and V1 to V6, where some rerouted nets lose their
+  old wires on M5 to M7. The base layers, V0, V7, V8, M8 and M9 are
+  release 1.2's in both. The new wires lie in the east spine and over the
+  east end of the SRAM row.
 * Unchanged. Outline, pins, supply pins, the LEF abstract (byte for byte),
   the cells and their places, the fill, the clock tree, the scan chains and
   their lengths, and the tile's GDS, LEF, Liberty and netlist.

@@ -803,7 +803,7 @@ net for each output, and moves bit 0's register onto the new ``bit0`` net.
 The changed nets lose their wires. In a scratch session every other net
 becomes special wiring with its shapes as they stand, so the router can
 neither move nor reroute it, and the changed nets alone are routed, M2 to
-M7. Their routes are then written into the edited database, which never
+M4. Their routes are then written into the edited database, which never
 went through DEF, so the LEF abstract, netlist order and every other wire
 stay release 1.2's.
 
@@ -845,12 +845,24 @@ part and the ten output groups, at most 128 + 88 + 20 = 236 nets are
 rerouted, and sign-off holds both tops to that figure. The standard top
 reroutes 220 nets and the fast top 222.
 
-The new routes run on M2 to M7 and drop onto pins through V1, whose pads
-are on M1. The masks that change are therefore M1 to M7 and V1 to V6;
-the base layers, V0, V7, M8, V8 and M9 are release 1.2's. Sign-off's frozen
-check holds the placement, base layers, clock tree, ports, pins, outline
-and the unchanged layers, and ``make check-gds-saturation`` compares the
-two tops' GDS layer by layer.
+The new routes run on M2 to M4 and drop onto pins through V1, whose pads
+are on M1. Routed up to M7, as the top itself is, they ran beside the
+clock trunks in the east spine, moved the output data registers' clock by
+some 5 ps at SS and took the standard pair's flat setup from +2.5 to
+-0.9 ps. The masks that change are:
+
+=========== ============================ ===================================
+grade       masks that change            masks of release 1.2
+=========== ============================ ===================================
+standard    M1 to M4, V1 to V3           base layers, V0, V4 to V8, M5 to M9
+fast        M1 to M7, V1 to V6           base layers, V0, V7, V8, M8, M9
+=========== ============================ ===================================
+
+In the fast top some of the nets that are routed again (part 5's bits 5,
+9 and 15 ahead of their inverters) had wires on M5 to M7, which are
+removed. Sign-off's frozen check holds the placement, base layers, clock
+tree, ports, pins, outline and the unchanged masks, and
+``make check-gds-saturation`` compares the two tops' GDS layer by layer.
 
 Clocking
 --------

@@ -460,3 +460,43 @@ in um2 without taps and fill.
      - 0
      - 3,619 / 3,753; fast 3,651 / 3,761
      - Release 1.2
+   * - 44
+     - top, both grades
+     - the top rebuilt from synthesis to its recovery at cb23158, where the reserve for the planned change adds to the setup uncertainty that the constraints set, in a folder of its own; the DEF and database of the frozen and recovered tops of both grades byte for byte those of run 43
+     - as run 43
+     - 0
+     - as run 43
+     - 0
+     - 0
+     - as run 43
+     - Release 1.3
+   * - 45
+     - top, both grades
+     - saturation stage trials on the recovered tops, routed up to M7, per-part slack on the router's extraction; the fast grade's part 5 from the trial table (-31.1), detect gates in ``output_6`` with the OR in ``output_8`` (-37.6) or ``output_7`` (-12.6), its far bits on a gate of ``output_6`` (-23.3), and read ahead of hold buffers and inverters (+46.0)
+     - standard parts +50.5 to +164.9; fast +14.9 to +133.3 with part 5 at +46.0
+     - 0
+     - parts +20.1 (standard), +36.9 (fast)
+     - 0
+     - 0
+     - --
+     - Release 1.3
+   * - 46
+     - top, RTL
+     - patched copy: bench of both grades' saturation configurations PASS (Gram 319 cycles), the patched bench on release 1.2's RTL FAIL as it must (11 of 15 runs), coverage and mutants at the release bars, 36 of 36 hand-made detect mutants caught; ``make ci`` 613 s on a loaded machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.3
+   * - 47
+     - top, both grades
+     - whole sign-off of both changed tops routed up to M7, ``--record`` (both PASS), then the own checks: the standard pair's flat setup -0.9 ps (FAIL; the new wires beside the clock trunks moved the output data registers' clock by some 5 ps); routing trials for the standard top, flat setup and least part slack: M7 with twice the spacing on M4 to M7 +1.0 / +25.1, M5 with twice the spacing +1.7 / +24.4, M4 +0.8 / +33.8, M3 +1.3 / +0.3
+     - +15.6; fast +15.2
+     - 0
+     - +5.7; fast +6.7
+     - 0
+     - 0
+     - --
+     - Release 1.3

@@ -62,13 +62,13 @@ vdsp_cluster_fast_saturation,core_area_um2,142801
 vdsp_cluster_fast_saturation,die_area_um2,146094
 vdsp_cluster_fast_saturation,excepted_endpoints,0
 vdsp_cluster_fast_saturation,exceptions,1
-vdsp_cluster_fast_saturation,hold_slack_ns,0.006746
+vdsp_cluster_fast_saturation,hold_slack_ns,0.007188
 vdsp_cluster_fast_saturation,period_ns,0.8138
-vdsp_cluster_fast_saturation,power_mw,191.289
-vdsp_cluster_fast_saturation,setup_slack_ns,0.015202
+vdsp_cluster_fast_saturation,power_mw,191.286
+vdsp_cluster_fast_saturation,setup_slack_ns,0.017734
 vdsp_cluster_fast_saturation,synth_cells,14981
 vdsp_cluster_fast_saturation,timed_endpoints,37855
-vdsp_cluster_fast_saturation,wire_length_um,461156
+vdsp_cluster_fast_saturation,wire_length_um,461235
 vdsp_cluster_saturation,bench_gram_cycles,319
 vdsp_cluster_saturation,bench_mf_cycles,664
 vdsp_cluster_saturation,cell_area_um2,3753.4
@@ -76,13 +76,13 @@ vdsp_cluster_saturation,core_area_um2,142801
 vdsp_cluster_saturation,die_area_um2,146094
 vdsp_cluster_saturation,excepted_endpoints,0
 vdsp_cluster_saturation,exceptions,1
-vdsp_cluster_saturation,hold_slack_ns,0.005742
+vdsp_cluster_saturation,hold_slack_ns,0.005786
 vdsp_cluster_saturation,period_ns,0.9042
-vdsp_cluster_saturation,power_mw,174.44
-vdsp_cluster_saturation,setup_slack_ns,0.015605
+vdsp_cluster_saturation,power_mw,174.439
+vdsp_cluster_saturation,setup_slack_ns,0.011012
 vdsp_cluster_saturation,synth_cells,14960
 vdsp_cluster_saturation,timed_endpoints,37855
-vdsp_cluster_saturation,wire_length_um,459601
+vdsp_cluster_saturation,wire_length_um,459659
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
 vdsp_tile,cell_area_um2,3619.02
