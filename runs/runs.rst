@@ -500,3 +500,13 @@ in um2 without taps and fill.
      - 0
      - --
      - Release 1.3
+   * - 48
+     - top, both grades
+     - the two changed tops routed on M2 to M4 at dd3ae0a, whole sign-off with ``--record`` (both PASS, 220 and 222 nets rerouted, no cell added, removed, moved or resized), per-part slack on sign-off's extraction, every own check of the 1.3 tops and the self-test of the new checks (all PASS)
+     - +11.0; fast +17.7
+     - 0
+     - +5.8; fast +7.2
+     - 0
+     - 0
+     - 3,753; fast 3,761
+     - Release 1.3
