@@ -85,16 +85,17 @@ detect gates, on INVx1 drivers, took 90 ps, and bits 1 to 14 pass two hold
 buffers (about 60 ps) first. Three mappings from other groups were tried
 before the taps:
 
-============================================================= ============
-part 5 of the fast top, routed up to M7                         setup at SS
-============================================================= ============
-trial table: detect in ``output_7``, OR in ``output_8``         -31.1
-detect in ``output_6``, OR in ``output_8``                      -37.6
-detect in ``output_6``, OR in ``output_7``                      -12.6
-bits 5, 9 and 15 on a NOR3 of ``output_6``, rest as the trial   -23.3
-bits 1 to 14 ahead of the hold buffers, bits 5, 9, 15 ahead of   +46.0
-their inverters, NAND2 and two inverters more from ``output_7``
-============================================================= ============
+================================================================ ============
+part 5 of the fast top, routed up to M7                            setup at SS
+================================================================ ============
+trial table: detect in ``output_7``, OR in ``output_8``            -31.1
+detect in ``output_6``, OR in ``output_8``                         -37.6
+detect in ``output_6``, OR in ``output_7``                         -12.6
+bits 5, 9 and 15 on a NOR3 of ``output_6``, rest as the trial      -23.3
+bits 1 to 14 ahead of the hold buffers, bits 5, 9 and 15 ahead     +46.0
+of their inverters, a NAND2 and two inverters more from
+``output_7``
+================================================================ ============
 
 Routing layers. Routed up to M7, as the top itself is, both tops passed
 sign-off (run 47), but the standard pair's flat setup fell from +2.5 to
@@ -130,11 +131,12 @@ sign-off's own extraction of run 48 (``make
 vdsp_cluster-saturation-parts-signoff``). The least of the sixteen
 registers of a part is given. It is bit 0's in every part at SS.
 
+Standard grade:
+
 ====== ================ ======= ======= ======== ======= ======= ========
 part   groups, detect / setup   setup   setup    hold    hold    hold
        inverter / OR    predict routed  sign-off predict routed  sign-off
 ====== ================ ======= ======= ======== ======= ======= ========
-**standard**
 0      6 / 4 / 4        +120.5  +100.1  +117.7   +35.3   +35.5   +33.7
 1      5 / 7 / 7        +117.8  +98.5   +116.8   +37.4   +34.9   +33.9
 2      8 / 7 / 8        +89.7   +33.8   +59.8    +32.2   +33.3   +31.3
@@ -143,7 +145,14 @@ part   groups, detect / setup   setup   setup    hold    hold    hold
 5      2 / 2 / 2        +128.5  +119.8  +135.5   +26.9   +27.5   +25.6
 6      3 / 3 / 3        +150.3  +149.5  +166.7   +23.7   +22.7   +20.4
 7      1 / 1 / 1        +174.2  +165.6  +178.9   +21.6   +21.2   +19.9
-**fast**
+====== ================ ======= ======= ======== ======= ======= ========
+
+Fast grade:
+
+====== ================ ======= ======= ======== ======= ======= ========
+part   groups, detect / setup   setup   setup    hold    hold    hold
+       inverter / OR    predict routed  sign-off predict routed  sign-off
+====== ================ ======= ======= ======== ======= ======= ========
 0      0 / 0 / 0        +135.8  +130.3  +145.4   +39.9   +41.2   +40.1
 1      1 / 0 / 1        +121.3  +108.0  +120.9   +36.9   +38.2   +37.3
 2      4 / 5 / 5        +58.3   +20.8   +32.7    +39.6   +42.1   +41.1
@@ -162,23 +171,25 @@ above its prediction, by the taps that the trial did not use.
 Figures before and after (run 48)
 ---------------------------------
 
-========================= ========================= =========================
-figure                    standard, 1.2 / 1.3       fast, 1.2 / 1.3
-========================= ========================= =========================
-setup at SS, sign-off     +21.7 / +11.0             +16.3 / +17.7
-hold at FF / at SS        +5.6 / +5.8; +33.1 / +33.1 +7.2 / +7.2; +36.0 / +37.9
-flat setup / hold         +2.5 / +5.5 -> +0.8 / +5.7 +14.1 / +7.0 -> +14.1 / +7.0
-power over the workload   174.43 / 174.44 mW        191.28 / 191.29 mW
-leakage at TT (sign-off)  1.0378 / 1.0377 mW        1.0385 / 1.0384 mW
-clock latency, port skew  537.3 / 537.8; 41.4 / 40.9 591.7 / 592.0; 33.2 / 33.0
-nets rerouted             220 (bound 236)           222 (bound 236)
-cells added, removed,     0, 0, 0, 0                0, 0, 0, 0
+============================ ============================== ==============================
+figure                       standard, 1.2 / 1.3            fast, 1.2 / 1.3
+============================ ============================== ==============================
+setup at SS, sign-off        +21.7 / +11.0                  +16.3 / +17.7
+hold at FF                   +5.6 / +5.8                    +7.2 / +7.2
+hold at SS                   +33.1 / +33.1                  +36.0 / +37.9
+flat setup / hold            +2.5 / +5.5 to +0.8 / +5.7     +14.1 / +7.0 to +14.1 / +7.0
+power over the workload      174.43 / 174.44 mW             191.28 / 191.29 mW
+leakage at TT (sign-off)     1.0378 / 1.0377 mW             1.0385 / 1.0384 mW
+clock latency                537.3 / 537.8                  591.7 / 592.0
+port skew                    41.4 / 40.9                    33.2 / 33.0
+nets rerouted                220 (bound 236)                222 (bound 236)
+cells added, removed,        0, 0, 0, 0                     0, 0, 0, 0
 moved, resized
-wire length               456,838 / 459,659 um      458,777 / 461,235 um
-vias                      275,887 / 278,075         277,973 / 280,056
-spare gates used          72 of 256                 74 of 256
-masks that change         M1 to M4, V1 to V3        M1 to M7, V1 to V6
-========================= ========================= =========================
+wire length                  456,838 / 459,659 um           458,777 / 461,235 um
+vias                         275,887 / 278,075              277,973 / 280,056
+spare gates used             72 of 256                      74 of 256
+masks that change            M1 to M4, V1 to V3             M1 to M7, V1 to V6
+============================ ============================== ==============================
 
 The standard top's worst setup moved to ``merge_valid`` into
 ``u_collect.wr_ptr[6]``, a path that the change does not touch. Its nets
@@ -193,6 +204,18 @@ used gate), the GDS layer comparison,
 and the self-test of the new checks (the layer comparison fails on a box
 added on the active layer and on a tile moved by a site).
 
+The reports of the 1.3 tops (``make leakage-report sram-paths-saturation
+handoff-1.2 handoff``, on run 48's extraction): leakage at hot idle
+2.020 mW with tiles and SRAMs in the standard grade, the recovered top's
+to the microwatt, since no cell changed; into the SRAMs, hold at FF
++18.3 ps (standard, 1.2 +17.8) and +23.0 ps (fast, unchanged) against the
+derated 55 ps, setup at SS +175.6 and +153.4 ps. Both hand-off sets were
+built with the 1.3 top, its LEF release 1.2's byte for byte and every
+kept view the same as committed, and release 1.2's sets beside them
+(development build at b1f04f4 with document changes; manifests in
+``runs/reports/``, ``handoff_manifest_saturation.tsv`` and
+``handoff_manifest_fast_saturation.tsv``).
+
 Sign-off excerpt (run 48, standard grade)::
 
     PASS  frozen       11 of 11 items passed
@@ -203,6 +226,27 @@ Sign-off excerpt (run 48, standard grade)::
     SIGNOFF PASS vdsp_cluster_saturation: 31 passed; not applicable: antenna, faults, record
 
 ![Standard top after the change: changed nets and spare groups highlighted in the east spine](pictures/cluster_saturation_changes.png)
+
+Release bars (run 49)
+---------------------
+
+Both changed tops then passed at the release bars, with the lock check and
+the record check against run 48 (``vdsp_cluster_saturation_release.txt``
+and ``vdsp_cluster_fast_saturation_release.txt`` in ``runs/reports/``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       17 of 17 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS vdsp_cluster_saturation: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vdsp_cluster_fast_saturation: 32 passed; not applicable: antenna, faults
+
+``make signoff`` now runs both grades side by side. A run from an empty
+build in a checkout beside the locked limits, at 5fc67ea, passed both
+grades' tiles in 40 minutes and was stopped during the frozen tops'
+sign-off, since it would not have ended within the session: three
+top-level runs a grade take some 45 minutes each, most of it DRC. Release
+1.3 is therefore not yet released.
 
 What failed on the way
 ----------------------
@@ -224,9 +268,13 @@ What failed on the way
 * A keep-out of obstructions beside the clock wires left 23,734 router
   markers against held nets that already stood there, and was dropped.
 * Routed up to M7, the standard pair failed its flat timing (run 47).
+* The release run of ``make signoff`` did not fit the session (above).
 
 Not done or left open
 ---------------------
+
+* ``make signoff`` of all ten configurations from an empty build at a
+  release commit, and with it the README's target table from that run.
 
 * The flat setup of the standard pair is +0.8 ps, 1.7 ps below release
   1.2's, on the same output port path.

@@ -510,3 +510,13 @@ in um2 without taps and fill.
      - 0
      - 3,753; fast 3,761
      - Release 1.3
+   * - 49
+     - top, both grades
+     - both changed tops at the release bars (``--release``) on run 48's layouts: SIGNOFF PASS with the lock and record checks; ``make signoff`` of all ten configurations from an empty build in a checkout beside the limits at 5fc67ea gave SIGNOFF PASS for both grades' tiles and was stopped during the frozen tops' sign-off, for lack of session time (not a release run)
+     - +11.0; fast +17.7
+     - 0
+     - +5.8; fast +7.2
+     - 0
+     - 0
+     - 3,753; fast 3,761
+     - Release 1.3

@@ -11,7 +11,62 @@ descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-## Release 1.2
+## Release 1.3 (candidate)
+
+Release 1.3 is not yet released: its change is built and both changed
+tops pass sign-off, but `make signoff` of all ten configurations from an
+empty build has not been run to its end. Release 1.2 stays the signed-off
+release until it has. Release 1.3, on the RTL frozen at `7dd673c`,
+changes the top of each grade by metal and vias alone, on release 1.2's
+recovered top and beside release 1.2's recovered tile: every
+16-bit part of `m_axis_tdata` that would leave as 0x8000 (-32768) leaves as
+0x8001, so results lie in -32767 to 32767 and the detector that follows
+can conjugate any of them (Iwakiite-VDSP specification, Arithmetic and
+Symmetric saturation). Spare gates by the output data registers detect
+0x8000 in each part and set its bit 0. No cell is added, removed, moved or
+resized; the clock tree, fill, scan chains, pins, outline and LEF abstract
+are release 1.2's.
+
+Both changed tops gave SIGNOFF PASS with the lock check passing, first
+with `--record` (run 48) and then at the release bars with `--release`
+(run 49), each with no cell added, removed, moved or resized, the placement,
+base layers, clock tree, pins, outline and unchanged masks of release 1.2
+held by sign-off's frozen check, and the equivalence and RTL checks run
+against the synthesized and the patched RTL. Every own check of both 1.3
+tops passed (run 48): scan shift through all 16 chains, four-state reset,
+flat timing with the released tiles, Vt mix, floorplan and spare use, GDS
+layers, and the new checks' self-test. A `make signoff` from an empty build
+in a checkout beside the locked limits was started at `5fc67ea` and gave
+SIGNOFF PASS for both grades' tiles before it was stopped for lack of
+session time (run 49); it is the next step.
+
+| | standard grade | fast grade |
+|---|---|---|
+| gates, spare groups | 72 gates from all ten output groups | 74 gates (part 5 reads its bits ahead of hold buffers and inverters) |
+| nets rerouted (bound 236) | 220 | 222 |
+| masks that change | M1 to M4, V1 to V3 | M1 to M7, V1 to V6 |
+| parts' setup at SS, sign-off's extraction | +59.8 to +178.9 ps | +32.7 to +145.4 ps |
+| parts' hold at FF | +19.9 ps and more | +35.5 ps and more |
+| top setup / hold at FF (1.2) | +11.0 / +5.8 ps (+21.7 / +5.6) | +17.7 / +7.2 ps (+16.3 / +7.2) |
+| flat setup / hold of the pair (1.2) | +0.8 / +5.7 ps (+2.5 / +5.5) | +14.1 / +7.0 ps (+14.1 / +7.0) |
+
+The RTL, model and testbench stay frozen on main; the change is a set of
+patches in `eco/saturation/` that `make saturation-copy` applies to a copy
+under `build/`, so nothing that release 1.2 (`d2a2e9d`) builds from
+changes. The layout
+change is the stage `make vdsp_cluster-saturation`, which reads the gates
+of each part from a table (`flow/vdsp_cluster/saturation_standard.tsv`,
+`_fast.tsv`), rewires the spares and routes the changed nets alone, every
+other wire held. Its sign-off configurations are
+`signoff/vdsp_cluster_saturation.toml` and `_fast_saturation.toml`. The
+record of this release is r18 in `runs/`, and the integration notes say
+what the chip team must re-verify. The top's reserve for the change now
+reads the setup uncertainty from the constraints; the rebuilt tops of both
+grades were byte for byte release 1.2's (run 44).
+
+![Standard top after the change: the changed nets and spare groups in the east spine](runs/pictures/cluster_saturation_changes.png)
+
+## Release 1.2 (current release)
 
 Release 1.2 is built from commit `d2a2e9d`, on the RTL frozen at `7dd673c`.
 It rebuilds both levels of both grades with spare cells in the base layers,
@@ -129,11 +184,15 @@ typical view at every corner (1.031 mW of the top's 2.020 mW at hot idle).
 
 ## Hand-off
 
-`make handoff` builds the hand-off set of both recovered levels of the
-standard grade into `build/handoff/`, and `make GRADE=fast handoff` the
-fast grade's into `build/handoff_fast/`, each with `manifest.tsv` giving
-each file's size, SHA-256, the commit and the sign-off run that judged its
-layout. Each grade's set holds:
+`make handoff` builds release 1.3's hand-off set of the standard grade
+(the recovered tile and the 1.3 top) into `build/handoff/`, and `make
+GRADE=fast handoff` the fast grade's into `build/handoff_fast/`, each with
+`manifest.tsv` giving each file's size, SHA-256, the commit and the
+sign-off run that judged its layout. It fails unless the 1.3 top's LEF is
+release 1.2's byte for byte. `make handoff-1.2` builds release 1.2's set
+(the recovered top without the change) into `build/handoff_1.2/`
+(`build/handoff_fast_1.2/` for the fast grade). Each
+grade's set holds:
 
 | view | tile | top |
 |---|---|---|
@@ -144,22 +203,24 @@ layout. Each grade's set holds:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-| grade | folder | committed views | manifest of run 43 |
+| grade | folder | committed views | manifest of run 49 |
 |---|---|---|---|
-| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest.tsv` |
-| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast.tsv` |
+| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster_saturation/` (1.2: `views/vdsp_cluster/`) | `runs/reports/handoff_manifest.tsv` |
+| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast_saturation/` (1.2: `views/vdsp_cluster_fast/`) | `runs/reports/handoff_manifest_fast.tsv` |
 
 Each Liberty view carries its level's leakage at its own corner (SS at
 100 C, TT, FF at 0 C) from its grade's leakage report with no switching,
 the top's with its sixteen tiles and eight SRAMs, and `make handoff`
 checks every view against the report. The committed LEF and Liberty are
-generated by `make views-update` (with `GRADE=fast` for the fast grade),
-and the recovered levels' sign-off compares them with the rebuilt ones.
+generated by `make views-update` and, for the 1.3 top, `make
+views-update-saturation` (with `GRADE=fast` for the fast grade), and the
+recovered levels' and the 1.3 top's sign-off compare them with the rebuilt
+ones.
 The LEF abstracts of the two grades are the same files byte for byte at
 both levels, so a chip floorplan takes either grade with one abstract; the
-Liberty views differ in timing and leakage. In run 43 the recovered
-layouts of both grades had the checksums of the recorded runs' (run 42),
-and the LEF abstracts those of release 1.1.
+Liberty views differ in timing and leakage. The 1.3 top's Liberty views
+are written from its own extraction and differ from 1.2's in small
+amounts throughout.
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster, and what differs in the fast grade.
@@ -172,11 +233,16 @@ clock and connect one cluster, and what differs in the fast grade.
   from reset on the flat cluster with the equivalence tool ended undecided
   in both directions after about 29 minutes each (run 20, and Tools of the
   flow, Mutant proofs).
-- Flat setup across the recovered pair is +2.5 ps at SS in the standard
-  grade (+14.1 ps in the fast grade). The worst path runs from an output
-  data register to `m_axis_tdata[2]` through its port buffers, which the
-  recovery put in RVT; the register's gated clock arrives some 30 ps after
-  the top's mean. The frozen pair reads +19.4 ps.
+- Flat setup across the standard grade's pair is +0.8 ps at SS with the
+  1.3 top (+2.5 ps with 1.2's, +14.1 ps in the fast grade). The worst path
+  runs from an output data register to `m_axis_tdata[2]` through its port
+  buffers, which the recovery put in RVT; the register's gated clock
+  arrives some 30 ps after the top's mean. The frozen pair reads +19.4 ps.
+  The change's new wires, routed up to M7, took it to -0.9 ps by loading
+  the clock trunks, so they run on M2 to M4.
+- The standard 1.3 top's worst setup is +11.0 ps (+21.7 ps in 1.2), on
+  the collector's write pointer path, which the change does not touch but
+  whose nets run among its new wires.
 - The SRAMs have a typical view only: timing into and out of them (hold at
   FF +17.8 ps against the derated 55 ps), the top's power, its drop and the
   SRAMs' leakage at hot idle are estimates. The top's GDS holds the SRAMs as
@@ -196,10 +262,16 @@ clock and connect one cluster, and what differs in the fast grade.
 - The top's recovery saves little at the top itself (own cells 90.0% RVT
   before it); at hot idle its leakage lies in the SRAMs (1.031 mW, typical
   view) and the tiles (0.930 mW after their recovery).
-- The readiness of the spares for the planned change rests on a trial
-  with placement estimates for the new wires; the change itself, its bench
-  runs (DR-25) and its sign-off belong to the next release and have not
-  been run.
+- The readiness report's prediction of the change rested on placement
+  estimates and was up to 30 ps optimistic against sign-off (standard part
+  2); the fast grade's part 5 missed by 31 ps as the trial built it and
+  needed its bits read ahead of hold buffers and inverters (record r18).
+- The saturation designs run the new directed case in place of one reset
+  run, since sign-off allows twelve bench runs. The model's own tests are
+  not patched, so 27 of them fail on the patched model, which is checked
+  through the bench instead. Sign-off's mutant draw put none into the new
+  function; 36 hand-made mutants of it are all caught
+  (`make saturation-detect-mutants`, 21 minutes, outside CI).
 - The top holds 288 spare cells, 1.9% of its synthesized cells against the
   1.5% first planned, so that each 16-bit part of the output has a whole
   group within 15 um of its registers.
@@ -224,6 +296,7 @@ clock and connect one cluster, and what differs in the fast grade.
 | `tb/` | self-checking cluster testbench, tile testbench, simulation models of the SRAM and clock gate |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tests/` | case generator and generated cases (`tests/cases/`) |
+| `eco/` | release 1.3's patches of the frozen RTL and model, their make rules and the detect's mutants |
 | `constraints/` | SDC by level and mode; the fast grade's functional SDC written from the standard one |
 | `flow/` | floorplan, placement, scan, clock, routing, GDS, leakage-recovery, hand-off and leakage-report scripts |
 | `views/` | committed LEF and Liberty of the recovered levels of both grades (generated) |
@@ -240,30 +313,39 @@ sign-off command `signoff`, which judges every level. The test command is
     make ci
 
 which runs the model's tests and checks that the fast grade's generated
-constraints are up to date, the testbench with coverage and mutants on the
-RTL (the tile's bench beside the cluster's), the tile's flow through
-placement and scan stitching with its checks, the equivalence proof of that
-netlist (guided by synthesis's inner stages), the self-tests of the
-floorplan check and the views' leakage writer, and the early sign-off of
-both levels of both grades, for which each grade's tile is routed to its
-hand-off views. It took 10 min 46 s in a clean clone at the release
-commit `d2a2e9d` beside the release's sign-off run, and 8 min 58 s at
-`87566d2` (release 1.2's documents) on an otherwise idle machine; the
-cluster's mutants are its longest part. The floorplan check's self-test includes a tile without
-spare cells and one with a group missing.
+constraints and the generated cases are up to date, the testbench with
+coverage and mutants on the RTL, beside the tile's bench and the patched
+copy's benches of both grades' saturation configurations, the tile's flow
+through placement and scan stitching with its checks, the equivalence
+proof of that netlist (guided by synthesis's inner stages), the self-tests
+of the floorplan check and the views' leakage writer, and the early
+sign-off of both levels of both grades, for which each grade's tile is
+routed to its hand-off views. It took 17 min 0 s in a clean clone at
+`b1f04f4` beside two release sign-off runs, and 10 min 13 s on a loaded
+machine when the saturation benches were added (run 46). The cluster's
+mutants are its longest
+part. The floorplan check's self-test includes a tile without spare cells
+and one with a group missing.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
 and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
-recovery on a frozen layout, `make handoff` builds the hand-off set and
-`make leakage-report` the leakage of each level before and after its
-recovery, `make sram-paths` the SRAM paths on sign-off's extraction,
-`make readiness` the spare cells' readiness for the planned change on the
-recovered top, and `make clock-report` the frozen top's clock buffers,
-insertion delay and clock power. `make signoff` does all of it but the
-clock report from a clean build for both grades (134 minutes in run 43), with
-every sign-off run and the project's own checks (outside CI); `make
-signoff-grade GRADE=standard` does one grade. Every target takes
-`GRADE=fast` for the fast grade. `make path-classes` groups a stage's worst
-setup endpoints by class. `make
+recovery on a frozen layout, and `make vdsp_cluster-saturation` makes
+release 1.3's change on the recovered top (`make saturation-copy` writes
+the patched copy of the RTL, model, testbench and cases). `make handoff`
+builds the hand-off set of release 1.3 and `make handoff-1.2` release
+1.2's, `make leakage-report` the leakage of each level before and after its
+recovery and of the 1.3 top, `make sram-paths` and `make
+sram-paths-saturation` the SRAM paths on sign-off's extraction, `make
+readiness` the spare cells' readiness on the recovered top, `make
+checks-saturation` the own checks of the 1.3 top, `make
+vdsp_cluster-saturation-parts-signoff` each part's slack, and `make
+clock-report` the frozen top's clock buffers, insertion delay and clock
+power. `make signoff` does all of it but the clock report from a clean
+build, both grades side by side with at most two whole sign-off runs at a
+time (134 minutes for release 1.2's eight runs one grade after the other
+in run 43), with every sign-off run and the project's own checks
+(outside CI); `make signoff-grade GRADE=standard` does one grade. Every
+target takes `GRADE=fast` for the fast grade. `make path-classes` groups a
+stage's worst setup endpoints by class. `make
 vdsp_tile-feeds` and `make vdsp_cluster-bumps` rewrite the sign-off
 configurations' supply sources after an outline changes.
