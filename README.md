@@ -320,9 +320,9 @@ through placement and scan stitching with its checks, the equivalence
 proof of that netlist (guided by synthesis's inner stages), the self-tests
 of the floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took 17 min 0 s in a clean clone at
-`b1f04f4` beside two release sign-off runs, and 10 min 13 s on a loaded
-machine when the saturation benches were added (run 46). The cluster's
+routed to its hand-off views. It took 8 min 13 s in a clean clone at
+`8b59330` on an otherwise idle machine, and 17 min 0 s at `b1f04f4`
+beside a release sign-off run of both grades. The cluster's
 mutants are its longest
 part. The floorplan check's self-test includes a tile without spare cells
 and one with a group missing.
