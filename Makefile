@@ -279,6 +279,7 @@ ci: ci-model
 
 ci-model:
 	python3 -m pytest -q model
+	$(MAKE) --no-print-directory saturation-model-tests
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }

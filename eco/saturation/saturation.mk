@@ -47,6 +47,23 @@ $(SAT_COPY)/copy.sum: $(SAT_SOURCES) $(SAT_PATCHES) eco/saturation/saturation.mk
 # Rules that read the copy's RTL get it through the stamp
 $(SAT_CLUSTER_RTL): $(SAT_COPY)/copy.sum ;
 
+# MODEL TESTS
+# The model's own tests, patched to release 1.3's output range, must pass on
+# the patched model and fail on release 1.2's model. Both run in folders of
+# their own, so the copy gains no cache files.
+SAT_MODEL_TESTS := build/saturation_model_tests
+.PHONY: saturation-model-tests
+saturation-model-tests: $(SAT_COPY)/copy.sum
+	rm -rf $(SAT_MODEL_TESTS)
+	mkdir -p $(SAT_MODEL_TESTS)/patched $(SAT_MODEL_TESTS)/frozen
+	cp $(SAT_COPY)/model/*.py $(SAT_MODEL_TESTS)/patched/
+	cp $(SAT_COPY)/model/test_vdsp_model.py model/vdsp_model.py $(SAT_MODEL_TESTS)/frozen/
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(SAT_MODEL_TESTS)/patched
+	status=0; PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(SAT_MODEL_TESTS)/frozen \
+	  > $(SAT_MODEL_TESTS)/frozen.log 2>&1 || status=$$?; \
+	tail -1 $(SAT_MODEL_TESTS)/frozen.log; \
+	if [ $$status -ne 1 ]; then echo "the patched model tests did not fail on release 1.2's model (exit $$status)"; exit 1; fi
+
 # FROZEN RTL AGAINST THE PATCHED BENCH
 # The patched copy's testbench and cases run on release 1.2's RTL, which
 # must fail: the directed cases carry 0x8000 in every part. The copy takes
