@@ -285,8 +285,12 @@ Not done or left open
 * The new case replaces one reset run of the saturation designs because
   sign-off allows twelve bench runs. The saturation bench ran 40 to 54 s
   on a loaded machine against the 40 s that the design description gives.
-* The model's own tests are not patched: 27 of them expect 0x8000 and fail
-  on the patched model. The patched model is checked through the bench.
+* Up to run 49 the model's own tests were not patched: 27 of them expect
+  0x8000 and fail on the patched model, which was checked through the
+  bench alone. After run 49 they are patched in the copy as well
+  (``make saturation-model-tests``, in CI): all 91 pass on the patched
+  model and 27 fail on release 1.2's model. The copy's RTL, testbench and
+  cases are unchanged by it.
 * Unchanged from release 1.2: the sequencer survivor argued, not proved;
   the SRAMs' typical view; sign-off's top leakage without the tiles; the
   router's against OpenROAD's extraction; the matched-filter rate's 4

@@ -267,11 +267,12 @@ clock and connect one cluster, and what differs in the fast grade.
   2); the fast grade's part 5 missed by 31 ps as the trial built it and
   needed its bits read ahead of hold buffers and inverters (record r18).
 - The saturation designs run the new directed case in place of one reset
-  run, since sign-off allows twelve bench runs. The model's own tests are
-  not patched, so 27 of them fail on the patched model, which is checked
-  through the bench instead. Sign-off's mutant draw put none into the new
-  function; 36 hand-made mutants of it are all caught
-  (`make saturation-detect-mutants`, 21 minutes, outside CI).
+  run, since sign-off allows twelve bench runs. Sign-off's mutant draw put
+  none into the new function; 36 hand-made mutants of it are all caught
+  (`make saturation-detect-mutants`, 21 minutes, outside CI). The model's
+  own tests are patched to the new range in the copy as well (`make
+  saturation-model-tests`, in CI): all 91 pass on the patched model, and
+  27 fail on release 1.2's model, as they must.
 - The top holds 288 spare cells, 1.9% of its synthesized cells against the
   1.5% first planned, so that each 16-bit part of the output has a whole
   group within 15 um of its registers.
