@@ -339,7 +339,8 @@ tile's measured slack. The last column names the runs of releases 1.2 and
        patched RTL in both grades and fails on release 1.2's RTL (11 of 15
        runs pass), and 36 hand-made mutants of the detect are all caught
        (run 46). Sign-off's equivalence, RTL match and gate-level bench
-       pass on both changed tops (run 48)
+       pass on both changed tops (run 48), and again in release 1.3's
+       release run from an empty build (run 50)
    * - DR-26
      - The OR into bit 0 after the saturation select, the latest signal of
        the tile's result buffer write path, keeps about 36 ps in the fast
@@ -357,9 +358,10 @@ tile's measured slack. The last column names the runs of releases 1.2 and
      - the readiness report at SS and FF on both grades' recovered tops
        (runs 41 and 43, record r17); release 1.3: every part of both
        changed tops meets setup at SS and hold at FF, beside the prediction
-       (runs 45 and 48, record r18). The fast grade's part 5, predicted at
-       +18.0 ps, missed by 31 ps as the trial built it and now reads its
-       bits ahead of hold buffers and inverters
+       (runs 45 and 48, record r18; the same figures in the release run,
+       run 50). The fast grade's part 5, predicted at +18.0 ps, missed by
+       31 ps as the trial built it and now reads its bits ahead of hold
+       buffers and inverters
    * - DR-27
      - Sign-off's structure check reports constant output ports, unread
        input ports, latches, loops and badly driven nets. Spare cells with

@@ -306,10 +306,11 @@ target                           builds
                                  (``build/vdsp_cluster_eco``)
 ``make vdsp_cluster-eco-views``  the recovered cluster's views
 ``make handoff``                 the hand-off set in ``build/handoff``
-``make signoff``                 both levels and both recoveries of both
-                                 grades from a clean build, with sign-off,
-                                 the own checks and the hand-off sets
-                                 (134 minutes in run 43)
+``make signoff``                 both levels, both recoveries and the
+                                 release 1.3 tops of both grades from a
+                                 clean build, with sign-off, the own checks
+                                 and the hand-off sets (131 minutes in
+                                 run 50)
 ================================ ==============================================
 
 Fast grade
@@ -382,7 +383,10 @@ part of ``m_axis_tdata`` now lies in -32767 to 32767: a result that
 release 1.2 sent as 0x8000 leaves as 0x8001, and every other value is
 unchanged (Iwakiite-VDSP interface, Ports of ``vdsp_cluster``). Spare gates
 by the output data registers detect 0x8000 and set bit 0 of each part
-(Iwakiite-VDSP specification, Symmetric saturation).
+(Iwakiite-VDSP specification, Symmetric saturation). Both grades' 1.3
+tops passed sign-off at the release bars in release 1.3's release run
+(run 50), beside the tiles and recoveries of release 1.2, which it rebuilt
+byte for byte.
 
 * Masks. In the standard grade M1 to M4 and V1 to V3 change, and in the
   fast grade M1 to M7 and V1 to V6, where some rerouted nets lose their
@@ -428,6 +432,7 @@ Known limits
   do not run in the mutant simulations, so they do not count toward the
   mutant score.
 * Flat setup across the recovered pair is +2.5 ps at SS (+19.4 ps before
-  the recovery), with hold +5.5 ps at FF (run 43). The worst path runs from
-  the output data register of ``m_axis_tdata[2]`` through its port buffers
-  to the port, against the 400 ps that the chip is given there.
+  the recovery), with hold +5.5 ps at FF (run 43); with the 1.3 top it is
+  +0.8 ps, hold +5.7 ps (run 50). The worst path runs from the output data
+  register of ``m_axis_tdata[2]`` through its port buffers to the port,
+  against the 400 ps that the chip is given there.

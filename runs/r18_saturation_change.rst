@@ -246,7 +246,58 @@ build in a checkout beside the locked limits, at 5fc67ea, passed both
 grades' tiles in 40 minutes and was stopped during the frozen tops'
 sign-off, since it would not have ended within the session: three
 top-level runs a grade take some 45 minutes each, most of it DRC. Release
-1.3 is therefore not yet released.
+1.3 was therefore not yet released at run 49.
+
+Release run (run 50)
+--------------------
+
+``make signoff`` ran from an empty build folder at b1d1027 in a checkout
+beside the locked limits, both grades side by side, and ended with exit 0
+after 131 minutes. All ten sign-off runs passed with the lock check
+passing in each (sign-off lines in ``runs/reports/run50/``)::
+
+    SIGNOFF PASS vdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdsp_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vdsp_tile_eco: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS vdsp_cluster_eco: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vdsp_cluster_saturation: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vdsp_tile_fast: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdsp_cluster_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vdsp_tile_fast_eco: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS vdsp_cluster_fast_eco: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS vdsp_cluster_fast_saturation: 32 passed; not applicable: antenna, faults
+
+The recoveries and both 1.3 tops ran with ``--release``. Every own check
+of both grades passed: the floorplan and scan targets (1.3 tops: 72 and 74
+of 256 spare gates and flops used), scan shift through all chains,
+four-state reset, flat timing of the frozen, recovered and 1.3 pairs, Vt
+mix, the GDS layer comparison and the self-test of the release 1.3
+checks, which failed as it must on an Active box, a moved tile and an open
+spare input. Both grades' hand-off sets of 1.3 and of 1.2 were built; the
+1.3 top's LEF is release 1.2's byte for byte, and each Liberty view agrees
+with the leakage report.
+
+The run rebuilt what was judged before. The DEF and GDS of both grades'
+tiles, tops and recoveries have run 43's checksums, the 1.3 tops' DEF, GDS
+and database those of runs 48 and 49, and the hand-off files those of the
+earlier manifests (``handoff_manifest_1.3.tsv`` and
+``handoff_manifest_fast_1.3.tsv`` for this run's 1.3 sets). Every
+sign-off figure and the parts' slack on sign-off's extraction equal
+runs 48 and 49's:
+
+==================================== ================ ================
+run 50                               standard         fast
+==================================== ================ ================
+1.3 top setup at SS / hold at FF     +11.0 / +5.8     +17.7 / +7.2
+1.3 top hold at SS                   +33.1            +37.9
+flat pair with the 1.3 top           +0.8 / +5.7      +14.1 / +7.0
+hold into an SRAM at FF (1.3 top)    +18.3            +23.0
+leakage at hot idle, top with tiles  2.020 mW         2.052 mW
+power over the workload at TT        174.44 mW        191.29 mW
+==================================== ================ ================
+
+Release 1.3 is released at b1d1027 with this run. The commits after it
+add the patched model tests (below) and change documents and records.
 
 What failed on the way
 ----------------------
@@ -268,7 +319,8 @@ What failed on the way
 * A keep-out of obstructions beside the clock wires left 23,734 router
   markers against held nets that already stood there, and was dropped.
 * Routed up to M7, the standard pair failed its flat timing (run 47).
-* The release run of ``make signoff`` did not fit the session (above).
+* The first release run of ``make signoff`` did not fit its session
+  (above); run 50 did.
 
 Not done or left open
 ---------------------

@@ -2,8 +2,9 @@ Runs
 ====
 
 The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
-43 are on that RTL, and a later RTL change needs a reason from a report, a
-review or a failing test.
+50 are on that RTL (the release 1.3 tops of runs 45 to 50 on a patched copy
+of it), and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
 design. It was lifted for DR-16 of the design review: the trial synthesis
@@ -519,4 +520,14 @@ in um2 without taps and fill.
      - 0
      - 0
      - 3,753; fast 3,761
+     - Release 1.3
+   * - 50
+     - both, both grades
+     - make signoff at the release commit b1d1027 from an empty build in a checkout beside the limits, both grades side by side (131 minutes, exit 0): all ten PASS with the lock check passing (recoveries and both 1.3 tops with ``--release``), every own check of both grades and the release 1.3 checks' self-test, hand-off sets of 1.3 and 1.2; every layout byte for byte run 43's or, for the 1.3 tops, run 48's
+     - +15.1 / +81.8 / +12.4 / +21.7 / +11.0; fast +23.1 / +28.1 / +18.6 / +16.3 / +17.7
+     - 0
+     - +9.1 / +5.6 / +8.9 / +5.6 / +5.8; fast +9.5 / +7.2 / +9.5 / +7.2 / +7.2
+     - 0
+     - 0
+     - 3,619 / 3,753 / 3,753; fast 3,651 / 3,761 / 3,761
      - Release 1.3

@@ -11,14 +11,11 @@ descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
-## Release 1.3 (candidate)
+## Release 1.3 (current release)
 
-Release 1.3 is not yet released: its change is built and both changed
-tops pass sign-off, but `make signoff` of all ten configurations from an
-empty build has not been run to its end. Release 1.2 stays the signed-off
-release until it has. Release 1.3, on the RTL frozen at `7dd673c`,
-changes the top of each grade by metal and vias alone, on release 1.2's
-recovered top and beside release 1.2's recovered tile: every
+Release 1.3 is built from commit `b1d1027`, on the RTL frozen at
+`7dd673c`. It changes the top of each grade by metal and vias alone, on
+release 1.2's recovered top and beside release 1.2's recovered tile: every
 16-bit part of `m_axis_tdata` that would leave as 0x8000 (-32768) leaves as
 0x8001, so results lie in -32767 to 32767 and the detector that follows
 can conjugate any of them (Iwakiite-VDSP specification, Arithmetic and
@@ -27,18 +24,28 @@ Symmetric saturation). Spare gates by the output data registers detect
 resized; the clock tree, fill, scan chains, pins, outline and LEF abstract
 are release 1.2's.
 
-Both changed tops gave SIGNOFF PASS with the lock check passing, first
-with `--record` (run 48) and then at the release bars with `--release`
-(run 49), each with no cell added, removed, moved or resized, the placement,
-base layers, clock tree, pins, outline and unchanged masks of release 1.2
-held by sign-off's frozen check, and the equivalence and RTL checks run
-against the synthesized and the patched RTL. Every own check of both 1.3
-tops passed (run 48): scan shift through all 16 chains, four-state reset,
-flat timing with the released tiles, Vt mix, floorplan and spare use, GDS
-layers, and the new checks' self-test. A `make signoff` from an empty build
-in a checkout beside the locked limits was started at `5fc67ea` and gave
-SIGNOFF PASS for both grades' tiles before it was stopped for lack of
-session time (run 49); it is the next step.
+`make signoff` from an empty build folder at the release commit, in a
+checkout beside the locked limits (run 50, 131 minutes, exit 0), built
+both grades from synthesis to GDS, made the change on each grade's
+recovered top, and gave SIGNOFF PASS in all ten sign-off runs with the
+lock check passing in each: `vdsp_tile`, `vdsp_cluster`, `vdsp_tile_fast`
+and `vdsp_cluster_fast` against their records, the four recoveries with
+`--release`, and the two changed tops `vdsp_cluster_saturation` and
+`vdsp_cluster_fast_saturation` with `--release` (no cell added, removed,
+moved or resized; placement, base layers, clock tree, pins, outline and
+unchanged masks held by sign-off's frozen check; equivalence and RTL checks
+against the synthesized and the patched RTL). Every own check of both
+grades passed: floorplan and scan targets with spares used and free, scan
+shift through every chain, four-state reset, flat timing of the frozen,
+the recovered and the 1.3 pair, Vt mix, the GDS layer comparison and the
+new checks' self-test. Both grades' hand-off sets of release 1.3 and of
+release 1.2 were built with their manifests, and the leakage and SRAM path
+reports cover the 1.3 tops. No item is pending. Every layout of the run is
+byte for byte the one judged before: the tiles, tops and recoveries those
+of release 1.2's release run (run 43), and the changed tops those of runs
+48 and 49. Commits after `b1d1027` change documents and records, and add
+the patched model tests with their target (`make saturation-model-tests`),
+which no layout or sign-off run reads.
 
 | | standard grade | fast grade |
 |---|---|---|
@@ -66,7 +73,7 @@ grades were byte for byte release 1.2's (run 44).
 
 ![Standard top after the change: the changed nets and spare groups in the east spine](runs/pictures/cluster_saturation_changes.png)
 
-## Release 1.2 (current release)
+## Release 1.2 (previous)
 
 Release 1.2 is built from commit `d2a2e9d`, on the RTL frozen at `7dd673c`.
 It rebuilds both levels of both grades with spare cells in the base layers,
@@ -129,7 +136,7 @@ The record of this release is r17 in `runs/`.
 
 ![Recovered top of the standard grade with its spare groups highlighted: ten by the output data registers at the foot of the east spine, two on each spine, two in the band](runs/pictures/cluster_eco_spares.png)
 
-## Release 1.1 (previous)
+## Release 1.1
 
 Release 1.1, commit `8c1c070`, added the fast grade at 1,228.8 MHz
 (813.8 ps), built from the same RTL into the same outlines, pins, supplies
@@ -143,36 +150,38 @@ are r15 and r16 in `runs/`.
 ## Targets and results
 
 Figures are of the recovered design unless the row says otherwise, from
-run 43 (`make signoff` of both grades at the release commit) unless another
-run is named in `runs/runs.rst`. Slack is in mode `func` with 5% derate and
-27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
+run 50 (`make signoff` of both grades at release 1.3's commit) unless
+another run is named in `runs/runs.rst`; "1.3 top" is the changed top of
+release 1.3, the others are release 1.2's levels, which release 1.3 keeps.
+Slack is in mode `func` with 5% derate and 27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
 view only, so figures that rest on them (the top's hold into the SRAMs, its
 power, drop and leakage) are estimates.
 
 | target | required | standard grade, 1,105.92 MHz | fast grade, 1,228.8 MHz |
 |---|---|---|---|
-| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.4 ps, top +21.7 ps (frozen +15.1 / +81.8) | tile +18.6 ps, top +16.3 ps (frozen +23.1 / +28.1) |
-| hold at FF | met | tile +8.9 ps, top +5.6 ps (frozen +9.1 / +5.6) | tile +9.5 ps, top +7.2 ps (frozen +9.5 / +7.2) |
-| hold at SS | met | tile +32.7 ps, top +33.1 ps | tile +31.6 ps, top +36.0 ps |
-| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +17.8 ps at FF | timed at 55 ps; worst hold into an SRAM +23.0 ps at FF |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +2.5 ps at SS, hold +5.5 ps at FF, within 26.4 ps (frozen +19.4 / +5.5) | setup +14.1 ps at SS, hold +7.0 ps at FF, within 24.7 ps (frozen +19.1 / +7.0) |
+| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.4 ps, top +21.7 ps, 1.3 top +11.0 ps (frozen +15.1 / +81.8) | tile +18.6 ps, top +16.3 ps, 1.3 top +17.7 ps (frozen +23.1 / +28.1) |
+| hold at FF | met | tile +8.9 ps, top +5.6 ps, 1.3 top +5.8 ps (frozen +9.1 / +5.6) | tile +9.5 ps, top +7.2 ps, 1.3 top +7.2 ps (frozen +9.5 / +7.2) |
+| hold at SS | met | tile +32.7 ps, top +33.1 ps, 1.3 top +33.1 ps | tile +31.6 ps, top +36.0 ps, 1.3 top +37.9 ps |
+| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +17.8 ps at FF (1.3 top +18.3 ps) | timed at 55 ps; worst hold into an SRAM +23.0 ps at FF (1.3 top +23.0 ps) |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +2.5 ps at SS, hold +5.5 ps at FF, within 26.4 ps (frozen +19.4 / +5.5); with the 1.3 top +0.8 / +5.7 ps, within 26.1 ps | setup +14.1 ps at SS, hold +7.0 ps at FF, within 24.7 ps (frozen +19.1 / +7.0); with the 1.3 top +14.1 / +7.0 ps, within 24.4 ps |
 | complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 48 |
 | Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles, 288.4 ns | 319 cycles, 259.6 ns |
 | matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles, 600.4 ns | 664 cycles, 540.4 ns |
+| output range (release 1.3) | -32767 to 32767: a part of 0x8000 leaves as 0x8001 | the directed saturation case (0x8000 from each cause in every part, and its one-bit neighbours) passes in sign-off's bench on the patched RTL and in its gate-level simulation of the routed 1.3 top; 220 nets rerouted (bound 236) | the same; 222 nets rerouted |
 | tile starting utilization | 58% | 58.0%, spare cells 0.63% more | 58.9% (same outline), spares 0.63% more |
 | tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | the same |
 | cluster outline | at most 146,100 um2 (fast grade's limit) | 354.3 x 412.3 um (sign-off's die area 1.4609e+05 um2) | the same |
 | plain channels between tiles | at most 12 um | 8.1 um | 8.1 um |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.32%, top 1.36% (SRAMs at 5 mW) | tile 0.31%, top 1.41% |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.32%, top 1.36% (SRAMs at 5 mW), 1.3 top 1.36% | tile 0.31%, top 1.41%, 1.3 top 1.41% |
 | SLVT share | at most 35% of cells | 0% at every stage of both levels | 0% at every stage of both levels |
-| RVT share after leakage recovery | at least 30% | tile 89.7% (74.6% before), top 94.7% (90.0% before) | tile 88.2% (72.1% before), top 92.7% (82.0% before) |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0771 to 0.0581 mW; top with tiles and SRAMs 2.330 to 2.020 mW | tile 0.0814 to 0.0599 mW; top 2.413 to 2.052 mW |
-| leakage at TT, no switching | recovered | tile 0.0071 to 0.0051 mW; top 1.151 to 1.118 mW | tile 0.0076 to 0.0053 mW; top 1.160 to 1.121 mW |
-| power over the workload at TT | reported | tile 6.25 mW, top 174.43 mW (SRAMs at 5 mW) | tile 7.06 mW, top 191.28 mW (SRAMs at 5 mW) |
+| RVT share after leakage recovery | at least 30% | tile 89.7% (74.6% before), top 94.7% (90.0% before), 1.3 top 94.7% | tile 88.2% (72.1% before), top 92.7% (82.0% before), 1.3 top 92.7% |
+| leakage at hot idle (SS, 100 C) | recovered | tile 0.0771 to 0.0581 mW; top with tiles and SRAMs 2.330 to 2.020 mW, 1.3 top 2.020 mW | tile 0.0814 to 0.0599 mW; top 2.413 to 2.052 mW, 1.3 top 2.052 mW |
+| leakage at TT, no switching | recovered | tile 0.0071 to 0.0051 mW; top 1.151 to 1.118 mW, 1.3 top 1.118 mW | tile 0.0076 to 0.0053 mW; top 1.160 to 1.121 mW, 1.3 top 1.121 mW |
+| power over the workload at TT | reported | tile 6.25 mW, top 174.43 mW (SRAMs at 5 mW), 1.3 top 174.44 mW | tile 7.06 mW, top 191.28 mW (SRAMs at 5 mW), 1.3 top 191.29 mW |
 | scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | the same chain lengths, each shifted in simulation |
 | coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars |
 | cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,923 of the top after synthesis, and 288 spare cells at each level | 19,424 a tile and 14,941 of the top, and 288 spares at each level |
-| spare cells for a metal-only change | about 1.5% of each level's cells, enough by the output data registers for the planned change | 16 groups a level; readiness READY at SS and FF | the same; READY at SS and FF |
+| spare cells for a metal-only change | about 1.5% of each level's cells, enough by the output data registers for the planned change | 16 groups a level; readiness READY at SS and FF; the 1.3 top uses 72 of the top's 256 spare gates and flops | the same; READY at SS and FF; the 1.3 top uses 74 |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
@@ -203,10 +212,14 @@ grade's set holds:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-| grade | folder | committed views | manifest of run 49 |
+| grade | folder | committed views | manifest of run 50 |
 |---|---|---|---|
-| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster_saturation/` (1.2: `views/vdsp_cluster/`) | `runs/reports/handoff_manifest.tsv` |
-| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast_saturation/` (1.2: `views/vdsp_cluster_fast/`) | `runs/reports/handoff_manifest_fast.tsv` |
+| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster_saturation/` (1.2: `views/vdsp_cluster/`) | `runs/reports/handoff_manifest_1.3.tsv` |
+| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast_saturation/` (1.2: `views/vdsp_cluster_fast/`) | `runs/reports/handoff_manifest_fast_1.3.tsv` |
+
+Release 1.2's sets built in the same run (`make handoff-1.2`) hold the same
+files, byte for byte, as run 43's manifests (`runs/reports/handoff_manifest.tsv`
+and `handoff_manifest_fast.tsv`).
 
 Each Liberty view carries its level's leakage at its own corner (SS at
 100 C, TT, FF at 0 C) from its grade's leakage report with no switching,
@@ -343,8 +356,8 @@ vdsp_cluster-saturation-parts-signoff` each part's slack, and `make
 clock-report` the frozen top's clock buffers, insertion delay and clock
 power. `make signoff` does all of it but the clock report from a clean
 build, both grades side by side with at most two whole sign-off runs at a
-time (134 minutes for release 1.2's eight runs one grade after the other
-in run 43), with every sign-off run and the project's own checks
+time (131 minutes for release 1.3's ten runs in run 50), with every
+sign-off run and the project's own checks
 (outside CI); `make signoff-grade GRADE=standard` does one grade. Every
 target takes `GRADE=fast` for the fast grade. `make path-classes` groups a
 stage's worst setup endpoints by class. `make
