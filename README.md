@@ -326,17 +326,20 @@ sign-off command `signoff`, which judges every level. The test command is
 
     make ci
 
-which runs the model's tests and checks that the fast grade's generated
-constraints and the generated cases are up to date, the testbench with
+which runs the model's tests (and the patched copy's model tests, which
+must pass on the patched model and fail on release 1.2's) and checks that
+the fast grade's generated constraints and the generated cases are up to
+date, the testbench with
 coverage and mutants on the RTL, beside the tile's bench and the patched
 copy's benches of both grades' saturation configurations, the tile's flow
 through placement and scan stitching with its checks, the equivalence
 proof of that netlist (guided by synthesis's inner stages), the self-tests
 of the floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took 8 min 13 s in a clean clone at
-`8b59330` on an otherwise idle machine, and 17 min 0 s at `b1f04f4`
-beside a release sign-off run of both grades. The cluster's
+routed to its hand-off views. It took 8 min 11 s in a clean clone at
+`c4f453c` with an empty home on an otherwise idle machine (8 min 13 s at
+`8b59330`), and 17 min 0 s at `b1f04f4` beside a release sign-off run of
+both grades. The cluster's
 mutants are its longest
 part. The floorplan check's self-test includes a tile without spare cells
 and one with a group missing.
