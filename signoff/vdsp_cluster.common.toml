@@ -1,7 +1,13 @@
 # The standard grade's own part of the top's sign-off (1,105.92 MHz): its
 # design description and modes. What both grades share is in
 # signoff/vdsp_cluster.shared.toml.
+include = ["signoff/power/standard_$power_window.toml"]
 design = "designs/vdsp_cluster.json"
+
+# The power window: the workload from its first read address to its last
+# output beat, or with -D power_window=tail the idle tail alone.
+[vars]
+power_window = "workload"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,15 @@
 # The standard grade's own part of the tile's sign-off (1,105.92 MHz): its
 # design description, modes and port budgets. What both grades share is in
 # signoff/vdsp_tile.shared.toml.
-design = "designs/vdsp_tile.json"
+include = ["signoff/power/standard_$power_window.toml"]
+design = "designs/vdsp_tile$power_tile.json"
+
+# The power window: the workload from its first read address to its last
+# output beat, or with -D power_window=tail the idle tail alone.
+# -D power_tile=_8 reads the power of tile 8 in place of tile 0.
+[vars]
+power_window = "workload"
+power_tile = ""
 
 [[mode]]
 name = "func"

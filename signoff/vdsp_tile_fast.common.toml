@@ -2,7 +2,15 @@
 # its design description, modes and port budgets, derived from its period
 # in the specification (Speed grades). What both grades share is in
 # signoff/vdsp_tile.shared.toml.
-design = "designs/vdsp_tile_fast.json"
+include = ["signoff/power/fast_$power_window.toml"]
+design = "designs/vdsp_tile_fast$power_tile.json"
+
+# The power window: the workload from its first read address to its last
+# output beat, or with -D power_window=tail the idle tail alone.
+# -D power_tile=_8 reads the power of tile 8 in place of tile 0.
+[vars]
+power_window = "workload"
+power_tile = ""
 
 [[mode]]
 name = "func"

@@ -13,6 +13,13 @@ what is derived from it changed, and nothing else:
   designs/vdsp_cluster_saturation.json
                                      -> designs/vdsp_cluster_fast_saturation.json
 
+It also writes the tile's power-run descriptions of tile 8, which differ
+from tile 0's only in the instance whose power the tile's sign-off reads
+(the tiles are counted as eight at tile 0's power and eight at tile 8's):
+
+  designs/vdsp_tile.json             -> designs/vdsp_tile_8.json
+  designs/vdsp_tile.json             -> designs/vdsp_tile_fast_8.json
+
 The shift mode's constraints and the tile's driving cells do not follow the
 functional period and are shared as they are. Each edit must match exactly
 once, so a change to a source that moves what the edit expects stops this
@@ -90,12 +97,26 @@ def design_json(text, source):
     return json.dumps(design, indent=2) + "\n"
 
 
+def tile_8_json(text, source):
+    design = json.loads(text)
+    if design.get("bench", {}).get("instance") != "dut.u_tile_0":
+        raise Mismatch(f"{source}: expected the bench's instance dut.u_tile_0")
+    design["bench"]["instance"] = "dut.u_tile_8"
+    return json.dumps(design, indent=2) + "\n"
+
+
+def fast_tile_8_json(text, source):
+    return tile_8_json(design_json(text, source), source)
+
+
 FILES = (
     ("constraints/vdsp_tile_func.sdc", "constraints/vdsp_tile_fast_func.sdc", tile_sdc, True),
     ("constraints/vdsp_cluster_func.sdc", "constraints/vdsp_cluster_fast_func.sdc", cluster_sdc, True),
     ("designs/vdsp_tile.json", "designs/vdsp_tile_fast.json", design_json, False),
     ("designs/vdsp_cluster.json", "designs/vdsp_cluster_fast.json", design_json, False),
     ("designs/vdsp_cluster_saturation.json", "designs/vdsp_cluster_fast_saturation.json", design_json, False),
+    ("designs/vdsp_tile.json", "designs/vdsp_tile_8.json", tile_8_json, False),
+    ("designs/vdsp_tile.json", "designs/vdsp_tile_fast_8.json", fast_tile_8_json, False),
 )
 
 

@@ -1,0 +1,82 @@
+{
+  "top": "vdsp_tile",
+  "files": [
+    "rtl/vdsp_pkg.sv",
+    "rtl/vdsp_clock_gate.sv",
+    "rtl/vdsp_regbank.sv",
+    "rtl/vdsp_cmac.sv",
+    "rtl/vdsp_round_saturate.sv",
+    "rtl/vdsp_result_buffer.sv",
+    "rtl/vdsp_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vdsp_cluster_tb",
+    "files": [
+      "rtl/vdsp_sram.sv",
+      "rtl/vdsp_axis_in.sv",
+      "rtl/vdsp_config.sv",
+      "rtl/vdsp_agu.sv",
+      "rtl/vdsp_arbiter.sv",
+      "rtl/vdsp_readout.sv",
+      "rtl/vdsp_sequencer.sv",
+      "rtl/vdsp_bcast.sv",
+      "rtl/vdsp_collect.sv",
+      "rtl/vdsp_cluster.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/vdsp_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts +seed=3",
+      "+test=backpressure +seed=5",
+      "+test=config_during_sequence +seed=2",
+      "+test=reset +seed=7",
+      "+test=extremes +seed=4",
+      "+test=mf_small +seed=6",
+      "+test=after_reset_back_to_back",
+      "+test=buffers +seed=8",
+      "+test=random +seed=11",
+      "+test=reset +seed=13",
+      "+test=mf_rate"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_8"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vdsp_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vdsp_tile_func.sdc",
+      "constraints/vdsp_tile_drivers.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gram_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
