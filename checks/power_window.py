@@ -3,9 +3,11 @@
 
 Runs the cluster's testbench (+test=workload) in the simulator with a probe
 bound into the top, finds the clock edge that puts the first read address
-on the SRAM pins and the edge that takes the last output beat, and writes
-signoff/power/GRADE_workload.toml and GRADE_tail.toml, or with --check
-fails when the committed files differ from what the run gives.
+on the SRAM pins, the edge that issues the first matched-filter read and
+the edge that takes the last output beat, and writes
+signoff/power/GRADE_workload.toml, GRADE_gram.toml and GRADE_tail.toml, or
+with --check fails when the committed files differ from what the run
+gives. The matched-filter part is the workload's energy less the Gram's.
 """
 
 import argparse
@@ -19,7 +21,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SIMULATE = ROOT / "tools/check_sim.sh"
 GRADES = {"standard": "designs/vdsp_cluster.json", "fast": "designs/vdsp_cluster_fast.json"}
-WINDOW = re.compile(r"^WINDOW first_read_ns (\S+) last_beat_ns (\S+) period_ns (\S+) beats (\d+) end_ns (\S+)$", re.M)
+WINDOW = re.compile(r"^WINDOW first_read_ns (\S+) filter_read_ns (\S+) last_beat_ns (\S+) period_ns (\S+) "
+                    r"beats (\d+) end_ns (\S+)$", re.M)
 EXPECTED_BEATS = 150
 TAIL_CYCLES = 500
 
@@ -33,6 +36,17 @@ WORKLOAD = """\
 [power]
 from_ns = {start}
 to_ns = {end}
+"""
+
+GRAM = """\
+# Written by checks/power_window.py: the Gram part of the {grade} grade's
+# workload window, from its first read address to the edge that issues the
+# first matched-filter read (cycles {first} to {filter}, {gram_cycles:,} cycles at the
+# bench's {period} ns). The matched-filter part is the rest of the window, up
+# to cycle {last}. Run with -D power_window=gram.
+[power]
+from_ns = {start}
+to_ns = {split}
 """
 
 TAIL = """\
@@ -68,19 +82,23 @@ def probe(grade, work):
     found = WINDOW.findall(output)
     if len(found) != 1:
         raise RuntimeError(f"{grade}: expected one WINDOW line, found {len(found)}")
-    first_read, last_beat, edge, beats, finish = found[0]
-    first_read, last_beat, edge, finish = map(float, (first_read, last_beat, edge, finish))
-    if int(beats) != EXPECTED_BEATS or first_read <= 0 or last_beat <= first_read or edge <= 0:
+    first_read, filter_read, last_beat, edge, beats, finish = found[0]
+    first_read, filter_read, last_beat, edge, finish = map(float, (first_read, filter_read, last_beat, edge, finish))
+    if int(beats) != EXPECTED_BEATS or not 0 < first_read < filter_read < last_beat or edge <= 0:
         raise RuntimeError(f"{grade}: unexpected probe result {found[0]}")
     start = first_read - edge
+    split = filter_read - edge
+    filter_cycle = round((split - edge / 2) / edge)
     first = round((start - edge / 2) / edge)
     last = round((last_beat - edge / 2) / edge)
     tail = round((finish - last_beat) / edge)
     if tail != TAIL_CYCLES:
         raise RuntimeError(f"{grade}: the run ends {tail} cycles after the last beat, not {TAIL_CYCLES}")
     values = dict(grade=grade, first=first, last=last, cycles=last - first, period=fmt(edge), tail=tail,
-                  start=fmt(start), end=fmt(last_beat), finish=fmt(finish))
+                  filter=filter_cycle, gram_cycles=filter_cycle - first, start=fmt(start), split=fmt(split),
+                  end=fmt(last_beat), finish=fmt(finish))
     return {f"signoff/power/{grade}_workload.toml": WORKLOAD.format(**values),
+            f"signoff/power/{grade}_gram.toml": GRAM.format(**values),
             f"signoff/power/{grade}_tail.toml": TAIL.format(**values)}
 
 
