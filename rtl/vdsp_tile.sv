@@ -212,9 +212,22 @@ module vdsp_tile
     assign own_routed[m] = swap_own ? {own_selected[m][15:0], own_selected[m][31:16]} : own_selected[m];
   end
 
+  // KEPT PRODUCTS
+  // Keep acts only together with clear. A Gram matrix keeps CMAC 1's
+  // accumulator 0 on tiles 0 to 7 only, so CMAC 1's other Gram products
+  // are never read and its operand and multiply stages hold instead.
+  logic [M-1:0] keeps;
+  logic [M-1:0] multiply_kept;
+
+  assign keeps[0] = 1'b1;
+  assign keeps[1] = !op.gram || (op.acc_sel == 2'd0 && !tile_number[3]);
+  assign keeps[2] = 1'b1;
+  assign multiply_kept = {M{multiply}} & keeps;
+
   // MULTIPLIER INPUT REGISTERS (T+1)
   logic [M-1:0][31:0] own_operand;
   logic               operand_clk;
+  logic               own_b_operand_clk;
 
   vdsp_clock_gate operand_gate (
     .clk         (clk),
@@ -224,14 +237,26 @@ module vdsp_tile
   );
 
   always_ff @(posedge operand_clk) begin
-    own_operand <= own_routed;
+    own_operand[0] <= own_routed[0];
+    own_operand[2] <= own_routed[2];
+  end
+
+  vdsp_clock_gate own_b_operand_gate (
+    .clk         (clk),
+    .enable      (multiply_kept[1]),
+    .test_enable (scan_en),
+    .gated_clk   (own_b_operand_clk)
+  );
+
+  always_ff @(posedge own_b_operand_clk) begin
+    own_operand[1] <= own_routed[1];
   end
 
   // CONTROL PIPELINE (T+1 to T+4)
   // The step bits act as valid bits and are reset. Clear and shift follow
   // on gated clocks.
   typedef struct packed {
-    logic                    multiply;
+    logic [M-1:0]            multiply;
     logic [ACCS_PER_MAC-1:0] accumulate;
     logic [M-1:0]            keep;
   } step_t;
@@ -256,16 +281,8 @@ module vdsp_tile
   logic     compress_setting_clk;
   logic     product_setting_clk;
 
-  // Keep acts only together with clear. A Gram matrix keeps CMAC 1's
-  // accumulator 0 on tiles 0 to 7 only.
-  logic [M-1:0] keeps;
-
-  assign keeps[0] = 1'b1;
-  assign keeps[1] = !op.gram || (op.acc_sel == 2'd0 && !tile_number[3]);
-  assign keeps[2] = 1'b1;
-
   always_comb begin
-    next_step.multiply = multiply;
+    next_step.multiply = multiply_kept;
     for (int c = 0; c < ACCS_PER_MAC; c++)
       next_step.accumulate[c] = op_valid && (op.mac_en || op.clear) && op.acc_sel == 2'(c);
     for (int m = 0; m < M; m++)
@@ -341,14 +358,14 @@ module vdsp_tile
     vdsp_cmac cmac (
       .clk            (clk),
       .scan_en        (scan_en),
-      .multiply       (multiply),
+      .multiply       (multiply_kept[m]),
       .data           (data_routed[m]),
       .negate         (negate[m]),
       .own            (own_operand[m]),
-      .operand_valid  (operand_step.multiply),
-      .partial_valid  (partial_step.multiply),
-      .compress_valid (compress_step.multiply),
-      .product_valid  (product_step.multiply),
+      .operand_valid  (operand_step.multiply[m]),
+      .partial_valid  (partial_step.multiply[m]),
+      .compress_valid (compress_step.multiply[m]),
+      .product_valid  (product_step.multiply[m]),
       .accumulate     (product_step.accumulate),
       .clear          (product_setting.clear),
       .keep           (product_step.keep[m]),
