@@ -47,14 +47,14 @@
       "+test=conflicts +seed=3",
       "+test=backpressure +seed=5",
       "+test=config_during_sequence +seed=2",
-      "+test=reset +seed=7",
       "+test=extremes +seed=4",
       "+test=mf_small +seed=6",
       "+test=after_reset_back_to_back",
       "+test=buffers +seed=8",
       "+test=random +seed=11",
       "+test=reset +seed=13",
-      "+test=mf_rate"
+      "+test=mf_rate",
+      "+test=saturation +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

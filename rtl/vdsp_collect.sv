@@ -154,6 +154,18 @@ module vdsp_collect
     end
   end
 
+  // SYMMETRIC SATURATION
+  // A part that would leave as 0x8000 (-32768) leaves as 0x8001, so the
+  // detector that follows can conjugate any result.
+  function automatic logic [LANES*32-1:0] symmetric(input logic [LANES*32-1:0] beat);
+    logic [LANES*32-1:0] result;
+
+    result = beat;
+    for (int part = 0; part < 2 * LANES; part++)
+      result[16*part] = beat[16*part] | (beat[16*part +: 16] == 16'h8000);
+    return result;
+  endfunction
+
   // OUTPUT REGISTER
   logic                row_ready;
   logic                out_valid;
@@ -192,7 +204,7 @@ module vdsp_collect
   logic out_last;
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= fifo_data[rd_row[ROW_BITS-1:0]];
+    m_axis_tdata <= symmetric(fifo_data[rd_row[ROW_BITS-1:0]]);
     out_last <= fifo_last[rd_row[ROW_BITS-1:0]];
   end
 

@@ -10,8 +10,6 @@ what is derived from it changed, and nothing else:
   constraints/vdsp_cluster_func.sdc  -> constraints/vdsp_cluster_fast_func.sdc
   designs/vdsp_tile.json             -> designs/vdsp_tile_fast.json
   designs/vdsp_cluster.json          -> designs/vdsp_cluster_fast.json
-  designs/vdsp_cluster_saturation.json
-                                     -> designs/vdsp_cluster_fast_saturation.json
 
 It also writes the tile's power-run descriptions of tile 8, which differ
 from tile 0's only in the instance whose power the tile's sign-off reads
@@ -114,7 +112,6 @@ FILES = (
     ("constraints/vdsp_cluster_func.sdc", "constraints/vdsp_cluster_fast_func.sdc", cluster_sdc, True),
     ("designs/vdsp_tile.json", "designs/vdsp_tile_fast.json", design_json, False),
     ("designs/vdsp_cluster.json", "designs/vdsp_cluster_fast.json", design_json, False),
-    ("designs/vdsp_cluster_saturation.json", "designs/vdsp_cluster_fast_saturation.json", design_json, False),
     ("designs/vdsp_tile.json", "designs/vdsp_tile_8.json", tile_8_json, False),
     ("designs/vdsp_tile.json", "designs/vdsp_tile_fast_8.json", fast_tile_8_json, False),
 )
