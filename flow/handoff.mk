@@ -42,50 +42,27 @@ views-update: $(KEPT_VIEWS)
 	  cp build/views/$$view views/$$view; \
 	done
 
-# VIEWS OF THE RELEASE 1.3 TOP
-# The saturation stage writes the top's views as for the recovered top.
-# Release 1.2's kept views stay in views/vdsp_cluster$(G); the 1.3 top's
-# are kept beside them and have their own update.
-CLUSTER_SAT_VIEWS := $(CLUSTER_SAT)/views/vdsp_cluster.lef $(CLUSTER_SAT)/views/vdsp_cluster_ss.lib \
-  $(CLUSTER_SAT)/views/vdsp_cluster_tt.lib $(CLUSTER_SAT)/views/vdsp_cluster_ff.lib \
-  $(CLUSTER_SAT)/views/vdsp_cluster.v $(CLUSTER_SAT)/views/vdsp_cluster.sdc
-SATURATION_COMMITTED_VIEWS := $(addprefix vdsp_cluster$(G)_saturation/,vdsp_cluster.lef vdsp_cluster_ss.lib \
-  vdsp_cluster_tt.lib vdsp_cluster_ff.lib)
-KEPT_SATURATION_VIEWS := $(addprefix build/views/,$(SATURATION_COMMITTED_VIEWS))
-build/views/vdsp_cluster$(G)_saturation/vdsp_cluster.lef: $(CLUSTER_SAT)/views/vdsp_cluster.lef
-	@mkdir -p $(@D)
-	sed '1{/generated-by/d}' $< > $@
-
-.PHONY: views-update-saturation
-views-update-saturation: $(KEPT_SATURATION_VIEWS)
-	mkdir -p views/vdsp_cluster$(G)_saturation
-	for view in $(SATURATION_COMMITTED_VIEWS); do cp build/views/$$view views/$$view; done
-
 # HAND-OFF
 # Everything chip integration takes, for the recovered levels, in one
 # folder with a manifest: size, checksum, the commit and the sign-off run
 # that judged the layout. The kit has one set of extraction rules, so the
-# top's three SPEF files hold the same extraction. `make handoff` builds
-# release 1.3's set, with the saturation change's top, and `make
-# handoff-1.2` release 1.2's, each in its own folder.
+# top's three SPEF files hold the same extraction.
 HANDOFF := build/handoff$(G)
-HANDOFF_1.2 := build/handoff$(G)_1.2
 HANDOFF_TILE = vdsp_tile=$(TILE_ECO)/final.gds:vdsp_tile.gds vdsp_tile=build/views/vdsp_tile$(G)/vdsp_tile.lef:vdsp_tile.lef \
   $(foreach corner,ss tt ff,vdsp_tile=build/views/vdsp_tile$(G)/vdsp_tile_$(corner).lib:vdsp_tile_$(corner).lib \
     vdsp_tile=$(TILE_ECO)/views/vdsp_tile_$(corner).spef:vdsp_tile_$(corner).spef) \
   vdsp_tile=$(TILE_ECO)/views/vdsp_tile.v:vdsp_tile.v \
   $(foreach mode,func shift,vdsp_tile=$(TILE_ECO)/modes/vdsp_tile_$(mode).sdc:vdsp_tile_$(mode).sdc)
-# $(call handoff_cluster,LAYOUT FOLDER,KEPT VIEWS FOLDER)
-handoff_cluster = vdsp_cluster=$(1)/final.gds:vdsp_cluster.gds \
-  vdsp_cluster=$(2)/vdsp_cluster.lef:vdsp_cluster.lef \
-  $(foreach corner,ss tt ff,vdsp_cluster=$(2)/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
-    vdsp_cluster=$(1)/final.spef:vdsp_cluster_$(corner).spef) \
-  vdsp_cluster=$(1)/views/vdsp_cluster.v:vdsp_cluster.v \
-  $(foreach mode,func shift,vdsp_cluster=$(1)/modes/vdsp_cluster_$(mode).sdc:vdsp_cluster_$(mode).sdc)
+HANDOFF_CLUSTER = vdsp_cluster=$(CLUSTER_ECO)/final.gds:vdsp_cluster.gds \
+  vdsp_cluster=build/views/vdsp_cluster$(G)/vdsp_cluster.lef:vdsp_cluster.lef \
+  $(foreach corner,ss tt ff,vdsp_cluster=build/views/vdsp_cluster$(G)/vdsp_cluster_$(corner).lib:vdsp_cluster_$(corner).lib \
+    vdsp_cluster=$(CLUSTER_ECO)/final.spef:vdsp_cluster_$(corner).spef) \
+  vdsp_cluster=$(CLUSTER_ECO)/views/vdsp_cluster.v:vdsp_cluster.v \
+  $(foreach mode,func shift,vdsp_cluster=$(CLUSTER_ECO)/modes/vdsp_cluster_$(mode).sdc:vdsp_cluster_$(mode).sdc)
 
 # Each mode's constraints as the sign-off reads them, resolved on the
 # recovered layout
-.PHONY: handoff-modes handoff-modes-saturation
+.PHONY: handoff-modes
 handoff-modes: $(TILE_ECO)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	@mkdir -p $(TILE_ECO)/modes $(CLUSTER_ECO)/modes
 	for modes in func:$(TILE_FUNC_SDC):$(CLUSTER_FUNC_SDC) shift:$(TILE_SHIFT_SDC):$(CLUSTER_SHIFT_SDC); do \
@@ -98,57 +75,23 @@ handoff-modes: $(TILE_ECO)/final.odb $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	  $(CLUSTER_PNR_RUN) flow/common/mode_sdc.tcl || exit 1; \
 	done > $(CLUSTER_ECO)/logs/modes.log 2>&1
 
-handoff-modes-saturation: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS)
-	@mkdir -p $(CLUSTER_SAT)/modes $(CLUSTER_SAT)/logs
-	for modes in func:$(CLUSTER_FUNC_SDC) shift:$(CLUSTER_SHIFT_SDC); do \
-	  LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=slow STAGE_INPUT=$(CLUSTER_SAT)/final.odb \
-	  CLUSTER_SDC=$${modes#*:} SDC_OUTPUT=$(CLUSTER_SAT)/modes/vdsp_cluster_$${modes%%:*}.sdc \
-	  $(CLUSTER_PNR_RUN) flow/common/mode_sdc.tcl || exit 1; \
-	done > $(CLUSTER_SAT)/logs/modes.log 2>&1
-
-# $(call check_views,FOLDER,COMMITTED VIEWS,TILE SUMMARY,TOP SUMMARY):
-# the kept views against the committed ones, and each Liberty view's
-# leakage against its level's report
-define check_views
-	for view in $(strip $(2)); do \
-	  cmp -s views/$$view build/views/$$view \
-	    && echo "same as committed: $$view" || echo "differs from committed: $$view"; \
-	done | tee $(1)/committed_views.txt
-	for level in vdsp_tile:$(strip $(3)) vdsp_cluster:$(strip $(4)); do \
-	  for corner in ss:slow tt:typical ff:fast; do \
-	    python3 flow/common/view_leakage.py check --lib $(1)/$${level%%:*}/$${level%%:*}_$${corner%:*}.lib \
-	      --summary $${level#*:} --corner $${corner#*:} || exit 1; \
-	  done; \
-	done | tee $(1)/view_leakage.txt
-endef
-
-.PHONY: handoff handoff-1.2
-handoff-1.2: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO_VIEWS) $(KEPT_VIEWS) handoff-modes
-	rm -rf $(HANDOFF_1.2)
-	python3 flow/common/handoff.py --out $(HANDOFF_1.2) \
-	  --level vdsp_tile $(TILE_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_tile$(G)_eco \
-	  --level vdsp_cluster $(CLUSTER_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_cluster$(G)_eco \
-	  $(HANDOFF_TILE) $(call handoff_cluster,$(CLUSTER_ECO),build/views/vdsp_cluster$(G))
-	$(call check_views,$(HANDOFF_1.2),$(COMMITTED_VIEWS),$(LEAKAGE)/vdsp_tile_eco.txt,$(LEAKAGE)/vdsp_cluster_eco.txt)
-
-# Release 1.3: the recovered tile of release 1.2 and the saturation
-# change's top. The change is metal-only, so the top's abstract must stay
-# release 1.2's committed one byte for byte.
-handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_SAT)/final.gds $(CLUSTER_SAT_VIEWS) \
-  $(filter build/views/vdsp_tile$(G)/%,$(KEPT_VIEWS)) $(KEPT_SATURATION_VIEWS) handoff-modes handoff-modes-saturation
+.PHONY: handoff
+handoff: $(TILE_ECO)/final.gds $(TILE_ECO_VIEWS) $(CLUSTER_ECO)/final.gds $(CLUSTER_ECO_VIEWS) $(KEPT_VIEWS) handoff-modes
 	rm -rf $(HANDOFF)
 	python3 flow/common/handoff.py --out $(HANDOFF) \
 	  --level vdsp_tile $(TILE_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_tile$(G)_eco \
-	  --level vdsp_cluster $(CLUSTER_SAT)/final.gds $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation \
-	  $(HANDOFF_TILE) $(call handoff_cluster,$(CLUSTER_SAT),build/views/vdsp_cluster$(G)_saturation)
-	$(call check_views,$(HANDOFF),$(filter vdsp_tile$(G)/%,$(COMMITTED_VIEWS)) $(SATURATION_COMMITTED_VIEWS),\
-	  $(LEAKAGE)/vdsp_tile_eco.txt,$(LEAKAGE)/vdsp_cluster_saturation.txt)
-	if cmp views/vdsp_cluster$(G)/vdsp_cluster.lef $(HANDOFF)/vdsp_cluster/vdsp_cluster.lef; then \
-	  echo "vdsp_cluster.lef: same as release 1.2's views/vdsp_cluster$(G)/vdsp_cluster.lef"; \
-	else \
-	  echo "vdsp_cluster.lef: FAIL, differs from release 1.2's views/vdsp_cluster$(G)/vdsp_cluster.lef"; \
-	fi | tee $(HANDOFF)/lef_release_1.2.txt
-	grep -q ': same as release 1.2' $(HANDOFF)/lef_release_1.2.txt
+	  --level vdsp_cluster $(CLUSTER_ECO)/final.gds $(SIGNOFF_OUT)/vdsp_cluster$(G)_eco \
+	  $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
+	for view in $(COMMITTED_VIEWS); do \
+	  cmp -s views/$$view build/views/$$view \
+	    && echo "same as committed: $$view" || echo "differs from committed: $$view"; \
+	done | tee $(HANDOFF)/committed_views.txt
+	for level in vdsp_tile vdsp_cluster; do \
+	  for corner in ss:slow tt:typical ff:fast; do \
+	    python3 flow/common/view_leakage.py check --lib $(HANDOFF)/$$level/$${level}_$${corner%:*}.lib \
+	      --summary $(LEAKAGE)/$${level}_eco.txt --corner $${corner#*:} || exit 1; \
+	  done; \
+	done | tee $(HANDOFF)/view_leakage.txt
 
 # LEAKAGE AT HOT IDLE
 # Each level before and after its recovery, at the slow corner (the kit's
@@ -209,57 +152,9 @@ $(filter build/views/vdsp_cluster$(G)/%.lib,$(KEPT_VIEWS)): build/views/vdsp_clu
 	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_cluster_eco.txt \
 	  --corner $(call VIEW_CORNER,$*) --output $@
 
-$(filter build/views/vdsp_cluster$(G)_saturation/%.lib,$(KEPT_SATURATION_VIEWS)): build/views/vdsp_cluster$(G)_saturation/vdsp_cluster_%.lib: $(CLUSTER_SAT)/views/vdsp_cluster_%.lib \
-  $(LEAKAGE)/vdsp_cluster_saturation.txt flow/common/view_leakage.py
-	@mkdir -p $(@D)
-	python3 flow/common/view_leakage.py write --lib $< --summary $(LEAKAGE)/vdsp_cluster_saturation.txt \
-	  --corner $(call VIEW_CORNER,$*) --output $@
-
 # Sign-off of each recovered level compares the committed views with these
 vdsp_tile-eco-signoff: $(TILE_ECO_VIEWS) $(filter build/views/vdsp_tile$(G)/%,$(KEPT_VIEWS))
 vdsp_cluster-eco-signoff: $(CLUSTER_ECO_VIEWS) $(filter build/views/vdsp_cluster$(G)/%,$(KEPT_VIEWS))
-
-# LEAKAGE OF THE RELEASE 1.3 TOP
-# The saturation change's top with release 1.2's recovered tile, beside
-# the frozen and the recovered top
-$(LEAKAGE)/corners/vdsp_cluster_saturation_%.txt: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS) flow/common/leakage_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=vdsp_cluster $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$* CLUSTER_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \
-	  $(CLUSTER_PNR_RUN) flow/common/leakage_report.tcl > $(@:.txt=.log) 2>&1
-.SECONDARY: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_cluster_saturation_$(corner).txt)
-$(LEAKAGE)/vdsp_cluster_saturation.txt: $(foreach corner,$(LEAKAGE_CORNERS),$(LEAKAGE)/corners/vdsp_cluster_saturation_$(corner).txt \
-  $(LEAKAGE)/corners/vdsp_tile_eco_$(corner).txt) flow/common/leakage_summary.py
-	python3 flow/common/leakage_summary.py --level vdsp_cluster --state saturation \
-	  $(call leakage_reports,vdsp_cluster,saturation,--report) $(call leakage_reports,vdsp_tile,eco,--tile-report) \
-	  --command "make leakage-report" --output $@
-
-leakage-report: $(LEAKAGE)/vdsp_cluster_saturation.txt
-	{ printf '%-12s %s\n' state "$$(grep '^term ' $(LEAKAGE)/vdsp_cluster_eco.txt)"; \
-	  for state in frozen eco saturation; do \
-	    printf '%-12s %s\n' $$state "$$(grep '^level in all ' $(LEAKAGE)/vdsp_cluster_$$state.txt)"; \
-	  done; } | tee $(LEAKAGE)/vdsp_cluster_releases.txt
-
-# Sign-off of the 1.3 top compares its committed views with these
-vdsp_cluster-saturation-signoff: $(CLUSTER_SAT_VIEWS) $(KEPT_SATURATION_VIEWS)
-
-# SRAM PATHS OF THE RELEASE 1.3 TOP
-# As for the recovered top, on the parasitics of the 1.3 top's own
-# sign-off run, two reports at a time. The summary lists the recovered
-# top's figures beneath, where its report has been made.
-SRAM_PATHS_ECO := $(SRAM_PATHS)
-SATURATION_SIGNOFF_RUN ?= vdsp_cluster$(G)_saturation
-.PHONY: sram-paths-saturation
-sram-paths-saturation: SRAM_PATHS := build/sram_paths$(G)_saturation
-sram-paths-saturation: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS)
-	rm -rf $(SRAM_PATHS)
-	@mkdir -p $(SRAM_PATHS)
-	status=0; \
-	$(foreach mode,func shift,$(foreach corner,slow:SS fast:FF,\
-	  $(call sram_paths,saturation,$(CLUSTER_SAT)/final.odb,$(CLUSTER_ECO_ENV),$(SATURATION_SIGNOFF_RUN),$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))) \
-	  for job in $$(jobs -p); do wait $$job || status=1; done;) \
-	test $$status -eq 0 || { echo "an SRAM path report failed or had no sign-off extraction: see $(SRAM_PATHS)/*.log"; exit 1; }
-	{ for report in $(SRAM_PATHS)/*.txt; do sed -n '/^corner/,/^$$/p' $$report | sed "s|^|$$(basename $$report .txt) |"; done; \
-	  grep '^eco_' $(SRAM_PATHS_ECO)/summary.txt 2>/dev/null || true; } | tee $(SRAM_PATHS)/summary.txt
 
 # PICTURES OF THE RECOVERED LEVELS
 .PHONY: pictures-eco

@@ -324,23 +324,7 @@ for {set part 0} {$part < $parts} {incr part} {
 }
 close $paths
 
-# MAPPING TABLE
-# The trial's gates and their wiring, one row a gate, as the change's
-# starting table. Signals d0 to d15 are the data into the part's registers
-# and bit0 the new data into bit 0.
-if {[info exists ::env(MAPPING_FILE)] && [llength $missing] == 0} {
-  set mapping [open $::env(MAPPING_FILE) w]
-  puts $mapping "part\tgate\tcell\tpins"
-  dict for {part gates} $part_gates {
-    foreach gate $gates name {zero_a zero_b zero_c zero_d zero_e join_a join_b invert merge} \
-      pins {{A=d1 B=d2 C=d3} {A=d4 B=d5 C=d6} {A=d7 B=d8 C=d9} {A=d10 B=d11 C=d12} {A=d13 B=d14}
-            {A=zero_a B=zero_b C=zero_c} {A=zero_d B=zero_e C=d15} {A=d0} {A1=join_a A2=join_b B=invert}} {
-      set output [expr {$name eq "merge" ? "bit0" : $name}]
-      puts $mapping "$part\t$name\t[$gate getName]\t$pins Y=$output"
-    }
-  }
-  close $mapping
-}
+# VERDICT
 foreach item $missing {
   puts $report "missing within $radius um: $item"
 }
