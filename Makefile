@@ -72,7 +72,7 @@ TILE_FUNC_SDC := constraints/vdsp_tile$(G)_func.sdc
 TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
 TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/grade.tcl flow/common/scan.tcl flow/common/reports.tcl \
-  flow/common/spares.tcl \
+  flow/common/spares.tcl flow/common/downsize.tcl \
   $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
 TILE_STAGES := synth floorplan scan spares gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
@@ -250,9 +250,9 @@ vdsp_tile-check: $(TILE)/spares.odb $(TILE)/stitch.odb
 	$(FLOORPLAN_CHECK) vdsp_tile $(TILE)/stitch.def --chains --spares --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 
 # VDSP_CLUSTER
--include eco/saturation/saturation.mk
 -include flow/vdsp_cluster/cluster.mk
 -include checks/checks.mk
+-include checks/power.mk
 -include flow/handoff.mk
 
 vdsp_cluster-check: $(CLUSTER)/place.odb $(TILE)/stitch.odb
@@ -279,33 +279,25 @@ ci: ci-model
 
 ci-model:
 	python3 -m pytest -q model
-	$(MAKE) --no-print-directory saturation-model-tests
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 	python3 flow/common/grades.py --check
+	python3 checks/power_window.py --check
+	python3 checks/power_profile.py --selftest
 
-# The tile's bench, then the benches of the patched saturation copy in both
-# grades, run beside the cluster's, whose mutants take longest
+# The tile's bench runs beside the cluster's, whose mutants take longest
 ci-function:
 	mkdir -p build; \
-	{ tile_status=0; \
-	  signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile \
-	    > build/ci-function-tile.log 2>&1 || tile_status=$$?; \
-	  saturation_status=0; \
-	  { $(MAKE) --no-print-directory saturation-copy && \
-	    signoff run signoff/vdsp_cluster_saturation.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_saturation && \
-	    signoff run signoff/vdsp_cluster_fast_saturation.toml --only design,bench -j 4 \
-	      --out $(SIGNOFF_OUT)/ci_fast_saturation; } > build/ci-function-saturation.log 2>&1 || saturation_status=$$?; \
-	  echo "tile bench: exit $$tile_status; saturation benches: exit $$saturation_status"; \
-	  test $$tile_status -eq 0 && test $$saturation_status -eq 0; } > build/ci-function-side.log 2>&1 & side=$$!; \
+	signoff run signoff/vdsp_tile.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/ci_tile \
+	  > build/ci-function-tile.log 2>&1 & tile=$$!; \
 	cluster_status=0; \
 	signoff run signoff/vdsp_cluster.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/ci_cluster \
 	  || cluster_status=$$?; \
-	side_status=0; wait $$side || side_status=$$?; \
-	cat build/ci-function-tile.log build/ci-function-saturation.log build/ci-function-side.log; \
-	echo "cluster bench: exit $$cluster_status; tile and saturation benches: exit $$side_status"; \
-	test $$cluster_status -eq 0 && test $$side_status -eq 0
+	tile_status=0; wait $$tile || tile_status=$$?; \
+	cat build/ci-function-tile.log; \
+	echo "cluster bench: exit $$cluster_status; tile bench: exit $$tile_status"; \
+	test $$cluster_status -eq 0 && test $$tile_status -eq 0
 
 # Each grade's early sign-off: the fast grade's after the standard one's
 ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
@@ -344,17 +336,14 @@ ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
 	  --corner slow
 
 # RELEASE SIGN-OFF
-# Both grades side by side, after the patched copy that both read, each
-# from a clean build to GDS, its whole sign-off runs, and
-# the project's own checks on the routed layouts, then its hand-off set. The
-# recovered levels and release 1.3's top, which are the accepted design, are
-# judged against the release bars. Release 1.2's hand-off set is built
-# beside 1.3's. Outside CI.
+# Both grades side by side, each from a clean build to GDS, its whole
+# sign-off runs, and the project's own checks on the routed layouts, then
+# its hand-off set. The recovered levels, which are the accepted design,
+# are judged against the release bars. Outside CI.
 SIGNOFF_RELEASE ?=
 .PHONY: signoff signoff-grade
 signoff:
 	mkdir -p build
-	$(MAKE) saturation-copy
 	$(MAKE) signoff-grade GRADE=standard > build/signoff-standard.log 2>&1 & standard=$$!; \
 	$(MAKE) signoff-grade GRADE=fast > build/signoff-fast.log 2>&1 & fast=$$!; \
 	standard_status=0; wait $$standard || standard_status=$$?; \
@@ -365,16 +354,11 @@ signoff:
 
 signoff-grade:
 	$(MAKE) vdsp_tile-clean vdsp_cluster-clean
-	rm -rf $(CLUSTER_SAT) $(CHECKS) $(HANDOFF) $(HANDOFF_1.2) $(LEAKAGE) $(SRAM_PATHS) build/sram_paths$(G)_saturation \
-	  build/views/vdsp_tile$(G) build/views/vdsp_cluster$(G) build/views/vdsp_cluster$(G)_saturation
+	rm -rf $(CHECKS) $(HANDOFF) $(LEAKAGE) $(SRAM_PATHS) build/views/vdsp_tile$(G) build/views/vdsp_cluster$(G)
 	$(MAKE) vdsp_tile-signoff
 	$(MAKE) vdsp_cluster-signoff
 	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
-	$(MAKE) vdsp_cluster-saturation
-	$(MAKE) vdsp_cluster-saturation-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) checks-saturation check-saturation-selftest
-	$(MAKE) handoff-1.2 handoff leakage-report pictures-eco sram-paths sram-paths-saturation readiness \
-	  vdsp_cluster-saturation-parts vdsp_cluster-saturation-parts-signoff vdsp_cluster-saturation-picture
+	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness clock-report power-report

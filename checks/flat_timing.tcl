@@ -243,9 +243,12 @@ foreach {name value} $figures {
 }
 close $file
 
+# The pair keeps 5 ps of setup at SS, the floor from which each level's
+# own setup floor is derived
+set setup_floor [expr {$corner eq "slow" ? 5.0 : 0.0}]
 set faults {}
-if {$setup_wns < 0} {
-  lappend faults "setup misses by [ps [expr {-$setup_wns}]] ps, tiles' boundary [ps [dict get $crossing into_setup]] in and [ps [dict get $crossing out_of_setup]] out"
+if {$setup_wns < $setup_floor} {
+  lappend faults "setup [ps $setup_wns] ps is under its floor of [ps $setup_floor] ps, tiles' boundary [ps [dict get $crossing into_setup]] in and [ps [dict get $crossing out_of_setup]] out"
 }
 if {$hold_wns < 0} {
   lappend faults "hold misses by [ps [expr {-$hold_wns}]] ps, tiles' boundary [ps [dict get $crossing into_hold]] in and [ps [dict get $crossing out_of_hold]] out"

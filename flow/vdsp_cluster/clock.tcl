@@ -2,7 +2,6 @@ source flow/vdsp_cluster/setup.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/arrivals.tcl
-reserve_change_slack
 
 set block [ord::get_db_block]
 
@@ -123,6 +122,27 @@ proc hang_on_tap {name pins target} {
     [clock_pin_arrival $sink slow] $target]
 }
 
+# OUTPUT REGISTERS' GATE
+# The tree left the output data registers' gated branch some 30 ps after
+# the registers' mean, from which the output ports' budget counts, and
+# their path to m_axis_tdata was the least in flat timing. The gate's clock
+# pin moves to a buffer of its own, on the tap that brings the registers
+# to the mean.
+set output_registers [output_data_registers]
+set output_gate [$block findInst u_collect.u_out_gate.gate_cell]
+if {$output_gate eq "NULL"} {
+  error "the output data registers' clock gate u_collect.u_out_gate.gate_cell is missing"
+}
+estimate_parasitics -placement
+set gate_pin [get_pins u_collect.u_out_gate.gate_cell/CLK]
+set branch_arrivals [lmap inst $output_registers { clock_pin_arrival [get_pins [$inst getName]/CLK] slow }]
+set branch_delay [expr {[tcl::mathop::+ {*}$branch_arrivals] / [llength $branch_arrivals] - [clock_pin_arrival $gate_pin slow]}]
+puts [format "Output registers: %.1f ps behind their gate, mean %.1f ps against the registers' %.1f ps" \
+  $branch_delay [expr {$branch_delay + [clock_pin_arrival $gate_pin slow]}] $register_mean]
+set gate_clock [$output_gate findITerm CLK]
+$gate_clock disconnect
+hang_on_tap output_gate_clock [list $gate_clock] [expr {$register_mean - $branch_delay}]
+
 # SRAM TAPS
 # The SRAMs' clock stands some 75 ps ahead of the registers within 40 um of
 # them: the early edge gives the read path time and adds hold to every
@@ -151,13 +171,18 @@ dict for {pair pins} $sram_pairs {
 # tap that brings its clock plus the least insertion delay, at 30 ps of
 # slew, to the mean arrival of the top's registers. Tree buffers left
 # without a load go.
+# Routed, the tiles' port registers stood on average 7 ps (release 1.3)
+# and 13 ps (revision B's first layout) later against the top's mean than
+# this estimate placed them, and up to 30.5 ps late at TT, so each tile is
+# aimed 10 ps ahead of the mean.
+set tile_lead 10.0
 set insertion [least_insertion_delay $::env(TILE_LIB_SLOW)]
 puts [format "Tile insertion delay %.1f ps, registers' mean arrival %.1f ps" $insertion $register_mean]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [$inst findITerm clk]
   $pin disconnect
-  hang_on_tap [regsub {^u_} [$inst getName] {}]_clock [list $pin] [expr {$register_mean - $insertion}]
+  hang_on_tap [regsub {^u_} [$inst getName] {}]_clock [list $pin] [expr {$register_mean - $insertion - $tile_lead}]
 }
 
 set removed 1
@@ -184,13 +209,11 @@ set ::clock_tree_built 1
 foreach sdc $::env(CLUSTER_SDC) {
   read_sdc $sdc
 }
-reserve_change_slack
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-reserve_change_slack 0
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement

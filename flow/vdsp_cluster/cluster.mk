@@ -9,7 +9,7 @@ CLUSTER_SHIFT_SDC := constraints/vdsp_cluster_shift.sdc
 CLUSTER_func_SDC = $(CLUSTER_FUNC_SDC)
 CLUSTER_shift_SDC = $(CLUSTER_SHIFT_SDC)
 CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/arrivals.tcl \
-  flow/common/spares.tcl \
+  flow/common/spares.tcl flow/common/downsize.tcl \
   $(PNR_SETTINGS) $(CLUSTER_PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
 
 # MACROS
@@ -213,7 +213,6 @@ readiness: $(CLUSTER_ECO)/final.odb $(TILE_ECO_VIEWS)
 	for corner in slow fast; do \
 	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER_ECO)/final.odb \
 	  CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" CLUSTER_SPEF=$(CLUSTER_ECO)/final.spef REPORT_FILE=$(READINESS)/$$corner.txt \
-	  MAPPING_FILE=$(READINESS)/mapping.tsv \
 	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/readiness.tcl > $(READINESS)/$$corner.log 2>&1 \
 	  || { echo "readiness at $$corner failed: see $(READINESS)/$$corner.log"; exit 1; }; \
 	  cat $(READINESS)/$$corner.txt; \
@@ -234,136 +233,3 @@ clock-report: $(CLUSTER)/final.odb $(CLUSTER)/final_rcx.spef
 	  || { echo "clock report at $$corner failed: see $(CLOCK_REPORT)/$$corner.log"; exit 1; }; \
 	  sed -n '1,5p;/^Clock/p;/^Total/p' $(CLOCK_REPORT)/$$corner.txt; \
 	done
-
-# SYMMETRIC SATURATION
-# Release 1.3's metal-only change on the recovered top: spare gates rewired
-# into bit 0 of each part's output data register
-CLUSTER_SAT := build/vdsp_cluster$(G)_saturation
-SAT_TABLE := flow/vdsp_cluster/saturation_$(GRADE).tsv
-CLUSTER_SAT_VIEWS := $(CLUSTER_SAT)/views/vdsp_cluster.lef $(CLUSTER_SAT)/views/vdsp_cluster_ss.lib \
-  $(CLUSTER_SAT)/views/vdsp_cluster_tt.lib $(CLUSTER_SAT)/views/vdsp_cluster_ff.lib \
-  $(CLUSTER_SAT)/views/vdsp_cluster.v $(CLUSTER_SAT)/views/vdsp_cluster.sdc
-.PHONY: vdsp_cluster-saturation vdsp_cluster-saturation-signoff vdsp_cluster-saturation-parts
-vdsp_cluster-saturation: $(CLUSTER_SAT)/final.gds $(CLUSTER_SAT)/synth.v $(CLUSTER_SAT_VIEWS) \
-  $(CLUSTER_SAT)/final_rcx.spef
-
-# The table's gates are rewired on the recovered database, and the changed
-# nets lose their wires
-$(CLUSTER_SAT)/stamps/edit.sum: $(CLUSTER_ECO)/final.odb flow/vdsp_cluster/saturation.tcl $(SAT_TABLE) \
-  $(CLUSTER_PNR_INPUTS) $(TILE_ECO_VIEWS) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
-$(CLUSTER_SAT)/patched.def: $(CLUSTER_SAT)/stamps/edit.sum
-	@mkdir -p $(@D)/logs $(@D)/reports
-	STAGE_INPUT=$(CLUSTER_ECO)/final.odb MAPPING_TABLE=$(SAT_TABLE) PATCHED_DEF=$@ \
-	CHANGED_NETS=$(@D)/changed_nets.txt REPORTS_DIR=$(@D)/reports CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" \
-	$(CLUSTER_ECO_ENV) CLUSTER_CORNERS=slow \
-	$(call timed,edit) $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation.tcl 2>&1 | tee $(@D)/logs/edit.log
-
-# Only the changed nets are routed, every other wire held
-SAT_TOP_LAYER := M4
-$(CLUSTER_SAT)/stamps/route.sum: $(CLUSTER_SAT)/patched.def flow/vdsp_cluster/saturation_route.tcl \
-  $(TILE_ECO)/views/vdsp_tile.lef FORCE
-	@$(call stamp,$(filter-out FORCE,$^) $(CLUSTER_SAT)/changed_nets.txt,PNR_RUN PLATFORM_DIR SAT_TOP_LAYER)
-$(CLUSTER_SAT)/routed.def: $(CLUSTER_SAT)/stamps/route.sum
-	PATCHED_DEF=$(CLUSTER_SAT)/patched.def CHANGED_NETS=$(CLUSTER_SAT)/changed_nets.txt ROUTED_DEF=$@ \
-	SAT_TOP_LAYER=$(SAT_TOP_LAYER) \
-	TILE_LEF=$(TILE_ECO)/views/vdsp_tile.lef REPORTS_DIR=$(@D)/reports \
-	$(call timed,route) $(PNR_RUN) flow/vdsp_cluster/saturation_route.tcl 2>&1 | tee $(@D)/logs/route.log
-
-# The new routes go into the edited database
-$(CLUSTER_SAT)/stamps/splice.sum: $(CLUSTER_SAT)/routed.def flow/vdsp_cluster/saturation_db.tcl FORCE
-	@$(call stamp,$(filter-out FORCE,$^) $(CLUSTER_SAT)/patched.odb $(CLUSTER_SAT)/changed_nets.txt,PNR_RUN)
-$(CLUSTER_SAT)/final.odb: $(CLUSTER_SAT)/stamps/splice.sum
-	STAGE_INPUT=$(@D)/patched.odb ROUTED_DEF=$(@D)/routed.def CHANGED_NETS=$(@D)/changed_nets.txt STAGE_OUTPUT=$@ \
-	$(call timed,splice) $(PNR_RUN) flow/vdsp_cluster/saturation_db.tcl 2>&1 | tee $(@D)/logs/splice.log
-$(CLUSTER_SAT)/final.def: $(CLUSTER_SAT)/final.odb ;
-
-# Netlist, the router's extraction and the stage's figures
-$(CLUSTER_SAT)/stamps/finish.sum: $(CLUSTER_SAT)/final.odb flow/vdsp_cluster/saturation_finish.tcl \
-  $(CLUSTER_PNR_INPUTS) $(TILE_ECO_VIEWS) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
-$(CLUSTER_SAT)/final.v $(CLUSTER_SAT)/final.spef &: $(CLUSTER_SAT)/stamps/finish.sum
-	STAGE_INPUT=$(CLUSTER_SAT)/final.odb REPORTS_DIR=$(CLUSTER_SAT)/reports CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" \
-	$(CLUSTER_ECO_ENV) $(call timed,finish) $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation_finish.tcl 2>&1 \
-	  | tee $(CLUSTER_SAT)/logs/finish.log
-
-# OpenROAD's extraction, as for the frozen top, for the own checks
-$(CLUSTER_SAT)/stamps/extract.sum: $(CLUSTER_SAT)/final.def flow/common/extract.tcl $(TILE_ECO)/views/vdsp_tile.lef \
-  $(SRAM_LEF) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),EXTRACT_RUN PLATFORM_DIR)
-$(CLUSTER_SAT)/final_rcx.spef: $(CLUSTER_SAT)/stamps/extract.sum
-	EXTRACT_LEFS="$(KIT_LEF) $(foreach vt,L R SL,$(call KIT_CELL_LEF,$(vt))) $(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" \
-	EXTRACT_DEF=$(CLUSTER_SAT)/final.def EXTRACT_SPEF=$@ \
-	$(call timed,extract) $(EXTRACT_RUN) flow/common/extract.tcl 2>&1 | tee $(CLUSTER_SAT)/logs/extract.log
-
-# Layout, with the recovered tile's
-$(CLUSTER_SAT)/stamps/gds.sum: $(CLUSTER_SAT)/final.def flow/vdsp_cluster/gds.py $(TILE_ECO)/final.gds \
-  $(TILE_ECO)/views/vdsp_tile.lef $(SRAM_LEF) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),GDS_RUN PLATFORM_DIR)
-$(CLUSTER_SAT)/final.gds: $(CLUSTER_SAT)/stamps/gds.sum
-	GDS_DEF=$(CLUSTER_SAT)/final.def GDS_OUTPUT=$@ GDS_TOP=vdsp_cluster \
-	GDS_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" GDS_MACRO_GDS=$(TILE_ECO)/final.gds \
-	GDS_BLACK_BOXES=fakeram_256x64 $(call timed,gds) $(GDS_RUN) flow/vdsp_cluster/gds.py 2>&1 \
-	  | tee $(CLUSTER_SAT)/logs/gds.log
-
-# Views, as for the recovered top
-$(CLUSTER_SAT)/stamps/views.sum: $(CLUSTER_SAT)/final.spef flow/vdsp_cluster/views.tcl $(CLUSTER_PNR_INPUTS) \
-  $(TILE_ECO_VIEWS) $(SRAM_LEF) $(SRAM_LIB) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),CLUSTER_PNR_RUN PLATFORM_DIR)
-$(CLUSTER_SAT_VIEWS) &: $(CLUSTER_SAT)/stamps/views.sum
-	@mkdir -p $(CLUSTER_SAT)/views
-	sed '/^set_driving_cell/d' $(CLUSTER_FUNC_SDC) > $(CLUSTER_SAT)/views/func_undriven.sdc
-	for corner in slow typical fast; do \
-	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER_SAT)/final.odb VIEWS_DIR=$(CLUSTER_SAT)/views \
-	  CLUSTER_SDC=$(CLUSTER_SAT)/views/func_undriven.sdc CLUSTER_SPEF=$(CLUSTER_SAT)/final.spef \
-	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/views.tcl || exit 1; \
-	done 2>&1 | tee $(CLUSTER_SAT)/logs/views.log
-
-# The patched RTL, synthesized as the top is, for the equivalence check
-$(CLUSTER_SAT)/stamps/synth.sum: $(SAT_COPY)/copy.sum $(SYNTH_SCRIPT) $(CLUSTER_FUNC_SDC) $(CLUSTER_MACRO_VIEWS) FORCE
-	@$(call stamp,$(filter-out FORCE,$^),SYNTH_RUN SYNTH_LIBS SYNTH_LEFS SYNTH_DONT_USE SAT_CLUSTER_RTL)
-$(CLUSTER_SAT)/synth.v: $(CLUSTER_SAT)/stamps/synth.sum
-	@mkdir -p $(@D)/logs $(@D)/synth_reports
-	SYNTH_TOP=vdsp_cluster SYNTH_RTL="$(SAT_CLUSTER_RTL)" SYNTH_LIBS="$(SYNTH_LIBS) $(SRAM_LIB) $(TILE_VIEW_SLOW)" \
-	SYNTH_LEFS="$(SYNTH_LEFS) $(SRAM_LEF) $(TILE_VIEW_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC="$(CLUSTER_FUNC_SDC)" SYNTH_REPORTS=$(@D)/synth_reports SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages \
-	$(call timed,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/synth.log
-
-# Slack into each part's registers, setup at SS and hold at FF, one corner
-# a session: on the router's extraction, and on the sign-off run's own
-# once that run is there
-SAT_SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation/parasitics
-.PHONY: vdsp_cluster-saturation-parts-signoff
-vdsp_cluster-saturation-parts: $(CLUSTER_SAT)/final.spef
-	for corner in slow fast; do \
-	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$$corner STAGE_INPUT=$(CLUSTER_SAT)/final.odb \
-	  CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" CLUSTER_SPEF=$(CLUSTER_SAT)/final.spef \
-	  REPORT_FILE=$(CLUSTER_SAT)/reports/parts_$$corner.txt \
-	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation_parts.tcl > $(CLUSTER_SAT)/logs/parts_$$corner.log 2>&1 \
-	  || { echo "part report at $$corner failed: see $(CLUSTER_SAT)/logs/parts_$$corner.log"; exit 1; }; \
-	  cat $(CLUSTER_SAT)/reports/parts_$$corner.txt; \
-	done
-vdsp_cluster-saturation-parts-signoff: $(CLUSTER_SAT)/final.odb
-	for corner in slow:SS fast:FF; do \
-	  test -s $(SAT_SIGNOFF_PARASITICS)/$${corner#*:}.spef \
-	    || { echo "no sign-off extraction in $(SAT_SIGNOFF_PARASITICS)"; exit 1; }; \
-	  $(CLUSTER_ECO_ENV) CLUSTER_CORNERS=$${corner%:*} STAGE_INPUT=$(CLUSTER_SAT)/final.odb \
-	  CLUSTER_SDC="$(CLUSTER_FUNC_SDC)" CLUSTER_SPEF=$(SAT_SIGNOFF_PARASITICS)/$${corner#*:}.spef \
-	  REPORT_FILE=$(CLUSTER_SAT)/reports/parts_signoff_$${corner%:*}.txt \
-	  $(CLUSTER_PNR_RUN) flow/vdsp_cluster/saturation_parts.tcl > $(CLUSTER_SAT)/logs/parts_signoff_$${corner%:*}.log 2>&1 \
-	  || { echo "part report failed: see $(CLUSTER_SAT)/logs/parts_signoff_$${corner%:*}.log"; exit 1; }; \
-	  cat $(CLUSTER_SAT)/reports/parts_signoff_$${corner%:*}.txt; \
-	done
-
-vdsp_cluster-saturation-signoff: vdsp_cluster-saturation
-	$(signoff_guard)
-	signoff run signoff/vdsp_cluster$(G)_saturation.toml $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT)/vdsp_cluster$(G)_saturation
-
-# Picture of the changed top: the changed nets over the cells, whole and
-# around the output data registers
-.PHONY: vdsp_cluster-saturation-picture
-vdsp_cluster-saturation-picture: $(CLUSTER_SAT)/changes.png
-$(CLUSTER_SAT)/changes.png: $(CLUSTER_SAT)/final.odb $(TILE_ECO_VIEWS) flow/vdsp_cluster/saturation_picture.tcl
-	PICTURE_DEF=$(CLUSTER_SAT)/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 PICTURE_ZOOM="230 60 320 190" \
-	PICTURE_MACRO_LEFS="$(SRAM_LEF) $(TILE_ECO)/views/vdsp_tile.lef" CHANGED_NETS=$(CLUSTER_SAT)/changed_nets.txt \
-	$(PICTURE_RUN) flow/vdsp_cluster/saturation_picture.tcl 2>&1 | tee $(CLUSTER_SAT)/logs/picture_changes.log

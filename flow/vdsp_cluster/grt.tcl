@@ -3,8 +3,8 @@ source flow/vdsp_cluster/setup.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/arrivals.tcl
+source flow/common/downsize.tcl
 set_propagated_clock [all_clocks]
-reserve_change_slack
 
 # GLOBAL ROUTE
 # M1 carries the ways into the cells' pins alone: the deck's V0.M1.AUX.3
@@ -21,7 +21,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup
-reserve_change_slack 0
+
+# POWER RECOVERY
+# Cells on paths with slack are sized down, one drive step a pass, until
+# those paths reach the top's setup floor at SS; hold at FF keeps the
+# repair's margin.
+downsize_by_slack $cluster_setup_floor 10.0 [lindex $corners 0] [lindex $corners end]
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 
 # SHIFT MODE REPAIR

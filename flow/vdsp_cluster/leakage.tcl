@@ -26,17 +26,11 @@ report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_befo
 set_spare_flavours 15.0 200.0 [lindex $corners 0] $::env(REPORTS_DIR)/spare_flavours.txt
 
 # SWAP BY SLACK
-# The fan-in of the output data registers keeps the slack that the base
-# reserved there for a metal-only change.
-# Setup keeps 20 ps at SS for the paths into the tiles, which flat timing
-# judges again. Hold at FF may not fall below what the frozen top has, since
-# the SRAMs' typical-only view leaves sign-off's hold some picoseconds under
-# this one.
-set kept [lmap cell [get_fanin -to [lmap inst [output_data_registers] { get_pins [$inst getName]/D }] -only_cells] {
-  get_full_name $cell
-}]
-puts "Leakage recovery: [llength $kept] cells in the output data registers' fan-in kept"
-recover_leakage 20.0 1000.0 [lindex $corners 0] [lindex $corners end] 256 $kept
+# Setup keeps the top's floor at SS for the paths into the tiles, which
+# flat timing judges again. Hold at FF may not fall below what the frozen
+# top has, since the SRAMs' typical-only view leaves sign-off's hold some
+# picoseconds under this one.
+recover_leakage $cluster_setup_floor 1000.0 [lindex $corners 0] [lindex $corners end]
 write_vt_mix $mix after
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
 

@@ -1,6 +1,5 @@
 source flow/vdsp_cluster/setup.tcl
 source flow/common/reports.tcl
-reserve_change_slack
 
 # TIE CELLS
 # Synthesis shares one tie of each kind among the tiles' tile_id pins across
@@ -118,7 +117,6 @@ if {$slvt_share > 35.0} {
 # REPORTS
 estimate_parasitics -placement
 report_design_area
-reserve_change_slack 0
 write_stage_reports place $::env(REPORTS_DIR)
 
 write_db $::env(STAGE_OUTPUT)

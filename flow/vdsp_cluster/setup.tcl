@@ -74,17 +74,13 @@ if {[file extension $design_input] eq ".odb"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# SLACK FOR A METAL-ONLY CHANGE
-# The planned change into the output data registers, three levels of spare
-# gates with their wires, costs some 110 to 180 ps at SS, and a metal-only
-# change cannot win it back by repair. Setup repair at placement, after
-# the tree and at global route therefore times those registers with 170 ps
-# more uncertainty than the constraints give, and the recovery leaves their
-# fan-in alone. Hold repair runs without the reserve, since with it setup
-# already reads negative there and hold buffers would be let spend other
-# paths' setup. Stage reports, sign-off, the views and the readiness report
-# time the registers as the constraints do.
-set change_reserve 170
+# SETUP FLOOR
+# The downsizing and the leakage recovery stop at 20 ps at SS in both
+# grades, for the paths into the tiles that flat timing judges again.
+set cluster_setup_floor 20.0
+
+# OUTPUT DATA REGISTERS
+# The registers behind the 128 m_axis_tdata ports
 proc output_data_registers {} {
   set block [ord::get_db_block]
   set registers {}
@@ -100,33 +96,6 @@ proc output_data_registers {} {
     error "[llength $registers] output data registers found, not 128"
   }
   return $registers
-}
-
-# The reserve adds to the clock's setup uncertainty, read from the
-# constraints as they set it
-proc clock_setup_uncertainty {} {
-  set found {}
-  foreach sdc $::env(CLUSTER_SDC) {
-    set file [open $sdc]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $line -> value]} {
-        lappend found $value
-      }
-    }
-    close $file
-  }
-  if {[llength $found] != 1} {
-    error "the constraints set the setup uncertainty of clk [llength $found] times, not once"
-  }
-  return [lindex $found 0]
-}
-
-proc reserve_change_slack {{reserve ""}} {
-  if {$reserve eq ""} {
-    set reserve $::change_reserve
-  }
-  set clock_pins [lmap inst [output_data_registers] { get_pins [$inst getName]/CLK }]
-  set_clock_uncertainty -setup [expr {[clock_setup_uncertainty] + $reserve}] $clock_pins
 }
 
 # ROUTER OPTIONS

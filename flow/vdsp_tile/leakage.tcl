@@ -25,9 +25,9 @@ report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_befo
 set_spare_flavours 15.0 200.0 [lindex $corners 0] $::env(REPORTS_DIR)/spare_flavours.txt
 
 # SWAP BY SLACK
-# Setup keeps the grade's floor at SS (10 ps in the standard grade, 15 in
+# Setup keeps the grade's floor at SS (13 ps in the standard grade, 15 in
 # the fast one) and hold the layout stages' margin at FF.
-recover_leakage $tile_recovery_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end]
+recover_leakage $tile_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end]
 check_slvt_share
 write_vt_mix $mix after
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
