@@ -72,7 +72,7 @@ TILE_FUNC_SDC := constraints/vdsp_tile$(G)_func.sdc
 TILE_SHIFT_SDC := constraints/vdsp_tile_shift.sdc
 TILE_DRIVERS_SDC := constraints/vdsp_tile_drivers.sdc
 TILE_PNR_INPUTS := flow/vdsp_tile/setup.tcl flow/common/grade.tcl flow/common/scan.tcl flow/common/reports.tcl \
-  flow/common/spares.tcl flow/common/downsize.tcl \
+  flow/common/spares.tcl \
   $(PNR_SETTINGS) $(TILE_FUNC_SDC) $(TILE_DRIVERS_SDC)
 TILE_STAGES := synth floorplan scan spares gpl stitch place clock grt route finish
 TILE_CORNERS := slow fast
@@ -285,6 +285,7 @@ ci-model:
 	python3 flow/common/grades.py --check
 	python3 checks/power_window.py --check
 	python3 checks/power_profile.py --selftest
+	python3 checks/leakage_bar.py --selftest
 
 # The tile's bench runs beside the cluster's, whose mutants take longest
 ci-function:
@@ -361,4 +362,4 @@ signoff-grade:
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
 	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
-	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness clock-report power-report
+	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness clock-report leakage-check power-report

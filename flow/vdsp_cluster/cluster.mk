@@ -9,7 +9,7 @@ CLUSTER_SHIFT_SDC := constraints/vdsp_cluster_shift.sdc
 CLUSTER_func_SDC = $(CLUSTER_FUNC_SDC)
 CLUSTER_shift_SDC = $(CLUSTER_SHIFT_SDC)
 CLUSTER_PNR_INPUTS := flow/vdsp_cluster/setup.tcl flow/common/scan.tcl flow/common/reports.tcl flow/common/arrivals.tcl \
-  flow/common/spares.tcl flow/common/downsize.tcl \
+  flow/common/spares.tcl \
   $(PNR_SETTINGS) $(CLUSTER_PNR_SETTINGS) $(CLUSTER_FUNC_SDC)
 
 # MACROS

@@ -3,7 +3,6 @@ source flow/vdsp_cluster/setup.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/arrivals.tcl
-source flow/common/downsize.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -21,13 +20,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup
-
-# POWER RECOVERY
-# Cells on paths with slack are sized down, one drive step a pass, until
-# those paths reach the top's setup floor at SS; hold at FF keeps the
-# repair's margin.
-downsize_by_slack $cluster_setup_floor 10.0 [lindex $corners 0] [lindex $corners end]
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 
 # SHIFT MODE REPAIR
@@ -39,6 +31,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_repaired.rpt
 check_placement

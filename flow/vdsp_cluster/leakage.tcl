@@ -30,7 +30,20 @@ set_spare_flavours 15.0 200.0 [lindex $corners 0] $::env(REPORTS_DIR)/spare_flav
 # flat timing judges again. Hold at FF may not fall below what the frozen
 # top has, since the SRAMs' typical-only view leaves sign-off's hold some
 # picoseconds under this one.
-recover_leakage $cluster_setup_floor 1000.0 [lindex $corners 0] [lindex $corners end]
+# The cells between the ports and their registers keep their flavour. Flat
+# timing counts the port budgets from another register than this session
+# does, and on the fast top a swap that this session passed left
+# s_axis_tready 36.6 ps short there (revision B's first layout).
+set kept {}
+foreach cell [concat [get_fanin -to [all_outputs] -only_cells] \
+    [get_fanout -from [lsearch -all -inline -not [all_inputs] [get_ports clk]] -only_cells]] {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+    lappend kept [get_full_name $cell]
+  }
+}
+puts "Leakage recovery: [llength $kept] cells between the ports and their registers kept"
+recover_leakage $cluster_setup_floor 1000.0 [lindex $corners 0] [lindex $corners end] 256 $kept
 write_vt_mix $mix after
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
 

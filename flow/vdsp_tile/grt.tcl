@@ -2,7 +2,6 @@
 set ::clock_tree_built 1
 source flow/vdsp_tile/setup.tcl
 source flow/common/reports.tcl
-source flow/common/downsize.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -20,12 +19,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 
-# POWER RECOVERY
-# Cells on paths with slack are sized down, one drive step a pass, until
-# those paths reach the tile's setup floor at SS; flavours are left to the
-# leakage recovery.
-downsize_by_slack $tile_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end]
-estimate_parasitics -global_routing
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/grt_congestion_repaired.rpt
