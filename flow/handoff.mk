@@ -109,6 +109,16 @@ LEAKAGE_CORNER_REPORTS := $(foreach level,vdsp_tile vdsp_cluster,$(foreach state
 .PHONY: leakage-report
 leakage-report: $(LEAKAGE_SUMMARIES)
 
+# The recovered cluster's hot-idle leakage, tiles and SRAMs counted, at most
+# 1% above release 1.3's unrounded figure (2.0196 mW standard, 2.0523 mW
+# fast, run 50), class by class against it
+LEAKAGE_BAR_MW := $(if $(G),2.0728,2.0398)
+LEAKAGE_RELEASE := runs/reports/leakage_1.3/$(GRADE)
+.PHONY: leakage-check
+leakage-check: $(LEAKAGE)/vdsp_cluster_eco.txt
+	python3 checks/leakage_bar.py --release $(LEAKAGE_RELEASE)/vdsp_cluster_saturation.txt \
+	  --built $< --max-mw $(LEAKAGE_BAR_MW) | tee $(LEAKAGE)/against_1.3.txt
+
 $(filter $(LEAKAGE)/corners/vdsp_tile_frozen_%,$(LEAKAGE_CORNER_REPORTS)): $(LEAKAGE)/corners/vdsp_tile_frozen_%.txt: $(TILE)/final.odb flow/common/leakage_report.tcl
 	@mkdir -p $(@D)
 	LEVEL=vdsp_tile TILE_CORNERS=$* TILE_SDC= STAGE_INPUT=$< REPORT_FILE=$@ \

@@ -21,6 +21,15 @@ reason = "the leakage recovery swaps cells to RVT by slack and moves no cell or 
 figure = "leakage_power_mw"
 max = 0.0080
 
+# Release 1.4's power target as far as this level's figure carries it:
+# tile 0 over the workload window at least 10% below release 1.3's 10.226 mW
+# (run 51). The cluster's figure, eight tiles at tile 0's power and eight at
+# tile 8's with the top's own cells, is judged by make power-report, since
+# the top's figure counts tile 0 sixteen times and holds the SRAMs.
+[[goal]]
+figure = "power_mw"
+max = 9.203
+
 # The committed views of the recovered tile equal the ones just built
 [[rebuilt]]
 committed = "views/vdsp_tile_fast/vdsp_tile.lef"
