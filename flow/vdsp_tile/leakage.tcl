@@ -27,7 +27,20 @@ set_spare_flavours 15.0 200.0 [lindex $corners 0] $::env(REPORTS_DIR)/spare_flav
 # SWAP BY SLACK
 # Setup keeps the grade's floor at SS (13 ps in the standard grade, 15 in
 # the fast one) and hold the layout stages' margin at FF.
-recover_leakage $tile_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end]
+# In the fast grade rst_n has its own split (DR-20), and the top's side of
+# it ran late enough in flat timing that the recovered pair fell to +4.9 ps
+# (revision B's first layout), so the cells behind rst_n keep their flavour.
+set kept {}
+if {$grade eq "fast"} {
+  foreach cell [get_fanout -from [get_ports rst_n] -only_cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+      lappend kept [get_full_name $cell]
+    }
+  }
+  puts "Leakage recovery: [llength $kept] cells behind rst_n kept"
+}
+recover_leakage $tile_setup_floor $hold_margin [lindex $corners 0] [lindex $corners end] 256 $kept
 check_slvt_share
 write_vt_mix $mix after
 report_power -scene [lindex $corners 0] > $::env(REPORTS_DIR)/leakage_power_after.rpt
