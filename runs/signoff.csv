@@ -1,32 +1,32 @@
 name,figure,value
 vdsp_cluster,bench_gram_cycles,319
 vdsp_cluster,bench_mf_cycles,664
-vdsp_cluster,cell_area_um2,3753.4
+vdsp_cluster,cell_area_um2,3716.94
 vdsp_cluster,core_area_um2,142801
 vdsp_cluster,die_area_um2,146094
 vdsp_cluster,excepted_endpoints,0
 vdsp_cluster,exceptions,1
-vdsp_cluster,hold_slack_ns,0.00558
+vdsp_cluster,hold_slack_ns,0.002453
 vdsp_cluster,period_ns,0.9042
-vdsp_cluster,power_mw,175.204
-vdsp_cluster,setup_slack_ns,0.081812
-vdsp_cluster,synth_cells,14923
+vdsp_cluster,power_mw,205.048
+vdsp_cluster,setup_slack_ns,0.07751
+vdsp_cluster,synth_cells,14830
 vdsp_cluster,timed_endpoints,37855
-vdsp_cluster,wire_length_um,456838
+vdsp_cluster,wire_length_um,448519
 vdsp_cluster_eco,bench_gram_cycles,319
 vdsp_cluster_eco,bench_mf_cycles,664
-vdsp_cluster_eco,cell_area_um2,3753.4
+vdsp_cluster_eco,cell_area_um2,3716.94
 vdsp_cluster_eco,core_area_um2,142801
 vdsp_cluster_eco,die_area_um2,146094
 vdsp_cluster_eco,excepted_endpoints,0
 vdsp_cluster_eco,exceptions,1
-vdsp_cluster_eco,hold_slack_ns,0.00558
+vdsp_cluster_eco,hold_slack_ns,0.002453
 vdsp_cluster_eco,period_ns,0.9042
-vdsp_cluster_eco,power_mw,174.428
-vdsp_cluster_eco,setup_slack_ns,0.021652
-vdsp_cluster_eco,synth_cells,14923
+vdsp_cluster_eco,power_mw,203.924
+vdsp_cluster_eco,setup_slack_ns,0.020366
+vdsp_cluster_eco,synth_cells,14830
 vdsp_cluster_eco,timed_endpoints,37855
-vdsp_cluster_eco,wire_length_um,456838
+vdsp_cluster_eco,wire_length_um,448519
 vdsp_cluster_fast,bench_gram_cycles,319
 vdsp_cluster_fast,bench_mf_cycles,664
 vdsp_cluster_fast,cell_area_um2,3760.58
@@ -85,32 +85,32 @@ vdsp_cluster_saturation,timed_endpoints,37855
 vdsp_cluster_saturation,wire_length_um,459659
 vdsp_tile,bench_gram_cycles,319
 vdsp_tile,bench_mf_cycles,664
-vdsp_tile,cell_area_um2,3619.02
+vdsp_tile,cell_area_um2,3619.72
 vdsp_tile,core_area_um2,5727.4
 vdsp_tile,die_area_um2,6059.01
 vdsp_tile,excepted_endpoints,0
 vdsp_tile,exceptions,1
-vdsp_tile,hold_slack_ns,0.009099
+vdsp_tile,hold_slack_ns,0.009597
 vdsp_tile,period_ns,0.9042
-vdsp_tile,power_mw,6.30011
-vdsp_tile,setup_slack_ns,0.0151
-vdsp_tile,synth_cells,18952
-vdsp_tile,timed_endpoints,21555
-vdsp_tile,wire_length_um,99405.5
+vdsp_tile,power_mw,7.9495
+vdsp_tile,setup_slack_ns,0.018552
+vdsp_tile,synth_cells,18921
+vdsp_tile,timed_endpoints,21598
+vdsp_tile,wire_length_um,97946.7
 vdsp_tile_eco,bench_gram_cycles,319
 vdsp_tile_eco,bench_mf_cycles,664
-vdsp_tile_eco,cell_area_um2,3619.02
+vdsp_tile_eco,cell_area_um2,3619.72
 vdsp_tile_eco,core_area_um2,5727.4
 vdsp_tile_eco,die_area_um2,6059.01
 vdsp_tile_eco,excepted_endpoints,0
 vdsp_tile_eco,exceptions,1
-vdsp_tile_eco,hold_slack_ns,0.008896
+vdsp_tile_eco,hold_slack_ns,0.010222
 vdsp_tile_eco,period_ns,0.9042
-vdsp_tile_eco,power_mw,6.25208
-vdsp_tile_eco,setup_slack_ns,0.012362
-vdsp_tile_eco,synth_cells,18952
-vdsp_tile_eco,timed_endpoints,21555
-vdsp_tile_eco,wire_length_um,99405.5
+vdsp_tile_eco,power_mw,7.88002
+vdsp_tile_eco,setup_slack_ns,0.015861
+vdsp_tile_eco,synth_cells,18921
+vdsp_tile_eco,timed_endpoints,21598
+vdsp_tile_eco,wire_length_um,97946.7
 vdsp_tile_fast,bench_gram_cycles,319
 vdsp_tile_fast,bench_mf_cycles,664
 vdsp_tile_fast,cell_area_um2,3650.72
