@@ -111,6 +111,10 @@ def read_report(folder, role):
         found = re.search(r"each \S+ counts with the ([\d.]+) mW of its own run", note)
         if found:
             tile_note = float(found.group(1))
+        # Without a passing tile run the top counts its tiles at their
+        # Liberty's power, which the tile's views leave at none
+        if tile_note is None and re.search(r"the power of .*\bvdsp_tile\b.* is only what Liberty", note):
+            tile_note = 0.0
     if window is None:
         window = (0.0, figures["workload_ns"])
     period = None
