@@ -373,3 +373,70 @@ tile's measured slack. The last column names the runs of releases 1.2 and
        it names, with its reason.
      - the structure check of all eight sign-off configurations on the
        spare-cell base, with no exception listed (runs 42 and 43)
+
+Review of the power recovery plan
+---------------------------------
+
+The plan's section on revision B (release 1.4: the saturation in the RTL
+and dynamic power recovery) was reviewed by reading, with the requirements,
+the RTL, the bench, the sign-off configurations, the SRAM's timing view and
+the records of releases 1.2 and 1.3. The first target, 10% of a figure
+that held the SRAMs' model power less a fixed 40 mW, was judged unfounded
+and replaced before any measure was chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-28
+     - Sign-off adds each SRAM's typical-view power to the limits' 5 mW, and
+       that view charges every clock edge whatever the enable: about 24 mW
+       beyond the 40 mW at 1,105.92 MHz. Gating the SRAM clocks would cut
+       more than the whole target with no saving in the logic, and would
+       move them off the early tap that holds their hold margin.
+     - high
+     - The target is judged on the tiles and the top's own cells alone,
+       every SRAM term apart; the SRAMs stay clocked as built.
+     - the SRAM rows of release 1.3's power runs reported apart (24.946 mW
+       standard, 27.581 mW fast, run 51) and of revision B's (run 53)
+   * - DR-29
+     - Without a window the figure averages in the bench's 500 idle cycles,
+       about a quarter of the run, which dilutes every saving in compute.
+     - medium
+     - A fixed window from the first read address to the last output beat,
+       set as times in the configurations and written by a probe run; the
+       tail runs apart.
+     - windowed runs of release 1.3 (run 51: tail 10.921 mW standard,
+       12.740 mW fast) and revision B (run 53); ``checks/power_window.py
+       --check`` in CI, seen failing on a moved window
+   * - DR-30
+     - The top counts tile 0's power for all 16 tiles, and CMAC 1 keeps
+       different work on tiles 0 to 7 and 8 to 15.
+     - medium
+     - Eight tiles at tile 0's power and eight at tile 8's, each from its
+       own power run.
+     - tile 0 and tile 8 of release 1.3 (9.067 and 9.100 mW standard, run
+       51) and of revision B (run 53)
+   * - DR-31
+     - +10 ps of flat setup needs slack that downsizing and the recovery
+       spend; paths inside a tile read up to 8 ps worse flat than alone.
+     - medium
+     - The pair keeps at least 5 ps flat at SS; the tile's floor is 13 ps
+       (standard) and 15 ps (fast), the top's 20 ps, and the recovery stops
+       there. The flat check requires the 5 ps.
+     - flat timing of the frozen and recovered pairs (run 53: standard
+       +23.3 and +13.0 ps, fast +9.8 and +9.8 ps; the port path of release
+       1.3's +0.8 ps now above them)
+   * - DR-32
+     - The bar "not above release 1.3's" left 0.44 uW of room in the
+       standard grade and was already missed in the fast one.
+     - medium
+     - At most 1% above release 1.3's unrounded figure (2.0398 and
+       2.0728 mW), compared unrounded by ``make leakage-check``; each
+       measure lists the cells it adds and their flavour.
+     - run 53: standard 2.0230 mW, met; fast 2.1041 mW, missed (open)

@@ -397,8 +397,9 @@ byte for byte.
   the cells and their places, the fill, the clock tree, the scan chains and
   their lengths, and the tile's GDS, LEF, Liberty and netlist.
 * Changed views. The top's GDS, netlist, SPEF and Liberty at SS, TT and FF
-  are 1.3's; the hand-off set of each grade carries them. Release 1.2's set
-  can be built again with ``make handoff-1.2``.
+  are 1.3's; the hand-off set of each grade carries them. Release 1.3's
+  commit (``b1d1027``) builds release 1.2's set beside its own with
+  ``make handoff-1.2``.
 
 The chip team must re-verify:
 

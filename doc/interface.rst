@@ -38,14 +38,15 @@ Each 16-bit part of ``m_axis_tdata`` is a result in two's complement:
 ======= =============== ==================================================
 release range           built from
 ======= =============== ==================================================
-1.3     -32767 to 32767 the saturation change of the top, or the patched
-                        copy of the RTL (``make saturation-copy``)
-1.0-1.2 -32768 to 32767 the RTL as it stands in the repository
+1.4     -32767 to 32767 the RTL
+1.3     -32767 to 32767 release 1.2's RTL, with the top changed by metal
+                        and vias
+1.0-1.2 -32768 to 32767 the RTL of the release
 ======= =============== ==================================================
 
 From release 1.3 no part leaves as 0x8000, so the detector can conjugate
-every result. A result that release 1.2 gives as 0x8000 leaves as 0x8001;
-every other value is unchanged.
+every result. A result that release 1.2 gives as 0x8000 leaves as 0x8001,
+and every other value is unchanged.
 
 Stream pins lie on the south edge, from the west end: ``s_axis_tdata[0]`` to
 ``[127]``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,

@@ -177,14 +177,11 @@ modulo 2^40. A kept value x (each part separately) becomes
 A result word is one complex value packed as a lane (I in bits 15 to 0, Q in
 bits 31 to 16).
 
-From release 1.3 every result part leaves the cluster in -32767 to 32767.
-The tiles still round and saturate to -32768 to 32767, and the top maps a
-part of -32768 (0x8000) to -32767 (0x8001) on its way into the output data
-register, so the detector that follows can conjugate any result. The RTL
-of this repository gives release 1.2's range. Release 1.3's is built by the
-saturation change of the top (Spare cells, Symmetric saturation) and by the
-patched copy of the RTL, model and testbench that ``make saturation-copy``
-writes.
+Every result part leaves the cluster in -32767 to 32767. The tiles still
+round and saturate to -32768 to 32767, and the collector maps a part of
+-32768 (0x8000) to -32767 (0x8001) on its way into the output data
+register, so the detector that follows can conjugate any result
+(Symmetric saturation).
 
 Operations
 ----------
@@ -668,10 +665,10 @@ Spare cells
 
 From release 1.2 both levels of both grades hold spare cells in their base
 layers, so that a functional fix after tape-out can be made by metal and
-via edits alone. The first such change is planned for release 1.3: every
-16-bit part of ``m_axis_tdata`` that would leave as 0x8000 leaves as
-0x8001, made once at the top on the path into the output data register
-(design review, DR-25 and DR-26). The tiles' spares serve later changes.
+via edits alone. The first such change was release 1.3's symmetric
+saturation, made once at the top on the path into the output data register
+(design review, DR-25 and DR-26). From release 1.4 it is part of the RTL,
+and the spares of both levels serve later changes.
 
 A spare group is 18 cells in one row, 8.316 um long:
 
@@ -700,7 +697,7 @@ give any function in the fewest stages, so they carry a change best. The
 tile's arithmetic uses 1,989 XOR and XNOR gates, hence one ``XNOR2x1``.
 The flop is the scan type that the swap gives most (``SDFHx1``, 5,374 of
 the top's 6,130 scan flops in release 1.1). The counts are weighted towards
-the planned change: the detect of 0x8000 in one part and its OR into bit 0
+the saturation change: the detect of 0x8000 in one part and its OR into bit 0
 take four ``NOR3``, one ``NOR2``, two ``NAND3``, an inverter and an
 ``OAI21``, so one group builds one part's change. Each group has its own tie
 cells, and every output is left open.
@@ -754,23 +751,23 @@ spine and in the band. It fails on a level without spares. The starting
 utilization is judged on the netlist's cells, with the spare share beside
 it (0.63% of the tile's core).
 
-Slack for the planned change
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Readiness report
+^^^^^^^^^^^^^^^^
 
-The planned change puts three gate levels of spares, with wires of up to
-some 15 um, on the path into the output data registers. In a trial on the
-first spare-cell builds that cost 110 to 290 ps at SS (run 41, Spare-cell
-base), and a metal-only change cannot resize or swap cells to win it back.
-The top's setup repair at placement, after the tree and at global route
-therefore times those 128 registers with 170 ps more setup uncertainty than
-the constraints give, and the recovery leaves their fan-in (about 3,400
-cells) as the base built it. Hold repair, the stage reports, sign-off and
-the views time them as the constraints do.
+Releases 1.2 and 1.3 timed the top's 128 output data registers with
+170 ps more setup uncertainty than the constraints give during setup
+repair at placement, after the tree and at global route, because three
+gate levels of spares with their wires cost 110 to 290 ps at SS in the
+first trial (run 41, Spare-cell base) and a metal-only change cannot win
+that back. From release 1.4 the saturation is in the RTL and no metal-only
+change is planned there, so every stage times those registers as the
+constraints do, and the leakage recovery treats their fan-in (about 3,400
+cells) as any other logic.
 
 The readiness report (``make readiness``) times the recovered top of a
 grade at SS and at FF. It lists each part's worst slack into its registers
-and the spares within 15 um of them, then builds the change from the
-spares in a session of its own, writing no database. Bit 0 becomes
+and the spares within 15 um of them, then builds release 1.3's change
+from the spares in a session of its own, writing no database. Bit 0 becomes
 ``d0 | (d15 & !d14 & ... & !d1)``, which equals ``d0 | detect`` because a
 part with ``d0`` high is not 0x8000. Four ``NOR3`` and a ``NOR2`` take
 bits 1 to 14, two ``NAND3`` join them with bit 15, and an ``OAI21`` with an
@@ -784,85 +781,37 @@ and meets setup at SS and hold at FF.
 Symmetric saturation
 ^^^^^^^^^^^^^^^^^^^^
 
-Release 1.3 is release 1.2's recovered top of each grade with the planned
-change made in metal and vias, beside release 1.2's recovered tile. Every
-16-bit part that would be loaded as 0x8000 is loaded as 0x8001. Bit 0 of
-each part's output data register takes ``d0 | detect`` in place of ``d0``,
-with ``detect = d15 & !d14 & ... & !d1`` on the data into the part's
-registers. No cell is added, removed, moved or resized, the spare flops
-stay free, and the clock tree, fill, pins and outline are release 1.2's.
+From release 1.4 (revision B of both grades) the collector saturates
+symmetrically in the RTL. Bit 0 of each 16-bit part of the output data
+register takes ``d0 | detect`` in place of ``d0``, where ``detect`` is
+high when the part's data is 0x8000. A part that would leave as 0x8000
+therefore leaves as 0x8001, and every other value is unchanged. The
+reference model maps its output beats the same way, and the case files it
+writes carry 0x8001 wherever release 1.2 gave 0x8000.
 
-The stage ``make vdsp_cluster-saturation`` starts from the recovered top's
-database. It finds the output data registers from the ``m_axis_tdata``
-ports and reads the gates of each part from a table of the grade
-(``flow/vdsp_cluster/saturation_standard.tsv``, ``_fast.tsv``), one row a
-gate with its spare cell and the signal on each pin. Each gate must be a
-free combinational spare with every input on its group's tie net. The
-stage moves the gates' inputs from the tie nets to the data, creates one
-net for each output, and moves bit 0's register onto the new ``bit0`` net.
-The changed nets lose their wires. In a scratch session every other net
-becomes special wiring with its shapes as they stand, so the router can
-neither move nor reroute it, and the changed nets alone are routed, M2 to
-M4. Their routes are then written into the edited database, which never
-went through DEF, so the LEF abstract, netlist order and every other wire
-stay release 1.2's.
+Release 1.3 made the same change by metal and vias on release 1.2's
+recovered top of each grade, with the spare gates by the output data
+registers, and kept release 1.2's RTL, model and testbench, patched in a
+copy for its verification. Its method, gate tables and masks are in the
+run record of release 1.3 (Release 1.3: symmetric saturation by metal and
+vias).
 
-The tables start from the readiness trial (four ``NOR3``, a ``NOR2``, two
-``NAND3``, an inverter and an ``OAI21`` a part, the detect gates from the
-part's own group, the inverter and ``OAI21`` beside bit 0). A table row
-may also name ``dK.early``, the same bit ahead of the buffers in front of
-register K, or ``dK.inverse``, its complement ahead of the inverter before
-those buffers. The stage checks that only buffers and one inverter stand
-between. The table below gives each part's group for the detect gates and
-the groups (``output_N``) of its inverter and ``OAI21``.
+The directed case ``saturation`` runs matched filters over a diagonal,
+weighted channel at shifts 0, 1, 2, 7 and 12. Its generator fails unless
+each of the eight parts carries 0x8000 from a value below the range, from
+exactly -32768 and from a value rounded to -32768, and each value one bit
+away (0x0000, and 0x8000 with one of bits 0 to 14 set). On the collector
+without the change it fails on its first output beat.
 
-===== ================================== ================================== =======
-part  standard: detect, inverter, OR     fast: detect, inverter, OR         gates
-===== ================================== ================================== =======
-0     ``output_6``, ``4``, ``4``         ``output_0``, ``0``, ``0``         9
-1     ``output_5``, ``7``, ``7``         ``output_1``, ``0``, ``1``         9
-2     ``output_8``, ``7``, ``8``         ``output_4``, ``5``, ``5``         9
-3     ``output_9``, ``9``, ``9``         ``output_5``, ``6``, ``6``         9
-4     ``output_0``, ``0``, ``0``         ``output_8``, ``9``, ``9``         9
-5     ``output_2``, ``2``, ``2``         ``output_7``, ``8``, ``8``         9, fast 11
-6     ``output_3``, ``3``, ``3``         ``output_2``, ``3``, ``3``         9
-7     ``output_1``, ``1``, ``1``         ``output_3``, ``3``, ``2``         9
-===== ================================== ================================== =======
-
-The fast grade's part 5 differs from the trial. Its bits 5, 9 and 15 are
-registered some 50 um south of the others, behind inverters that stand by
-the rest of the part, and its bits 1 to 14 pass two hold buffers of about
-60 ps. As the trial built it, the part missed setup at SS by 31 ps. It now
-reads bits 1 to 14 ahead of the hold buffers and bits 5, 9 and 15 ahead of
-their inverters, with a ``NAND2`` and two inverters more from the same
-group: ``join_b = NAND3(zero_d, INV(NAND2(!d5, !d9)), INV(!d15))``.
-
-The change alters nets, never cells, so its size is counted in nets. Each
-of the 128 data bits is read once, which changes its net (bit 0's also
-loses its register), each gate used gets one output net, and each spare
-group drawn on loses inputs from its two tie nets. With at most 11 gates a
-part and the ten output groups, at most 128 + 88 + 20 = 236 nets are
-rerouted, and sign-off holds both tops to that figure. The standard top
-reroutes 220 nets and the fast top 222.
-
-The new routes run on M2 to M4 and drop onto pins through V1, whose pads
-are on M1. Routed up to M7, as the top itself is, they ran beside the
-clock trunks in the east spine, moved the output data registers' clock by
-some 5 ps at SS and took the standard pair's flat setup from +2.5 to
--0.9 ps. The masks that change are:
-
-=========== ============================ ===================================
-grade       masks that change            masks of release 1.2
-=========== ============================ ===================================
-standard    M1 to M4, V1 to V3           base layers, V0, V4 to V8, M5 to M9
-fast        M1 to M7, V1 to V6           base layers, V0, V7, V8, M8, M9
-=========== ============================ ===================================
-
-In the fast top some of the nets that are routed again (part 5's bits 5,
-9 and 15 ahead of their inverters) had wires on M5 to M7, which are
-removed. Sign-off's frozen check holds the placement, base layers, clock
-tree, ports, pins, outline and the unchanged masks, and
-``make check-gds-saturation`` compares the two tops' GDS layer by layer.
+Sign-off allows twelve bench runs and the list was full, so the
+``saturation`` run (seed 9) takes the place of the ``reset`` run with
+seed 7, as in release 1.3's verification. The ``reset`` run with seed 13
+stays. In the reset runs the seed chooses whether reset falls with an input
+beat or an output beat on the bus. Seed 13 cuts input beat 154 of 513, and
+``after_reset_back_to_back`` still resets with an output beat on the bus,
+after the last input beat, so both kinds of cut stay in the list. Seed 7
+reset with an output beat on the bus while input was still arriving (beat
+306 of 513). No run covers that case now.
 
 Clocking
 --------
@@ -1042,7 +991,7 @@ tile ports outside the tile (65%)               570.2 ps         511.4 ps
 tile ports inside the tile (35%)                307.0 ps         275.4 ps
 ``rst_n`` outside / inside the tile             570.2 / 307.0 ps 196.7 / 590.1 ps
 tile hold repair and recovery, hold in hand     5 ps             8 ps
-tile recovery, setup kept at SS                 10 ps            15 ps
+tile setup floor at SS (recovery)               13 ps            15 ps
 Gram matrix, 319 cycles                         288.4 ns         259.6 ns
 =============================================== ================ ================
 
@@ -1075,8 +1024,162 @@ Hold. The fast tile's hold repair and its recovery keep 8 ps in hand at FF,
 since hold inside a tile reads 4 to 6 ps worse in flat timing than in the
 tile's own (design review, DR-21).
 
-Setup margin across the levels. On the standard grade the recovered pair's
-flat setup read 8 ps below the recovered tile's own sign-off (+4.9 against
-+12.8 ps, release 1.0). The fast tile is therefore closed with at least that
-margin in its own sign-off, and its recovery keeps 15 ps of setup at SS, so
-that the flat check of the recovered pair stays met.
+Setup margin across the levels. The pair of each grade keeps at least
+5 ps of setup at SS in flat timing (design review, DR-31). Paths inside a
+tile read up to 8 ps worse flat than in the tile's own sign-off (+4.9
+against +12.8 ps on the standard grade, release 1.0), so the tile's setup
+floor is 13 ps at SS in the standard grade. The fast tile keeps the 15 ps
+that it has held since release 1.1. The top keeps 20 ps at SS in both
+grades for the paths into the tiles, which flat timing judges again. Each
+level's leakage recovery stops at these floors (Power).
+
+Power
+-----
+
+The radio unit is sealed and passively cooled and carries twelve clusters,
+so revision B (release 1.4) recovers dynamic power as well as leakage. The
+target is judged on the logic's power at TT over the workload: at least 10%
+below release 1.3's, measured the same way, in each grade.
+
+The figure
+~~~~~~~~~~
+
+The logic's power is the 16 tiles and the top's own cells. Every SRAM term
+is left out and reported apart: the Liberty power of the SRAMs' typical view,
+which charges each clock edge whatever the enable, and the 5 mW that the
+limits add for each SRAM. No logic change reaches those terms, and the SRAMs
+stay clocked as built, ungated on their early tap (design review, DR-28).
+
+Power is taken over a fixed window of the bench's workload run, from the
+clock edge that puts the first read address on the SRAM pins to the edge that
+takes the last output beat: cycles 281 to 1829, 1,548 cycles. The 500 idle
+cycles that the bench adds after the last beat would otherwise dilute every
+saving by about a quarter, so they are run and reported apart (DR-29). The
+window is set in ns for each grade (``signoff/power/``), written and checked
+by ``checks/power_window.py`` from a probe run of the bench. The Gram part
+runs from the window's start to the edge that issues the first
+matched-filter read (1,026 cycles). The matched-filter part is the rest of
+the window, and its power is the window's energy less the Gram's.
+
+Tiles differ by ``tile_id``: in the Gram, CMAC 1 keeps accumulator 0 on tiles
+0 to 7 and nothing on tiles 8 to 15. The figure therefore counts eight tiles
+at tile 0's power and eight at tile 8's, each from its own power run of the
+recovered tile (``-D power_tile=_8``), not sixteen at tile 0's as the top's
+sign-off does (DR-30). ``make power-report`` runs tile 8, the Gram part and
+the tail beside sign-off's own runs, and ``checks/power_profile.py`` adds the
+parts up. It fails on a missing or short run, on runs whose windows differ,
+and on a figure less than 10% below the baseline.
+
+Baseline and profile
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3, measured this way on its own build (run 51), is the baseline:
+
+======================== ============ ============
+release 1.3, mW at TT    standard     fast
+======================== ============ ============
+tile 0                   9.067        10.226
+tile 8                   9.100        10.262
+top's own cells          12.801       14.580
+logic figure             158.133      178.485
+Gram part                172.025      194.335
+matched-filter part      130.830      147.331
+idle tail                10.921       12.740
+SRAM Liberty rows        24.946       27.581
+SRAM limits (8 x 5 mW)   40.0         40.0
+======================== ============ ============
+
+The profile divides the figure by unit, by class and by register group.
+Each cell without a name of its own goes to the unit of the registers that
+its output reaches. In the standard grade the three CMACs' multiply stages
+take 20% of the figure each (31.3 to 31.8 mW over the cluster), the tiles'
+input registers 6.0%, the accumulators 5.0 to 5.2% a CMAC and the register
+bank 3.3%. At the top the two spines' broadcast registers take 2.4% each.
+By class the clock tree takes 15.6%, the registers 38.7% and the logic
+45.8%. The multiplier's registers are clocked on 66% of the window's edges
+and change about half their bits when clocked, which is what random data
+gives. The own operand register is clocked on 66% of the edges and holds its
+value on 87.5% of those, and the tile's operation register on 84.8%.
+
+Measures
+~~~~~~~~
+
+Each measure is taken from the profile. No cycle count changes (Gram 319
+cycles, matched filter 664), the stimulus, data and seeds are the bench's, no
+register is removed or moved across logic for power, and the broadcast's
+data path gets no logic.
+
+CMAC 1's discarded Gram products. In the Gram, CMAC 1 keeps one product of
+four on tiles 0 to 7 and none on tiles 8 to 15, so 56 of the 192 products of
+each antenna are never read. Its own operand register moves onto a gate of
+its own, whose enable is the multiply enable and CMAC 1's keep rule, both
+decoded from the tile's input register one stage earlier. The control
+pipeline carries one multiply valid bit a CMAC, so CMAC 1's Booth digits,
+partial products, compressed sums and product hold, and its accumulators
+add zero, for every product that no keep reads. The gate has ``scan_en`` as
+its test enable, drives no reset register and stands among its 32
+registers. Prediction: CMAC 1's multiply stages are 31.3 mW and take 768 of
+the window's 1,024 multiplies in the Gram, of which 87.5% are discarded over
+the cluster, so some 20 mW (13% of the figure). Cost: one clock gate and
+eight reset flops a tile (the two more valid bits at each of four stages),
+no timing path of note. Measured on the recovered levels (run 53): CMAC 1's
+multiply stages from 31.255 to 12.326 mW and its accumulators from 8.192
+to 5.250 mW; the logic figure from 158.133 to 135.151 mW in the standard
+grade (-14.5%) and from 178.485 to 153.936 mW in the fast one (-13.8%).
+The Gram part falls 20% and the matched-filter part stays within 1%.
+
+Downsizing by slack, tried and taken out. After setup repair at global
+route, cells on paths with setup slack above the level's floor took the
+next smaller and narrower drive of their own family and flavour, group by
+group, most slack first, and a group was kept only where its paths kept
+the floor and hold at FF its margin. Prediction: under 1% of a tile, since
+most cells with slack switch seldom. Measured on the standard tile (run
+52): 1,762 steps down, cell area 0.65% less, tile 0 from 7.950 to
+7.918 mW (0.4%). The downsized paths stood at the floor, where the leakage
+recovery could no longer swap them: the recovered standard tile leaked
+0.0602 mW against 0.0584 mW without it, and the cluster's hot-idle leakage
+went over its bar. At the top the layout downsized to its 20 ps floor on
+the global routes read -2.8 ps, and -60.7 ps with hold repair after it, on
+the extraction that its recovery reads. The flow therefore keeps the sizes
+of timing repair at both levels, and the recovery alone spends the slack
+above the floors.
+
+The setup floors (Speed grades, Setup margin across the levels) bound the
+leakage recovery (DR-31): 13 ps at SS in the standard tile, 15 ps in the
+fast one and 20 ps at the top. The top's recovery leaves the cells between
+the ports and their registers in their flavour. The flat check counts port
+budgets from the register nearest the mean of all the top's registers
+after routing, and on the fast top a swap that the recovery's own session
+passed left ``s_axis_tready`` 36.6 ps short in flat timing (run 52). In the
+fast grade, where ``rst_n`` has its own split (DR-20), the tile's recovery
+also leaves the cells behind ``rst_n`` alone: the top's side of that path
+starts at a row reset register whose clock arrives some 100 ps after the
+top's mean, and the recovered pair had fallen to +4.9 ps flat there.
+
+Timing at the output port. The standard pair's flat setup had read +0.8 ps
+on the path from an output data register to ``m_axis_tdata[2]``, whose gated
+clock arrived some 30 ps after the top's mean, from which the output ports'
+budget counts. The clock script now hangs the output registers' gate on a
+tap of its own that brings the registers to the mean, before the SRAMs and
+the tiles are hung, and aims the tiles 10 ps ahead of the mean, since
+routed they stood on average 7 to 13 ps later than the tree's estimate.
+The standard pair then reads +23.3 ps flat with the frozen levels and
++13.0 ps recovered, and the fast pair +9.8 ps (run 53).
+
+Leakage. Hot-idle leakage of the recovered cluster, tiles and SRAMs counted
+as ``make leakage-report`` counts them, may lie at most 1% above release
+1.3's unrounded figure: 2.0398 mW in the standard grade (2.0196 in run 50)
+and 2.0728 mW in the fast one (2.0523). ``make leakage-check`` compares it
+unrounded and lists each class and flavour against release 1.3 (DR-32). The
+measures add per tile one clock gate, which repair sized to
+``ICGx8DC`` in LVT since it drives its 32 registers without a tree
+buffer, and eight reset flops (the control pipeline's 40 step flops
+are 6 LVT and 34 RVT after the standard tile's recovery, against 5 and 27
+of 32 in release 1.3), and at the top one ``BUFx12`` clock buffer in LVT for
+the output registers' gate. The recovery leaves clock cells in their
+flavour, so the new gate stays LVT.
+
+Not counted. Sign-off's activity comes from a simulation without cell
+delays, so glitches are not counted, and moving a register for power could
+move power into glitches that the figure does not see. Measures that depend
+on the tile number count at their own weight through tile 0 and tile 8.

@@ -1,10 +1,11 @@
 Runs
 ====
 
-The RTL is frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
+The RTL was frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
 50 are on that RTL (the release 1.3 tops of runs 45 to 50 on a patched copy
-of it), and a later RTL change needs a reason from a report, a review or a
-failing test.
+of it). Revision B (runs 52 and 53) changes it for two reasons: release
+1.3's saturation, and CMAC 1's discarded Gram work, which the power profile
+of run 51 put at a fifth of the logic's power.
 
 The first freeze, at commit ``97230c2`` (runs 4 to 8), held the two-CMAC
 design. It was lifted for DR-16 of the design review: the trial synthesis
@@ -531,3 +532,33 @@ in um2 without taps and fill.
      - 0
      - 3,619 / 3,753 / 3,753; fast 3,651 / 3,761 / 3,761
      - Release 1.3
+   * - 51
+     - both, both grades
+     - release 1.3's power measured again on run 50's build: tile 0, tile 8 and the top over the workload window, its Gram part and the idle tail, 18 power-only runs; the committed baseline
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r19
+   * - 52
+     - both, both grades
+     - revision B trials: CMAC 1's hold on discarded Gram products on a trial tile (tile 0 9.067 to 7.950 mW, tile 8 9.100 to 7.464 mW); downsizing by slack (tile 0.4%, taken out); the output registers' tap and the tiles' lead; recovery variants against the flat check and the leakage bar
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r19
+   * - 53
+     - both, both grades
+     - revision B at a698be3 in a development build: standard tile, top and recovered tile SIGNOFF PASS with --record, recovered top SIGNOFF PASS with --record; fast tile FAIL (clock slew at TT); own checks: flat timing of all four pairs, Vt mix, leakage (standard met, fast missed); power report of both grades: 135.151 mW standard (-14.53%), 153.936 mW fast (-13.75%)
+     - +18.6 / +77.5 / +15.9; fast +20.1
+     - 0
+     - +9.6 / +2.5 / +10.2; fast +5.0
+     - 0
+     - 0
+     - --
+     - r19

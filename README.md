@@ -11,6 +11,49 @@ descriptor sequencer.
 
 ![Routed and recovered top level: 16 tiles around two spines, SRAM row in the south band](runs/pictures/cluster_eco_final.png)
 
+## Revision B, release 1.4 (in progress)
+
+Main holds revision B, a new base of both levels in both grades that will
+be release 1.4. It is not released: the standard grade's frozen and
+recovered levels pass sign-off, but the fast grade misses two of its
+targets (below), and `make signoff` from an empty build at a release
+commit has not been run. Release 1.3 stays the current release.
+
+- The symmetric saturation is in the RTL (collector), the model and its
+  tests, and the cases. The bench runs the directed saturation case in
+  place of the reset run of seed 7 (specification, Symmetric saturation).
+  The 170 ps reserve on the output data registers and release 1.3's ECO
+  copy, stage and configurations are gone from main.
+- The logic's power (16 tiles and the top's own cells, every SRAM term
+  apart) is judged over a fixed window of the workload, eight tiles at
+  tile 0's power and eight at tile 8's (specification, Power). Release
+  1.3 reads 158.133 mW in the standard grade and 178.485 mW in the fast
+  one this way (run 51).
+- CMAC 1's operand register, Booth digits and multiply stages hold on the
+  Gram products that no keep reads. On the recovered standard tile tile 0
+  reads 7.88 mW over the window against 9.07 mW in release 1.3 (run 53).
+  Over the cluster the logic's power is 135.151 mW in the standard grade
+  (14.5% below release 1.3) and 153.936 mW in the fast one (13.8% below),
+  by `make power-report` on the recovered levels (run 53). The saving is
+  the Gram's: its part falls 20%, the matched filter's stays within 1%.
+- The output data registers' gate hangs on a clock tap that brings them to
+  the top's mean. With the frozen tile the standard pair's flat setup is
+  +23.3 ps (release 1.3's frozen pair: +19.4 ps), +13.0 ps recovered
+  (+0.8 ps with release 1.3's top); the fast pair reads +9.8 ps frozen and
+  recovered (run 53).
+- Each level's setup floor bounds the leakage recovery: 13 ps at SS in the
+  standard tile, 15 ps in the fast one, 20 ps at the top, from the pair's
+  5 ps of flat setup (design review, DR-31).
+- Downsizing by slack was built and taken out again: 0.4% of a tile for the
+  room that the leakage recovery needs, and negative slack at the top on
+  the extraction that its recovery reads (record r19).
+
+Not met in the fast grade (run 53): hot-idle leakage 2.1041 mW against at
+most 2.0728 mW, and the frozen fast tile's clock slew at TT, 65.5 ps
+against 60 ps on 47 pins of one result-buffer branch, so the fast tile's
+sign-off fails. The standard grade's hot-idle leakage is 2.0230 mW against
+at most 2.0398 mW. The record is r19 in `runs/`.
+
 ## Release 1.3 (current release)
 
 Release 1.3 is built from commit `b1d1027`, on the RTL frozen at
@@ -57,19 +100,13 @@ which no layout or sign-off run reads.
 | top setup / hold at FF (1.2) | +11.0 / +5.8 ps (+21.7 / +5.6) | +17.7 / +7.2 ps (+16.3 / +7.2) |
 | flat setup / hold of the pair (1.2) | +0.8 / +5.7 ps (+2.5 / +5.5) | +14.1 / +7.0 ps (+14.1 / +7.0) |
 
-The RTL, model and testbench stay frozen on main; the change is a set of
-patches in `eco/saturation/` that `make saturation-copy` applies to a copy
-under `build/`, so nothing that release 1.2 (`d2a2e9d`) builds from
-changes. The layout
-change is the stage `make vdsp_cluster-saturation`, which reads the gates
-of each part from a table (`flow/vdsp_cluster/saturation_standard.tsv`,
-`_fast.tsv`), rewires the spares and routes the changed nets alone, every
-other wire held. Its sign-off configurations are
-`signoff/vdsp_cluster_saturation.toml` and `_fast_saturation.toml`. The
-record of this release is r18 in `runs/`, and the integration notes say
-what the chip team must re-verify. The top's reserve for the change now
-reads the setup uncertainty from the constraints; the rebuilt tops of both
-grades were byte for byte release 1.2's (run 44).
+Release 1.3's RTL, model and testbench stayed frozen at release 1.2's;
+its change was a set of patches applied to a copy, a stage that rewired
+the spares and routed the changed nets alone, and two sign-off
+configurations of its own. They live at `b1d1027` (see Earlier releases
+below) and left main with revision B, which carries the same function in
+the RTL. The record of this release is r18 in `runs/`, and the
+integration notes say what the chip team must re-verify.
 
 ![Standard top after the change: the changed nets and spare groups in the east spine](runs/pictures/cluster_saturation_changes.png)
 
@@ -193,15 +230,11 @@ typical view at every corner (1.031 mW of the top's 2.020 mW at hot idle).
 
 ## Hand-off
 
-`make handoff` builds release 1.3's hand-off set of the standard grade
-(the recovered tile and the 1.3 top) into `build/handoff/`, and `make
-GRADE=fast handoff` the fast grade's into `build/handoff_fast/`, each with
+`make handoff` builds the hand-off set of the standard grade (the
+recovered tile and top) into `build/handoff/`, and `make GRADE=fast
+handoff` the fast grade's into `build/handoff_fast/`, each with
 `manifest.tsv` giving each file's size, SHA-256, the commit and the
-sign-off run that judged its layout. It fails unless the 1.3 top's LEF is
-release 1.2's byte for byte. `make handoff-1.2` builds release 1.2's set
-(the recovered top without the change) into `build/handoff_1.2/`
-(`build/handoff_fast_1.2/` for the fast grade). Each
-grade's set holds:
+sign-off run that judged its layout. Each grade's set holds:
 
 | view | tile | top |
 |---|---|---|
@@ -214,21 +247,19 @@ grade's set holds:
 
 | grade | folder | committed views | manifest of run 50 |
 |---|---|---|---|
-| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster_saturation/` (1.2: `views/vdsp_cluster/`) | `runs/reports/handoff_manifest_1.3.tsv` |
-| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast_saturation/` (1.2: `views/vdsp_cluster_fast/`) | `runs/reports/handoff_manifest_fast_1.3.tsv` |
+| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest_1.3.tsv` |
+| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast_1.3.tsv` |
 
-Release 1.2's sets built in the same run (`make handoff-1.2`) hold the same
-files, byte for byte, as run 43's manifests (`runs/reports/handoff_manifest.tsv`
+Release 1.2's sets built in the same run hold the same files, byte for
+byte, as run 43's manifests (`runs/reports/handoff_manifest.tsv`
 and `handoff_manifest_fast.tsv`).
 
 Each Liberty view carries its level's leakage at its own corner (SS at
 100 C, TT, FF at 0 C) from its grade's leakage report with no switching,
 the top's with its sixteen tiles and eight SRAMs, and `make handoff`
 checks every view against the report. The committed LEF and Liberty are
-generated by `make views-update` and, for the 1.3 top, `make
-views-update-saturation` (with `GRADE=fast` for the fast grade), and the
-recovered levels' and the 1.3 top's sign-off compare them with the rebuilt
-ones.
+generated by `make views-update` (with `GRADE=fast` for the fast grade),
+and the recovered levels' sign-off compares them with the rebuilt ones.
 The LEF abstracts of the two grades are the same files byte for byte at
 both levels, so a chip floorplan takes either grade with one abstract; the
 Liberty views differ in timing and leakage. The 1.3 top's Liberty views
@@ -239,6 +270,31 @@ The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster, and what differs in the fast grade.
 
 ## Open items
+
+Revision B (release 1.4, not yet released; record r19):
+
+- The fast grade's hot-idle leakage is 2.1041 mW against at most
+  2.0728 mW. Its frozen tile came out with 6,276 recovery candidates and
+  15.4 ps of setup, against 5,452 and 19.1 ps in release 1.3, and its
+  recovered tile leaks 0.0629 mW against 0.0599 mW (run 53).
+- The frozen fast tile fails sign-off on clock slew at TT: 65.5 ps against
+  60 ps on the 32 registers of one result-buffer slot, whose gated net the
+  tree builder left to a single BUFx4 (run 53). The fast top and both fast
+  recoveries were therefore not signed off.
+- Downsizing by slack is not in the flow: it saved 0.4% of a tile and took
+  the room that the leakage recovery needs, and at the top it left negative
+  slack on the extraction that the recovery reads.
+- The standard pair's flat hold at FF is +1.5 ps, on the input
+  `s_axis_tdata[0]` (release 1.3: +5.7 ps); the standard top's own hold at
+  FF is +2.5 ps (release 1.3: +5.6 ps).
+- The tile's new clock gate is `ICGx8DC` in LVT; the recovery leaves clock
+  cells in their flavour.
+- `make power-baseline` was written and not run; the baseline of run 51
+  was measured on run 50's build with the same patch.
+- The release run of `make signoff` from an empty build at a release commit
+  has not been made.
+
+Release 1.3:
 
 - The sequencer's surviving control mutant (`first_slot` held at 0 after a
   descriptor's first cycle) is argued equivalent, not proved. Its extra
@@ -279,13 +335,10 @@ clock and connect one cluster, and what differs in the fast grade.
   estimates and was up to 30 ps optimistic against sign-off (standard part
   2); the fast grade's part 5 missed by 31 ps as the trial built it and
   needed its bits read ahead of hold buffers and inverters (record r18).
-- The saturation designs run the new directed case in place of one reset
-  run, since sign-off allows twelve bench runs. Sign-off's mutant draw put
-  none into the new function; 36 hand-made mutants of it are all caught
-  (`make saturation-detect-mutants`, 21 minutes, outside CI). The model's
-  own tests are patched to the new range in the copy as well (`make
-  saturation-model-tests`, in CI): all 91 pass on the patched model, and
-  27 fail on release 1.2's model, as they must.
+- The bench runs the directed saturation case in place of one reset run,
+  since sign-off allows twelve bench runs. In release 1.3 sign-off's
+  mutant draw put none into the new function, and 36 hand-made mutants of
+  it were all caught (run 46).
 - The top holds 288 spare cells, 1.9% of its synthesized cells against the
   1.5% first planned, so that each 16-bit part of the output has a whole
   group within 15 um of its registers.
@@ -310,7 +363,6 @@ clock and connect one cluster, and what differs in the fast grade.
 | `tb/` | self-checking cluster testbench, tile testbench, simulation models of the SRAM and clock gate |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tests/` | case generator and generated cases (`tests/cases/`) |
-| `eco/` | release 1.3's patches of the frozen RTL and model, their make rules and the detect's mutants |
 | `constraints/` | SDC by level and mode; the fast grade's functional SDC written from the standard one |
 | `flow/` | floorplan, placement, scan, clock, routing, GDS, leakage-recovery, hand-off and leakage-report scripts |
 | `views/` | committed LEF and Liberty of the recovered levels of both grades (generated) |
@@ -326,38 +378,34 @@ sign-off command `signoff`, which judges every level. The test command is
 
     make ci
 
-which runs the model's tests (and the patched copy's model tests, which
-must pass on the patched model and fail on release 1.2's) and checks that
-the fast grade's generated constraints and the generated cases are up to
-date, the testbench with
-coverage and mutants on the RTL, beside the tile's bench and the patched
-copy's benches of both grades' saturation configurations, the tile's flow
+which runs the model's tests and checks that the fast grade's generated
+constraints, the generated cases and the power windows are up to date,
+runs the self-tests of the power profile and the leakage bar, the testbench with
+coverage and mutants on the RTL, beside the tile's bench, the tile's flow
 through placement and scan stitching with its checks, the equivalence
 proof of that netlist (guided by synthesis's inner stages), the self-tests
 of the floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took 8 min 11 s in a clean clone at
-`c4f453c` with an empty home on an otherwise idle machine (8 min 13 s at
-`8b59330`), and 17 min 0 s at `b1f04f4` beside a release sign-off run of
-both grades. The cluster's
+routed to its hand-off views. It took 12 min 43 s in a clean clone at
+`a698be3` with an empty home, beside a top-level sign-off run and power
+runs, and 8 min 11 s at `c4f453c` on an otherwise idle machine. The cluster's
 mutants are its longest
 part. The floorplan check's self-test includes a tile without spare cells
 and one with a group missing.
 
 `make vdsp_tile-final` and `make vdsp_cluster-final` build a level to GDS
 and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
-recovery on a frozen layout, and `make vdsp_cluster-saturation` makes
-release 1.3's change on the recovered top (`make saturation-copy` writes
-the patched copy of the RTL, model, testbench and cases). `make handoff`
-builds the hand-off set of release 1.3 and `make handoff-1.2` release
-1.2's, `make leakage-report` the leakage of each level before and after its
-recovery and of the 1.3 top, `make sram-paths` and `make
-sram-paths-saturation` the SRAM paths on sign-off's extraction, `make
-readiness` the spare cells' readiness on the recovered top, `make
-checks-saturation` the own checks of the 1.3 top, `make
-vdsp_cluster-saturation-parts-signoff` each part's slack, and `make
+recovery on a frozen layout. `make handoff` builds the hand-off set,
+`make leakage-report` the leakage of each level before and after its
+recovery, `make sram-paths` the SRAM paths on sign-off's extraction, `make
+readiness` the spare cells' readiness on the recovered top, and `make
 clock-report` the frozen top's clock buffers, insertion delay and clock
-power. `make signoff` does all of it but the clock report from a clean
+power. `make leakage-check` holds the recovered cluster's hot-idle leakage
+to its bar against release 1.3, `make power-report` gives the logic's power
+with tile 8's run, the Gram part and the tail beside the recovered levels'
+sign-off runs and requires 10% below release 1.3 (`runs/reports/power/`),
+and `make power-baseline` measures release 1.3 again from its commit.
+`make signoff` does all of it but the power baseline from a clean
 build, both grades side by side with at most two whole sign-off runs at a
 time (131 minutes for release 1.3's ten runs in run 50), with every
 sign-off run and the project's own checks
@@ -366,3 +414,25 @@ target takes `GRADE=fast` for the fast grade. `make path-classes` groups a
 stage's worst setup endpoints by class. `make
 vdsp_tile-feeds` and `make vdsp_cluster-bumps` rewrite the sign-off
 configurations' supply sources after an outline changes.
+
+### Earlier releases
+
+Releases 1.3 and 1.2 are built from their own commits, each with the
+flow, limits and records of its time. The command that their release
+runs tested is `make signoff` from an empty build folder in a checkout
+of the release commit beside the locked limits:
+
+| release | commit | tested by |
+|---|---|---|
+| 1.3 | `b1d1027` | run 50, 131 minutes: all ten sign-off runs passed, and the tiles, tops and recoveries were release 1.2's byte for byte against run 43 |
+| 1.2 | `d2a2e9d` | run 43, 134 minutes: all eight sign-off runs passed |
+
+For release 1.3, for example:
+
+    git worktree add ../vdsp-1.3 b1d1027
+    cd ../vdsp-1.3 && make signoff
+
+At `b1d1027` the same command also builds release 1.2's hand-off sets
+(`build/handoff_1.2/` and `build/handoff_fast_1.2/`). Runs 50 and 43 ran
+`make signoff` in such a checkout; the `git worktree` line is one way to
+make it and was not itself part of either run.
