@@ -386,9 +386,9 @@ through placement and scan stitching with its checks, the equivalence
 proof of that netlist (guided by synthesis's inner stages), the self-tests
 of the floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took 12 min 43 s in a clean clone at
-`a698be3` with an empty home, beside a top-level sign-off run and power
-runs, and 8 min 11 s at `c4f453c` on an otherwise idle machine. The cluster's
+routed to its hand-off views. It took 8 min 41 s in a clean clone at
+`0590d68` with an empty home (12 min 43 s at `a698be3` beside a top-level
+sign-off run and power runs). The cluster's
 mutants are its longest
 part. The floorplan check's self-test includes a tile without spare cells
 and one with a group missing.
