@@ -213,6 +213,11 @@ Not done or left open
   because the frozen fast tile came out with 6,276 recovery candidates and
   4.5 ps of hold against 5,452 and 9.5 ps in release 1.3, and 15.4 ps of
   setup against 19.1. The standard grade passes (2.0230 mW).
+* A trial in a scratch build that gives a smallest-size tree buffer
+  driving more than 24 registers the next size passed the frozen fast
+  tile's clock and slack checks (``--only clocks,slack``: setup +21.4 ps,
+  hold +8.9 ps). It is not in the flow yet, since it moves the standard
+  tile too, whose sign-off of run 53 would then have to be repeated.
 * Downsizing is not in the flow (above), so the plan's sizing measure is
   not applied; the figure meets its target without it.
 * The standard pair's flat hold at FF is +1.5 ps, on the input

@@ -280,7 +280,9 @@ Revision B (release 1.4, not yet released; record r19):
 - The frozen fast tile fails sign-off on clock slew at TT: 65.5 ps against
   60 ps on the 32 registers of one result-buffer slot, whose gated net the
   tree builder left to a single BUFx4 (run 53). The fast top and both fast
-  recoveries were therefore not signed off.
+  recoveries were therefore not signed off. Giving such buffers the next
+  size passed the fast tile's clock and slack checks in a trial (record
+  r19) and is not yet in the flow.
 - Downsizing by slack is not in the flow: it saved 0.4% of a tile and took
   the room that the leakage recovery needs, and at the top it left negative
   slack on the extraction that the recovery reads.
