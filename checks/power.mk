@@ -37,7 +37,9 @@ power-report: $(SIGNOFF_OUT)/vdsp_tile$(G)_eco/report.json $(SIGNOFF_OUT)/vdsp_c
 # Release 1.3 measured the same way: a checkout of its commit beside this
 # one, with the windows and tile 8's power run patched in, builds its
 # recovered tile and its top and runs the nine power runs of each grade.
-# Its figures must match the committed baselines. Outside CI; about an hour.
+# Its figures must match the committed baselines. The fast top reads its
+# tiles' power from the tile's own run, which tile 0's power run stands for.
+# Outside CI; about an hour.
 BASELINE_COMMIT := b1d1027
 BASELINE := build/baseline_1.3
 BASELINE_PATCH := signoff/power/baseline_1.3.patch
@@ -60,8 +62,8 @@ power-baseline:
 
 power-baseline-grade:
 	$(MAKE) -C $(BASELINE)/source vdsp_tile-eco vdsp_tile-eco-views vdsp_cluster-saturation
-	rm -rf $(BASELINE)/power$(G)
-	mkdir -p $(BASELINE)/power$(G)
+	rm -rf $(BASELINE)/build/power$(G)
+	mkdir -p $(BASELINE)/build/power$(G)
 	cd $(BASELINE)/source && for set in "tile0 " "tile8 -D power_tile=_8"; do \
 	  for window in workload gram tail; do \
 	    name=$${set%% *}_$$window; \
@@ -69,17 +71,20 @@ power-baseline-grade:
 	  done; \
 	  wait; \
 	done
+	rm -rf $(BASELINE)/build/signoff/vdsp_tile$(G)_eco
+	mkdir -p $(BASELINE)/build/signoff
+	cp -r $(BASELINE)/build/power$(G)/tile0_workload $(BASELINE)/build/signoff/vdsp_tile$(G)_eco
 	cd $(BASELINE)/source && for window in workload gram tail; do \
 	  { $(call power_run,vdsp_cluster$(G)_saturation,build/power$(G),top_$$window,-D power_window=$$window); } & \
 	done; \
 	wait
-	test ! -f $(BASELINE)/power$(G)/failed.txt || { cat $(BASELINE)/power$(G)/failed.txt; exit 1; }
+	test ! -f $(BASELINE)/build/power$(G)/failed.txt || { cat $(BASELINE)/build/power$(G)/failed.txt; exit 1; }
 	cd $(BASELINE)/source && python3 $(CURDIR)/checks/power_profile.py --label "release 1.3 ($(GRADE))" \
 	  $(foreach level,tile0 tile8 top,--$(level) build/power$(G)/$(level)_workload \
 	    --gram-$(level) build/power$(G)/$(level)_gram --tail-$(level) build/power$(G)/$(level)_tail) \
-	  --json $(CURDIR)/$(BASELINE)/power$(G)/profile.json > $(CURDIR)/$(BASELINE)/power$(G)/profile.txt
+	  --json $(CURDIR)/$(BASELINE)/build/power$(G)/profile.json > $(CURDIR)/$(BASELINE)/build/power$(G)/profile.txt
 	python3 -c 'import json, sys; \
 	  built, committed = (json.load(open(path))["workload"]["figure"]["logic_mw"] for path in sys.argv[1:]); \
 	  same = abs(built - committed) <= 1e-6 * committed; \
 	  print(("PASS" if same else "FAIL") + f" release 1.3 logic figure {built:.3f} mW, committed {committed:.3f} mW"); \
-	  sys.exit(0 if same else 1)' $(BASELINE)/power$(G)/profile.json $(POWER_BASELINE)
+	  sys.exit(0 if same else 1)' $(BASELINE)/build/power$(G)/profile.json $(POWER_BASELINE)

@@ -50,8 +50,12 @@ SRAM Liberty rows (apart)       24.946           27.581
 
 Tile 8 reads 0.3% above tile 0 in release 1.3: CMAC 1 works the same on
 both and only its keep differs. ``make power-baseline`` repeats run 51 from
-the commit in a folder of its own; it has not been
-run.
+the commit in a folder of its own (run 54): it built release 1.3's levels
+of both grades from ``b1d1027`` with the patch and gave the committed
+figures, 158.133 and 178.485 mW, to the last digit. Its first pass wrote
+the power runs outside the build folder and found no tile run for the
+fast top, whose configuration names it; after both fixes the fast top's
+three runs and the fast profile were run again by hand.
 
 Profile
 -------
@@ -222,6 +226,5 @@ Not done or left open
   not applied; the figure meets its target without it.
 * The standard pair's flat hold at FF is +1.5 ps, on the input
   ``s_axis_tdata[0]`` (release 1.3: +5.7).
-* ``make power-baseline`` was not run; run 51 used run 50's build.
 * The release run of ``make signoff`` from an empty build at a release
   commit, and the README's target table from it.

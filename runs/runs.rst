@@ -562,3 +562,13 @@ in um2 without taps and fill.
      - 0
      - --
      - r19
+   * - 54
+     - both, both grades
+     - make power-baseline: release 1.3's recovered tiles and tops rebuilt from b1d1027 with the power patch, 18 power runs; logic figures 158.133 and 178.485 mW, equal to run 51's (the fast top's runs repeated by hand after the target's two path fixes)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r19

@@ -28,7 +28,8 @@ commit has not been run. Release 1.3 stays the current release.
   apart) is judged over a fixed window of the workload, eight tiles at
   tile 0's power and eight at tile 8's (specification, Power). Release
   1.3 reads 158.133 mW in the standard grade and 178.485 mW in the fast
-  one this way (run 51).
+  one this way (run 51, and again from its commit by `make
+  power-baseline`, run 54).
 - CMAC 1's operand register, Booth digits and multiply stages hold on the
   Gram products that no keep reads. On the recovered standard tile tile 0
   reads 7.88 mW over the window against 9.07 mW in release 1.3 (run 53).
@@ -291,8 +292,6 @@ Revision B (release 1.4, not yet released; record r19):
   FF is +2.5 ps (release 1.3: +5.6 ps).
 - The tile's new clock gate is `ICGx8DC` in LVT; the recovery leaves clock
   cells in their flavour.
-- `make power-baseline` was written and not run; the baseline of run 51
-  was measured on run 50's build with the same patch.
 - The release run of `make signoff` from an empty build at a release commit
   has not been made.
 
