@@ -4,8 +4,10 @@ proc unconstrained_endpoints {report} {
   set file [open $report]
   set text [read $file]
   close $file
+  # The timer says "There is 1 unconstrained endpoint." for one and
+  # "There are N unconstrained endpoints." for more.
   set count 0
-  foreach {line number} [regexp -all -inline {There are (\d+) unconstrained endpoints} $text] {
+  foreach {line number} [regexp -all -inline {There (?:is|are) (\d+) unconstrained endpoints?\M} $text] {
     set count [expr {max($count, $number)}]
   }
   return $count
