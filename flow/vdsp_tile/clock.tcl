@@ -24,6 +24,30 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
       -buffer_name [$net getName]_tree -net_name [$net getName]_tree
   }
 }
+
+# OVERLOADED TREE BUFFERS
+# The tree builder can leave its smallest buffer on a whole result-buffer
+# slot: one BUFx4 drove 32 registers in the fast tile, and its output slew
+# read 65.5 ps at TT against sign-off's 60 ps. A smallest buffer that
+# drives more than 24 register clock pins takes the next size; the
+# placement is made legal again after the repair below.
+set overloaded_sinks 24
+set next_size [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $clock_buffers 0]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  if {$sinks > $overloaded_sinks} {
+    puts "clock buffer [$inst getName] drives $sinks registers: [lindex $clock_buffers 1]"
+    $inst swapMaster $next_size
+  }
+}
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS AFTER THE TREE
