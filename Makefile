@@ -306,12 +306,30 @@ ci-early: $(TILE)/stitch.odb $(TILE_VIEWS) $(CLUSTER)/synth.v
 	signoff run signoff/vdsp_cluster$(G).toml --early $(CLUSTER)/synth.v --out $(SIGNOFF_OUT)/ci_cluster$(G)_early
 	$(if $(G),,$(MAKE) GRADE=fast ci-early)
 
-# The floorplan check must fail on a pin moved off its layer, on a tile
-# without spare cells and on one with a group missing. The view's
-# leakage writer must pass on a good summary and fail on a view without
-# leakage, on a view of another corner and on a figure that differs.
+# The flow check must fail on the stitched tile with one scan output
+# left without its delay (exactly one unconstrained endpoint). The views'
+# pin check must pass on the tile's views and fail on a view whose scan_en
+# has no setup or hold. The floorplan check must fail on a pin moved off
+# its layer, on a tile without spare cells and on one with a group
+# missing. The view's leakage writer must pass on a good summary and fail
+# on a view without leakage, on a view of another corner and on a figure
+# that differs.
 ci-selftest: $(TILE)/stitch.odb $(TILE_VIEWS)
-	mkdir -p build/flow
+	mkdir -p build/flow/one_unconstrained
+	sed 's/{scan_out\[\*\]}/{scan_out[1]}/' $(TILE_FUNC_SDC) > build/flow/one_unconstrained.sdc
+	STAGE_INPUT=$(TILE)/stitch.odb STAGE_NAME=stitch REPORTS_DIR=build/flow/one_unconstrained TILE_CORNERS="$(TILE_CORNERS)" \
+	TILE_SDC="build/flow/one_unconstrained.sdc $(TILE_DRIVERS_SDC)" \
+	$(PNR_RUN) flow/vdsp_tile/stage_reports.tcl > build/flow/one_unconstrained.log 2>&1
+	! $(FLOW_CHECK) build/flow/one_unconstrained/stitch_figures.txt -- build/flow/one_unconstrained.log \
+	  > build/flow/one_unconstrained_check.log
+	grep -x 'FAIL build/flow/one_unconstrained/stitch_figures.txt: unconstrained_endpoints 1' \
+	  build/flow/one_unconstrained_check.log
+	python3 checks/view_pins.py --require scan_en $(foreach corner,ss tt ff,$(TILE)/views/vdsp_tile_$(corner).lib)
+	perl -0pe 's/(pin\("scan_en"\) \{[^{}]*?)\s*timing\(\) \{.*?\n    \}\n/$$1\n    }\n/s' \
+	  $(TILE)/views/vdsp_tile_ss.lib > build/flow/scan_en_untimed.lib
+	! python3 checks/view_pins.py --require scan_en build/flow/scan_en_untimed.lib > build/flow/scan_en_untimed.log
+	grep -x 'FAIL build/flow/scan_en_untimed.lib: 1 of 173 inputs without setup or hold: scan_en (setup and hold)' \
+	  build/flow/scan_en_untimed.log
 	sed '0,/+ LAYER M4 /s//+ LAYER M3 /' $(TILE)/stitch.def > build/flow/bad_pin.def
 	! $(FLOORPLAN_CHECK) vdsp_tile build/flow/bad_pin.def --setup flow/vdsp_tile/setup.tcl $(KIT_LEFS)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_/)' \
@@ -361,5 +379,5 @@ signoff-grade:
 	$(MAKE) vdsp_tile-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_cluster-eco-signoff SIGNOFF_RELEASE=--release
 	$(MAKE) vdsp_tile-check vdsp_cluster-check check-scan-tile check-scan-cluster check-reset \
-	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco
+	  check-reset-netlist check-flat-timing check-flat-timing-eco check-vt check-vt-eco check-views
 	$(MAKE) handoff leakage-report pictures-eco sram-paths readiness clock-report leakage-check power-report

@@ -45,7 +45,15 @@ cluster_chains = $(FLOORPLAN_CHECK) vdsp_cluster $(CHECK_CLUSTER_DEF) --chains -
   --tile-chains "$$($(tile_chains))" $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(CHECK_TILE_LEF) | sed -n 's/^chains //p' | tr ' ' ,
 
 .PHONY: check-scan-tile check-scan-cluster check-reset check-reset-netlist check-flat-timing check-vt \
-  check-vt-leakage check-vt-eco check-flat-timing-eco check-selftest
+  check-vt-leakage check-vt-eco check-flat-timing-eco check-selftest check-views
+
+# TIMING VIEWS
+# Every data input of both levels' views, frozen and recovered, has setup
+# and hold, scan_en among them
+check-views: $(TILE_VIEWS) $(TILE_ECO_VIEWS) $(CLUSTER_VIEWS) vdsp_cluster-eco-views
+	@mkdir -p $(CHECKS)
+	python3 checks/view_pins.py --require scan_en $(filter %.lib,$^ $(CLUSTER_ECO_VIEWS)) > $(CHECKS)/view_pins.txt; \
+	  status=$$?; cat $(CHECKS)/view_pins.txt; exit $$status
 
 # SCAN SHIFT
 check-scan-tile:
