@@ -166,8 +166,9 @@ Reset
 ``rst_n`` is synchronous and active low and must be held low for at least
 16 cycles (specification, Reset). It must reach the pin within the budget
 above, so it must come from a register on ``clk``. The cluster registers
-it once at the pin and pipes it to the tiles. ``s_axis_tready`` and ``m_axis_tvalid`` stay low while any part of the
-cluster is in reset. After ``rst_n`` is first sampled high,
+it once at the pin and pipes it to the tiles. ``s_axis_tready`` and
+``m_axis_tvalid`` stay low while any part of the cluster is in reset. After
+``rst_n`` is first sampled high (that edge counted as edge 0),
 ``s_axis_tready`` rises at the fifth edge, so the first input beat can
 transfer at the sixth.
 

@@ -128,13 +128,17 @@ packet of more than 256 beats                        addresses wrap modulo 256
 ``s_axis_tuser`` changing inside a packet            ignored after the first beat
 descriptor with K = 1 or P = 1                       allowed; the schedule is the same
 reset during a transfer                              a beat that transfers in the first cycle with
-                                                     ``rst_n`` low is dropped; ``s_axis_tready`` and
-                                                     ``m_axis_tvalid`` are low from the second reset
-                                                     cycle until the cluster leaves reset
+                                                     ``rst_n`` low is dropped, and so are beats still
+                                                     waiting in the input buffer; ``s_axis_tready``
+                                                     and ``m_axis_tvalid`` are low from the second
+                                                     reset cycle until the cluster leaves reset. The
+                                                     first beat after reset starts a packet.
 ==================================================== ==============================================
 
-Allowed orders while a sequence runs. Data packets and ``WR_CTRL`` writes may
-be sent at any time. A configuration packet that writes read-side registers
-may be sent while a sequence runs, but a second one must not be sent ahead of
-data that the running sequence still needs, because it waits until that
-sequence ends.
+Allowed orders. A beat that waits holds back every beat behind it. A channel
+or sample packet may be sent while a pair of its class is free, or when the
+configuration and data that make a descriptor release one are ahead of it in
+the stream. A beat that writes read-side registers while the shadow is armed,
+later beats of the arming packet included, must not be sent ahead of data
+that the running sequence still needs. Direct packets and ``WR_CTRL`` writes
+may be sent at any time.

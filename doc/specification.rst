@@ -127,11 +127,11 @@ reads no samples, so it neither waits for a sample pair nor acts on
 ``release_y``.
 
 Where several lanes of one beat write the same register, the highest lane
-wins. A beat waits for the shadow only if it writes register 0x10 to 0x12 or
-0x20 to 0x27. A sequence ends when its last flush operation has been
-produced; an armed shadow is then taken, and the next sequence issues about
-three cycles later. Only a descriptor's first operation waits for its
-buffers.
+wins, and a start bit in any of those writes arms the shadow. A beat waits for
+the shadow only if it writes register 0x10 to 0x12 or 0x20 to 0x27. A sequence
+ends when its last flush operation has been produced; an armed shadow is then
+taken, and the next sequence issues about three cycles later. Only a
+descriptor's first operation waits for its buffers.
 
 Descriptor fields (24 bits):
 
@@ -419,16 +419,18 @@ pointers of each class are 0, no sequence is armed or running and the SRAM
 contents are unchanged.
 
 The minimum low time of ``rst_n`` is 16 cycles. The tiles enter reset at the
-fifth edge after ``rst_n`` is first sampled low (the port register and four
-pipe stages), and every valid bit, result register and merge stage clears at
-its first reset edge. The merge stages and the collector, reset from the port
-register, must still be in reset when the last results that the tiles sent
-before their own reset arrive, so at least 5 cycles are needed; a run with 4
-cycles left stale results. The 16 cycles cover this with margin.
+fifth edge after ``rst_n`` is first sampled low (that edge counted as edge 0),
+behind the port register and four pipe stages, and every valid bit, result
+register and merge stage clears at its first reset edge. The merge stages and
+the collector, reset from the port register, must still be in reset when the
+last results that the tiles sent before their own reset arrive, so at least 5
+cycles are needed; a run with 4 cycles left stale results. The 16 cycles cover
+this with margin.
 
-After ``rst_n`` is first sampled high, ``s_axis_tready`` rises at the fifth
-edge, once every tile has left reset, so the first beat can transfer at the
-sixth.
+After ``rst_n`` is first sampled high (that edge counted as edge 0),
+``s_axis_tready`` rises at the fifth edge, once every tile has left reset, so
+the first beat can transfer at the sixth. The first beat after reset starts a
+packet.
 
 Gram cycle count
 ----------------
@@ -467,14 +469,15 @@ vectors over 64 antennas does 12,288 complex MACs in 448 cycles, 27.4 a cycle
 (21.3 with two CMACs). A third broadcast word would add 128 pins a tile and a
 bus on each spine, so the broadcast keeps two words.
 
-A descriptor reads one sample pair, so 3PK is at most 256 words. The bench
-measures a matched filter of K = 42 and P = 2 (24 vectors, 252 words) the same
-way as the Gram matrix, from the last beat of its sample packet. The count is
-7KP for the load slots, 8 for the drain and flush slots, 49 for the last
-pass's 48 readout steps after its first flush (one cycle for the group queue
-and four for credits, less the four flush cycles) and 19 for the pipeline,
-input buffer and loaded flag, about 7KP + 76 (664). The bench requires at
-most 7KP + 80 cycles (668).
+A descriptor reads one sample pair. Where 3PK is above 256, its sample
+addresses wrap modulo 256 and words are read again. The bench measures a
+matched filter of K = 42 and P = 2 (24 vectors, 252 words) the same way as the
+Gram matrix, from the last beat of its sample packet. The count is 7KP for the
+load slots, 8 for the drain and flush slots, 49 for the last pass's 48 readout
+steps after its first flush (one cycle for the group queue and four for
+credits, less the four flush cycles) and 19 for the pipeline, input buffer and
+loaded flag, about 7KP + 76 (664). The bench requires at most 7KP + 80 cycles
+(668).
 
 Floorplan
 ---------
