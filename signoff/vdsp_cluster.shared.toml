@@ -14,11 +14,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the chains run through the tiles' scan_in pins, which the RTL ties low and no tile reads with scan_en at 0"
 
 # Feed points at the bumps. The top lies under an area array of micro-bumps
-# at a 40 um pitch, centred on the die, VDD and VSS in a checkerboard: 28
-# bumps a rail, each rail's bumps 57 um apart, some 9 mA a bump at the
-# 0.17 W of the workload. Each bump's 20 um pad lands on the M9 straps of
-# its net beneath it, and each strap under a pad is fed at three points
-# along it.
+# at a 40 um pitch, 8 columns by 10 rows centred on the die, VDD and VSS in
+# a checkerboard: 40 bumps a rail, each rail's bumps 57 um apart, about 6 mA
+# a bump at the 0.17 W of the workload. Each bump's 16 um pad lands on the
+# three M9 straps of its net beneath it, and each strap under a pad is fed at
+# three points along it.
 # Bump sources: written by flow/vdsp_cluster/bumps.py from the floorplan's M9 straps
 [power]
 sources.VDD = [
