@@ -214,7 +214,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+repair_timing -hold -hold_margin 5 -setup_margin $cluster_setup_floor {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -110,9 +110,9 @@ read_spef [file rootname $::env(STAGE_INPUT)].spef
 # margin get hold buffers, in both modes. The margin of 15 ps covers the
 # new routes, which took up to 8 ps back, and the sign-off's own
 # extraction, which read hold up to 6 ps worse.
-repair_timing -hold -hold_margin 15 {*}$hold_repair_options
+repair_timing -hold -hold_margin 15 -setup_margin $cluster_setup_floor {*}$hold_repair_options
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 {*}$hold_repair_options
+repair_timing -hold -hold_margin 15 -setup_margin $cluster_setup_floor {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin $cluster_setup_floor {*}$hold_repair_options
 
 # SHIFT MODE REPAIR
 # Functional mode holds scan_en at 0, which hides its tree and its paths to
@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 # depend on the period, and the shift period leaves setup far in hand.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin $cluster_setup_floor {*}$hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

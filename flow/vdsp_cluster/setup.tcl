@@ -75,8 +75,11 @@ if {[file extension $design_input] eq ".odb"} {
 }
 
 # SETUP FLOOR
-# The downsizing and the leakage recovery stop at 20 ps at SS in both
-# grades, for the paths into the tiles that flat timing judges again.
+# The leakage recovery stops at 20 ps at SS in both grades, for the paths
+# into the tiles that flat timing judges again. Hold repair keeps it too:
+# hold buffers at global route left m_axis_tready's path into the
+# collector at 9.7 ps, and the routes and sign-off's extraction took it to
+# -16.0 ps.
 set cluster_setup_floor 20.0
 
 # OUTPUT DATA REGISTERS
