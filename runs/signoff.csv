@@ -1,60 +1,60 @@
 name,figure,value
 vdsp_cluster,bench_gram_cycles,319
 vdsp_cluster,bench_mf_cycles,664
-vdsp_cluster,cell_area_um2,3716.94
+vdsp_cluster,cell_area_um2,3846.55
 vdsp_cluster,core_area_um2,142801
 vdsp_cluster,die_area_um2,146094
 vdsp_cluster,excepted_endpoints,0
 vdsp_cluster,exceptions,1
-vdsp_cluster,hold_slack_ns,0.002453
+vdsp_cluster,hold_slack_ns,0.008331
 vdsp_cluster,period_ns,0.9042
-vdsp_cluster,power_mw,205.048
-vdsp_cluster,setup_slack_ns,0.07751
-vdsp_cluster,synth_cells,14830
-vdsp_cluster,timed_endpoints,37855
-vdsp_cluster,wire_length_um,448519
+vdsp_cluster,power_mw,204.981
+vdsp_cluster,setup_slack_ns,0.026838
+vdsp_cluster,synth_cells,14898
+vdsp_cluster,timed_endpoints,37871
+vdsp_cluster,wire_length_um,454875
 vdsp_cluster_eco,bench_gram_cycles,319
 vdsp_cluster_eco,bench_mf_cycles,664
-vdsp_cluster_eco,cell_area_um2,3716.94
+vdsp_cluster_eco,cell_area_um2,3846.55
 vdsp_cluster_eco,core_area_um2,142801
 vdsp_cluster_eco,die_area_um2,146094
 vdsp_cluster_eco,excepted_endpoints,0
 vdsp_cluster_eco,exceptions,1
-vdsp_cluster_eco,hold_slack_ns,0.002453
+vdsp_cluster_eco,hold_slack_ns,0.008356
 vdsp_cluster_eco,period_ns,0.9042
-vdsp_cluster_eco,power_mw,203.924
-vdsp_cluster_eco,setup_slack_ns,0.020366
-vdsp_cluster_eco,synth_cells,14830
-vdsp_cluster_eco,timed_endpoints,37855
-vdsp_cluster_eco,wire_length_um,448519
+vdsp_cluster_eco,power_mw,203.946
+vdsp_cluster_eco,setup_slack_ns,0.021243
+vdsp_cluster_eco,synth_cells,14898
+vdsp_cluster_eco,timed_endpoints,37871
+vdsp_cluster_eco,wire_length_um,454875
 vdsp_cluster_fast,bench_gram_cycles,319
 vdsp_cluster_fast,bench_mf_cycles,664
-vdsp_cluster_fast,cell_area_um2,3760.58
+vdsp_cluster_fast,cell_area_um2,3717.51
 vdsp_cluster_fast,core_area_um2,142801
 vdsp_cluster_fast,die_area_um2,146094
 vdsp_cluster_fast,excepted_endpoints,0
 vdsp_cluster_fast,exceptions,1
-vdsp_cluster_fast,hold_slack_ns,0.007167
+vdsp_cluster_fast,hold_slack_ns,0.011486
 vdsp_cluster_fast,period_ns,0.8138
-vdsp_cluster_fast,power_mw,192.245
-vdsp_cluster_fast,setup_slack_ns,0.028093
-vdsp_cluster_fast,synth_cells,14941
-vdsp_cluster_fast,timed_endpoints,37855
-vdsp_cluster_fast,wire_length_um,458777
+vdsp_cluster_fast,power_mw,226.348
+vdsp_cluster_fast,setup_slack_ns,0.008794
+vdsp_cluster_fast,synth_cells,14923
+vdsp_cluster_fast,timed_endpoints,37871
+vdsp_cluster_fast,wire_length_um,443239
 vdsp_cluster_fast_eco,bench_gram_cycles,319
 vdsp_cluster_fast_eco,bench_mf_cycles,664
-vdsp_cluster_fast_eco,cell_area_um2,3760.58
+vdsp_cluster_fast_eco,cell_area_um2,3717.51
 vdsp_cluster_fast_eco,core_area_um2,142801
 vdsp_cluster_fast_eco,die_area_um2,146094
 vdsp_cluster_fast_eco,excepted_endpoints,0
 vdsp_cluster_fast_eco,exceptions,1
-vdsp_cluster_fast_eco,hold_slack_ns,0.007167
+vdsp_cluster_fast_eco,hold_slack_ns,0.011486
 vdsp_cluster_fast_eco,period_ns,0.8138
-vdsp_cluster_fast_eco,power_mw,191.277
-vdsp_cluster_fast_eco,setup_slack_ns,0.016337
-vdsp_cluster_fast_eco,synth_cells,14941
-vdsp_cluster_fast_eco,timed_endpoints,37855
-vdsp_cluster_fast_eco,wire_length_um,458777
+vdsp_cluster_fast_eco,power_mw,225.326
+vdsp_cluster_fast_eco,setup_slack_ns,0.008794
+vdsp_cluster_fast_eco,synth_cells,14923
+vdsp_cluster_fast_eco,timed_endpoints,37871
+vdsp_cluster_fast_eco,wire_length_um,443239
 vdsp_cluster_fast_saturation,bench_gram_cycles,319
 vdsp_cluster_fast_saturation,bench_mf_cycles,664
 vdsp_cluster_fast_saturation,cell_area_um2,3760.58
@@ -99,43 +99,43 @@ vdsp_tile,timed_endpoints,21598
 vdsp_tile,wire_length_um,97946.7
 vdsp_tile_eco,bench_gram_cycles,319
 vdsp_tile_eco,bench_mf_cycles,664
-vdsp_tile_eco,cell_area_um2,3619.72
+vdsp_tile_eco,cell_area_um2,3615.23
 vdsp_tile_eco,core_area_um2,5727.4
 vdsp_tile_eco,die_area_um2,6059.01
 vdsp_tile_eco,excepted_endpoints,0
 vdsp_tile_eco,exceptions,1
-vdsp_tile_eco,hold_slack_ns,0.010222
+vdsp_tile_eco,hold_slack_ns,0.008588
 vdsp_tile_eco,period_ns,0.9042
-vdsp_tile_eco,power_mw,7.88002
-vdsp_tile_eco,setup_slack_ns,0.015861
+vdsp_tile_eco,power_mw,7.88646
+vdsp_tile_eco,setup_slack_ns,0.011265
 vdsp_tile_eco,synth_cells,18921
 vdsp_tile_eco,timed_endpoints,21598
-vdsp_tile_eco,wire_length_um,97946.7
+vdsp_tile_eco,wire_length_um,98369.8
 vdsp_tile_fast,bench_gram_cycles,319
 vdsp_tile_fast,bench_mf_cycles,664
-vdsp_tile_fast,cell_area_um2,3650.72
+vdsp_tile_fast,cell_area_um2,3685.78
 vdsp_tile_fast,core_area_um2,5727.4
 vdsp_tile_fast,die_area_um2,6059.01
 vdsp_tile_fast,excepted_endpoints,0
 vdsp_tile_fast,exceptions,1
-vdsp_tile_fast,hold_slack_ns,0.009478
+vdsp_tile_fast,hold_slack_ns,0.008077
 vdsp_tile_fast,period_ns,0.8138
-vdsp_tile_fast,power_mw,7.11811
-vdsp_tile_fast,setup_slack_ns,0.023092
-vdsp_tile_fast,synth_cells,19424
-vdsp_tile_fast,timed_endpoints,21555
-vdsp_tile_fast,wire_length_um,96548.9
+vdsp_tile_fast,power_mw,9.03875
+vdsp_tile_fast,setup_slack_ns,0.021281
+vdsp_tile_fast,synth_cells,19492
+vdsp_tile_fast,timed_endpoints,21598
+vdsp_tile_fast,wire_length_um,98502.6
 vdsp_tile_fast_eco,bench_gram_cycles,319
 vdsp_tile_fast_eco,bench_mf_cycles,664
-vdsp_tile_fast_eco,cell_area_um2,3650.72
+vdsp_tile_fast_eco,cell_area_um2,3685.78
 vdsp_tile_fast_eco,core_area_um2,5727.4
 vdsp_tile_fast_eco,die_area_um2,6059.01
 vdsp_tile_fast_eco,excepted_endpoints,0
 vdsp_tile_fast_eco,exceptions,1
-vdsp_tile_fast_eco,hold_slack_ns,0.009478
+vdsp_tile_fast_eco,hold_slack_ns,0.008077
 vdsp_tile_fast_eco,period_ns,0.8138
-vdsp_tile_fast_eco,power_mw,7.05872
-vdsp_tile_fast_eco,setup_slack_ns,0.018553
-vdsp_tile_fast_eco,synth_cells,19424
-vdsp_tile_fast_eco,timed_endpoints,21555
-vdsp_tile_fast_eco,wire_length_um,96548.9
+vdsp_tile_fast_eco,power_mw,8.9763
+vdsp_tile_fast_eco,setup_slack_ns,0.018063
+vdsp_tile_fast_eco,synth_cells,19492
+vdsp_tile_fast_eco,timed_endpoints,21598
+vdsp_tile_fast_eco,wire_length_um,98502.6
