@@ -155,8 +155,12 @@ A second reading of the plan found five more cases. Each held for the plan.
        scan flops and clock-gate test enables were never timed.
      - high
      - In mode ``shift`` ``scan_en`` is left free with its port budget, so its
-       paths are timed at 10 ns at SS and FF at both levels.
-     - ``shift`` mode in sign-off timing at both levels
+       paths are timed at 10 ns at SS and FF at both levels. Both levels'
+       timing views are written with ``scan_en`` free, so its pin carries
+       setup and hold, and the top's shift mode times the path from the
+       cluster's pin into every tile's flops and clock gates (run 55).
+     - ``shift`` mode in sign-off timing at both levels; ``make
+       check-views`` (setup and hold on every data input of every view)
 
 Review of the three-CMAC amendment
 ----------------------------------

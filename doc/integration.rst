@@ -178,11 +178,12 @@ Scan
 The cluster is full scan, with 16 chains shifted at 10 ns (100 MHz) in
 mode ``shift``. Chain i runs from ``scan_in[i]`` through a segment of the
 top's flops, tile i's chain 0 and chain 1, and the last flop of the segment
-to ``scan_out[i]``. Each tile chain holds 2,120 flops, half of
-the tile's 4,240 registers (run 9, Trial synthesis). The top's flops are
-split over the 16 segments, which differ by one flop at most. The own scan
-check shifted every chain of both levels' routed netlists in simulation and
-passed in run 18 (Second clean rebuild and sign-off).
+to ``scan_out[i]``. In revision B each tile chain holds 2,124 flops, half
+of the tile's 4,248 registers (release 1.3: 2,120 of 4,240), and each
+cluster chain 4,630 or 4,631. The top's flops are split over the 16
+segments, which differ by one flop at most. The own scan check shifted
+every chain of both levels' routed netlists of both grades in simulation
+and passed in run 57.
 
 * The kit's scan flop has only an inverted output, so the data inverts at
   each flop along a chain.
@@ -191,6 +192,10 @@ passed in run 18 (Second clean rebuild and sign-off).
 * ``scan_en`` is held at 0 in mode ``func`` and is timed only at the 10 ns
   shift period, with the 450 ps budget. A capture that switches ``scan_en``
   within a 904.2 ps cycle is not timed.
+* The cluster's timing views carry setup and hold on ``scan_en``, from its
+  pin into every flop and clock gate, the tiles' included. The chip's
+  shift mode times it through them, and its mode ``func`` must hold
+  ``scan_en`` at 0.
 
 SRAM macro
 ----------

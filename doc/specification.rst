@@ -838,7 +838,10 @@ own. Every instance drives the gate's test-enable pin from ``scan_en``, so in
 mode ``shift`` every gate is open and every scan flop shifts. Mode ``func``
 holds ``scan_en`` at 0. Mode ``shift`` leaves it free, so its paths into the
 scan flops and the gates' test-enable pins are timed at 10 ns at SS and FF
-(design review, DR-15).
+(design review, DR-15). Each level's timing views are written with
+``scan_en`` free, so its pin carries setup and hold, and the top's shift
+mode times the path from the cluster's pin into every tile's flops and
+gates.
 
 Port budgets and register arrivals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -867,7 +870,10 @@ The tile's tree is built after placement by the router's tree builder from
 LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the
 root), on M4 to M6 with its wires estimated on M5 and a skew target of
 30 ps. A gate output that drives more than one load and no tree buffer gets
-one ``BUFx4``, because sign-off fails a gated net without a tree. The port
+one ``BUFx4``, because sign-off fails a gated net without a tree. A
+``BUFx4`` that drives more than 24 register clock pins takes ``BUFx8``: one
+such buffer on the 32 registers of a result-buffer slot read 65.5 ps of
+slew at TT in the fast tile, against sign-off's 60 ps. The port
 budgets are then read again from the registers' mean arrival. Hold repair
 keeps 5 ps in hand, because hold inside the tile reads 4 to 6 ps worse in
 flat timing than in the tile's own.
@@ -904,7 +910,10 @@ builder and hung on taps by the flow:
   pin.
 
 Hold is repaired after the tree with 5 ps in hand, on the global routes with
-10 ps and on the extracted routes with 15 ps, each time in both modes.
+10 ps and on the extracted routes with 15 ps, each time in both modes. Hold
+repair leaves every path at least the top's 20 ps setup floor: without it,
+hold buffers at global route left the path from ``m_axis_tready`` into the
+collector at 9.7 ps, and sign-off read -16.0 ps on the routes (run 55).
 
 Measured clocks
 ~~~~~~~~~~~~~~~
