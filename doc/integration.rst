@@ -279,7 +279,9 @@ view     corners or modes        notes
 GDS      one file                the cluster's holds the tiles' layout and
                                  empty SRAM cells
 LEF      one file                abstract
-Liberty  SS, TT, FF              carries the clock-tree path of ``clk``
+Liberty  SS, TT, FF              carries the clock-tree path of ``clk``,
+                                 and setup and hold on every input,
+                                 ``scan_en`` included
 netlist  one file                routed, with the level's scan chains
 SPEF     SS, TT, FF              one extraction, since the kit has one set
                                  of extraction rules
@@ -312,11 +314,10 @@ target                           builds
                                  (``build/vdsp_cluster_eco``)
 ``make vdsp_cluster-eco-views``  the recovered cluster's views
 ``make handoff``                 the hand-off set in ``build/handoff``
-``make signoff``                 both levels, both recoveries and the
-                                 release 1.3 tops of both grades from a
-                                 clean build, with sign-off, the own checks
-                                 and the hand-off sets (131 minutes in
-                                 run 50)
+``make signoff``                 both levels and both recoveries of both
+                                 grades from a clean build, with sign-off,
+                                 the own checks, the hand-off sets and the
+                                 power report (140 minutes in run 58)
 ================================ ==============================================
 
 Fast grade

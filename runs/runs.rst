@@ -3,7 +3,7 @@ Runs
 
 The RTL was frozen at commit ``7dd673c``, the three-CMAC design. Runs 9 to
 50 are on that RTL (the release 1.3 tops of runs 45 to 50 on a patched copy
-of it). Revision B (runs 52 and 53) changes it for two reasons: release
+of it). Revision B (runs 52, 53 and 55 to 58) changes it for two reasons: release
 1.3's saturation, and CMAC 1's discarded Gram work, which the power profile
 of run 51 put at a fifth of the logic's power.
 
@@ -572,3 +572,43 @@ in um2 without taps and fill.
      - --
      - --
      - r19
+   * - 55
+     - both, both grades
+     - development build from empty with both levels' views written with scan_en free and the tile's overloaded tree buffers upsized: standard tile SIGNOFF PASS (+14.5 / +8.9), fast tile passes every check but its old record (clock slew at TT 42.9 ps); standard top's sign-off slack run FAIL, setup -16.0 ps on m_axis_tready into the collector; view pin check fails on every view committed before; one unconstrained endpoint counted
+     - +14.5 / -16.0; fast +21.3
+     - --
+     - +8.9 / +8.4; fast +8.1
+     - 0
+     - 0
+     - --
+     - r20
+   * - 56
+     - top, both grades
+     - trials of the top on the same scripts with each tile change alone (finish +29.4 and +70.0 ps against +61.3 before and -7.8 with both) and with hold repair keeping the top's 20 ps setup floor at global route and the routes (sign-off +42.0 / +9.1 standard, +6.4 / +10.4 fast) and also after the tree (+26.8 / +8.3, +8.8 / +11.5; kept)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r20
+   * - 57
+     - both, both grades
+     - development build at 932fba6 with the regenerated views (13c6582, 1c9f03f): all eight sign-off runs SIGNOFF PASS (fast tile, tops and recoveries with --record, records at 5d8c524); own checks of both grades: floorplan and scan targets, scan shift, four-state reset, flat timing of frozen and recovered pairs, Vt mix, view pins, clock report; leakage standard met, fast missed; power report
+     - +14.5 / +26.8 / +11.3 / +21.2; fast +21.3 / +8.8 / +18.1 / +8.8
+     - 0
+     - +8.9 / +8.3 / +8.6 / +8.4; fast +8.1 / +11.5 / +8.1 / +11.5
+     - 0
+     - 0
+     - --
+     - r20
+   * - 58
+     - both, both grades
+     - make -k signoff from an empty build at 5d8c524 beside the locked limits, 140 minutes: all eight sign-off runs SIGNOFF PASS with the lock (recoveries with --release), layouts byte for byte run 57's; own checks pass but the fast grade's hot-idle leakage (2.0816 mW, bar 2.0728) and the readiness trial of release 1.3's change (NOT READY, both grades); exit 2; power 135.205 / 153.312 mW (-14.50% / -14.10%); hand-off sets with manifests
+     - +14.5 / +26.8 / +11.3 / +21.2; fast +21.3 / +8.8 / +18.1 / +8.8
+     - 0
+     - +8.9 / +8.3 / +8.6 / +8.4; fast +8.1 / +11.5 / +8.1 / +11.5
+     - 0
+     - 0
+     - --
+     - r20

@@ -14,10 +14,13 @@ descriptor sequencer.
 ## Revision B, release 1.4 (in progress)
 
 Main holds revision B, a new base of both levels in both grades that will
-be release 1.4. It is not released: the standard grade's frozen and
-recovered levels pass sign-off, but the fast grade misses two of its
-targets (below), and `make signoff` from an empty build at a release
-commit has not been run. Release 1.3 stays the current release.
+be release 1.4. `make signoff` from an empty build at `5d8c524`, in a
+checkout beside the locked limits (run 58, 140 minutes), gave SIGNOFF PASS
+in all eight sign-off runs, the recoveries with `--release` and the lock
+check passing in each, and passed every own check but two: the fast
+grade's hot-idle leakage and the readiness trial of release 1.3's change
+(below), so it exited 2. Its layouts are those of the development build
+of run 57 byte for byte. Release 1.3 stays the current release.
 
 - The symmetric saturation is in the RTL (collector), the model and its
   tests, and the cases. The bench runs the directed saturation case in
@@ -31,29 +34,33 @@ commit has not been run. Release 1.3 stays the current release.
   one this way (run 51, and again from its commit by `make
   power-baseline`, run 54).
 - CMAC 1's operand register, Booth digits and multiply stages hold on the
-  Gram products that no keep reads. On the recovered standard tile tile 0
-  reads 7.88 mW over the window against 9.07 mW in release 1.3 (run 53).
-  Over the cluster the logic's power is 135.151 mW in the standard grade
-  (14.5% below release 1.3) and 153.936 mW in the fast one (13.8% below),
-  by `make power-report` on the recovered levels (run 53). The saving is
-  the Gram's: its part falls 20%, the matched filter's stays within 1%.
+  Gram products that no keep reads. Over the cluster the logic's power is
+  135.205 mW in the standard grade (14.5% below release 1.3) and
+  153.312 mW in the fast one (14.1% below), by `make power-report` on the
+  recovered levels (run 58). The saving is the Gram's: its part falls
+  about 20%, the matched filter's stays within 1%.
+- Both levels' timing views carry setup and hold on `scan_en`, so the top's
+  shift mode times the path from the cluster's pin into every tile's flops
+  and clock gates, and the chip can time the cluster's pin (design review,
+  DR-15). `make check-views` fails a view without them.
+- A smallest clock tree buffer in the tile that drives more than 24
+  registers takes the next size. The fast tile's worst clock slew at TT is
+  42.9 ps against sign-off's 60 ps (65.5 ps before, run 53).
 - The output data registers' gate hangs on a clock tap that brings them to
-  the top's mean. With the frozen tile the standard pair's flat setup is
-  +23.3 ps (release 1.3's frozen pair: +19.4 ps), +13.0 ps recovered
-  (+0.8 ps with release 1.3's top); the fast pair reads +9.8 ps frozen and
-  recovered (run 53).
+  the top's mean. The standard pair's flat setup is +13.5 ps frozen and
+  +9.9 ps recovered (+0.8 ps with release 1.3's top), the fast pair's +7.0
+  and +8.9 ps (run 57).
 - Each level's setup floor bounds the leakage recovery: 13 ps at SS in the
   standard tile, 15 ps in the fast one, 20 ps at the top, from the pair's
-  5 ps of flat setup (design review, DR-31).
+  5 ps of flat setup (design review, DR-31). Hold repair at the top keeps
+  the top's floor too.
 - Downsizing by slack was built and taken out again: 0.4% of a tile for the
   room that the leakage recovery needs, and negative slack at the top on
   the extraction that its recovery reads (record r19).
 
-Not met in the fast grade (run 53): hot-idle leakage 2.1041 mW against at
-most 2.0728 mW, and the frozen fast tile's clock slew at TT, 65.5 ps
-against 60 ps on 47 pins of one result-buffer branch, so the fast tile's
-sign-off fails. The standard grade's hot-idle leakage is 2.0230 mW against
-at most 2.0398 mW. The record is r19 in `runs/`.
+Not met in the fast grade (runs 57 and 58): hot-idle leakage 2.0816 mW
+against at most 2.0728 mW. The standard grade's is 2.0344 mW against at
+most 2.0398 mW. The records are r19 and r20 in `runs/`.
 
 ## Release 1.3 (current release)
 
@@ -187,39 +194,40 @@ are r15 and r16 in `runs/`.
 
 ## Targets and results
 
-Figures are of the recovered design unless the row says otherwise, from
-run 50 (`make signoff` of both grades at release 1.3's commit) unless
-another run is named in `runs/runs.rst`; "1.3 top" is the changed top of
-release 1.3, the others are release 1.2's levels, which release 1.3 keeps.
-Slack is in mode `func` with 5% derate and 27 ps setup uncertainty, on extracted parasitics. The SRAMs have a typical
-view only, so figures that rest on them (the top's hold into the SRAMs, its
-power, drop and leakage) are estimates.
+Figures are of revision B on main, the recovered design unless the row
+says otherwise, from run 58 (`make signoff` of both grades at `5d8c524`),
+whose layouts and sign-off figures equal run 57's; release 1.3's figures are in its section above, in
+run 50 and in the README at `b1d1027`. Slack is in mode `func` with 5%
+derate and 27 ps setup uncertainty, on extracted parasitics. The SRAMs have
+a typical view only, so figures that rest on them (the top's hold into the
+SRAMs, its power, drop and leakage) are estimates.
 
 | target | required | standard grade, 1,105.92 MHz | fast grade, 1,228.8 MHz |
 |---|---|---|---|
-| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +12.4 ps, top +21.7 ps, 1.3 top +11.0 ps (frozen +15.1 / +81.8) | tile +18.6 ps, top +16.3 ps, 1.3 top +17.7 ps (frozen +23.1 / +28.1) |
-| hold at FF | met | tile +8.9 ps, top +5.6 ps, 1.3 top +5.8 ps (frozen +9.1 / +5.6) | tile +9.5 ps, top +7.2 ps, 1.3 top +7.2 ps (frozen +9.5 / +7.2) |
-| hold at SS | met | tile +32.7 ps, top +33.1 ps, 1.3 top +33.1 ps | tile +31.6 ps, top +36.0 ps, 1.3 top +37.9 ps |
-| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +17.8 ps at FF (1.3 top +18.3 ps) | timed at 55 ps; worst hold into an SRAM +23.0 ps at FF (1.3 top +23.0 ps) |
-| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +2.5 ps at SS, hold +5.5 ps at FF, within 26.4 ps (frozen +19.4 / +5.5); with the 1.3 top +0.8 / +5.7 ps, within 26.1 ps | setup +14.1 ps at SS, hold +7.0 ps at FF, within 24.7 ps (frozen +19.1 / +7.0); with the 1.3 top +14.1 / +7.0 ps, within 24.4 ps |
+| core clock, setup at SS | period met (904.2 / 813.8 ps) | tile +11.3 ps, top +21.2 ps (frozen +14.5 / +26.8) | tile +18.1 ps, top +8.8 ps (frozen +21.3 / +8.8) |
+| hold at FF | met | tile +8.6 ps, top +8.4 ps (frozen +8.9 / +8.3) | tile +8.1 ps, top +11.5 ps (frozen +8.1 / +11.5) |
+| hold at SS | met | tile +32.8 ps, top +38.6 ps | tile +31.5 ps, top +31.4 ps |
+| shift mode, `scan_en` into the tiles | timed at 10 ns at SS and FF | setup +7,475 ps at SS, hold +239.4 ps at FF (frozen top) | setup +7,350 ps at SS, hold +168.9 ps at FF (frozen top) |
+| SRAM checks | 50 ps derated by 10% | timed at 55 ps; worst hold into an SRAM +17.9 ps at FF | timed at 55 ps; worst hold into an SRAM +17.9 ps at FF |
+| flat timing across the levels | met, tiles' port registers within 30 ps of the top's mean | setup +9.9 ps at SS, hold +8.4 ps at FF, within 18.8 ps (frozen +13.5 / +8.3) | setup +8.9 ps at SS, hold +8.5 ps at FF, within 19.7 ps (frozen +7.0 / +8.5) |
 | complex MACs a cycle | 32 at two CMACs a tile; one to three accepted, throughput in proportion | 48 (16 tiles x 3 CMACs) | 48 |
 | Gram matrix, 16 users, 64 antennas | at most 373 cycles (560 at 32 MACs, in proportion at 48) | 319 cycles, 288.4 ns | 319 cycles, 259.6 ns |
 | matched filter, K = 42, P = 2 | at most 7KP + 80 = 668 cycles (the specification's rate) | 664 cycles, 600.4 ns | 664 cycles, 540.4 ns |
-| output range (release 1.3) | -32767 to 32767: a part of 0x8000 leaves as 0x8001 | the directed saturation case (0x8000 from each cause in every part, and its one-bit neighbours) passes in sign-off's bench on the patched RTL and in its gate-level simulation of the routed 1.3 top; 220 nets rerouted (bound 236) | the same; 222 nets rerouted |
-| tile starting utilization | 58% | 58.0%, spare cells 0.63% more | 58.9% (same outline), spares 0.63% more |
+| output range | -32767 to 32767: a part of 0x8000 leaves as 0x8001 | the directed saturation case passes in sign-off's bench on the RTL and in its gate-level simulation | the same |
+| tile starting utilization | 58% | 57.9%, spare cells 0.63% more | 59.2% (same outline), spares 0.63% more |
 | tile outline | at most 6,061 um2 | 6,059 um2 (77.4 x 78.3 um, aspect 1.012) | the same |
 | cluster outline | at most 146,100 um2 (fast grade's limit) | 354.3 x 412.3 um (sign-off's die area 1.4609e+05 um2) | the same |
 | plain channels between tiles | at most 12 um | 8.1 um | 8.1 um |
-| static IR drop | 1.0% tile, 2.0% top | tile 0.32%, top 1.36% (SRAMs at 5 mW), 1.3 top 1.36% | tile 0.31%, top 1.41%, 1.3 top 1.41% |
+| static IR drop | 1.0% tile, 2.0% top | tile 0.37%, top 1.37% (SRAMs at 5 mW) | tile 0.44%, top 1.42% |
 | SLVT share | at most 35% of cells | 0% at every stage of both levels | 0% at every stage of both levels |
-| RVT share after leakage recovery | at least 30% | tile 89.7% (74.6% before), top 94.7% (90.0% before), 1.3 top 94.7% | tile 88.2% (72.1% before), top 92.7% (82.0% before), 1.3 top 92.7% |
-| leakage at hot idle (SS, 100 C) | recovered | tile 0.0771 to 0.0581 mW; top with tiles and SRAMs 2.330 to 2.020 mW, 1.3 top 2.020 mW | tile 0.0814 to 0.0599 mW; top 2.413 to 2.052 mW, 1.3 top 2.052 mW |
-| leakage at TT, no switching | recovered | tile 0.0071 to 0.0051 mW; top 1.151 to 1.118 mW, 1.3 top 1.118 mW | tile 0.0076 to 0.0053 mW; top 1.160 to 1.121 mW, 1.3 top 1.121 mW |
-| power over the workload at TT | reported | tile 6.25 mW, top 174.43 mW (SRAMs at 5 mW), 1.3 top 174.44 mW | tile 7.06 mW, top 191.28 mW (SRAMs at 5 mW), 1.3 top 191.29 mW |
-| scan | full scan, 100 MHz shift | 2 chains a tile of 2,120 flops, 16 at the top of 4,622 to 4,623, each shifted in simulation | the same chain lengths, each shifted in simulation |
-| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all and 95% in control at both, at the release bars |
-| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,952 a tile and 14,923 of the top after synthesis, and 288 spare cells at each level | 19,424 a tile and 14,941 of the top, and 288 spares at each level |
-| spare cells for a metal-only change | about 1.5% of each level's cells, enough by the output data registers for the planned change | 16 groups a level; readiness READY at SS and FF; the 1.3 top uses 72 of the top's 256 spare gates and flops | the same; READY at SS and FF; the 1.3 top uses 74 |
+| RVT share after leakage recovery | at least 30% | tile 87.7% (70.8% before), top 95.1% (88.8% before) | tile 88.3% (74.9% before), top 93.4% (83.6% before) |
+| leakage at hot idle (SS, 100 C) | at most 2.0398 mW standard, 2.0728 mW fast (1% above release 1.3) | tile 0.0805 to 0.0590 mW; top with tiles and SRAMs 2.390 to 2.0344 mW, met | tile 0.0804 to 0.0619 mW; top 2.394 to 2.0816 mW, missed |
+| leakage at TT, no switching | recovered | tile 0.0075 to 0.0052 mW; top 1.158 to 1.119 mW | tile 0.0075 to 0.0055 mW; top 1.158 to 1.124 mW |
+| logic power over the workload window at TT | at least 10% below release 1.3 (158.133 / 178.485 mW) | 135.205 mW, 14.5% below (tile 0 7.886, tile 8 7.412, top's own 12.818 mW) | 153.312 mW, 14.1% below (tile 0 8.976, tile 8 8.424, top's own 14.111 mW) |
+| scan | full scan, 100 MHz shift | 2 chains a tile of 2,124 flops, 16 at the top of 4,630 to 4,631, each shifted in simulation | the same chain lengths, each shifted in simulation |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | lines 100% at both levels, branches 100% (tile) and 99.1% (top); mutants 100% of all at both, 100% (tile) and 95% (top) in control, by the design's own bench | the same |
+| cells | 26,000 a tile, 16,000 of the top (estimate) | 18,921 a tile and 14,898 of the top after synthesis, and 288 spare cells at each level | 19,492 a tile and 14,923 of the top, and 288 spares at each level |
+| spare cells for a metal-only change | about 1.5% of each level's cells, enough by the output data registers for a planned change | 16 groups a level; readiness for release 1.3's change NOT READY at SS and FF (below) | the same; readiness NOT READY at SS and FF (below) |
 
 The requirements' throughput figure is the Gram matrix's. The matched
 filter's rate is set by the broadcast of two SRAM words a cycle, not by the
@@ -246,14 +254,16 @@ sign-off run that judged its layout. Each grade's set holds:
 | SPEF | SS, TT, FF | SS, TT, FF (one extraction: the kit has one set of rules) |
 | SDC | `func`, `shift` | `func`, `shift` |
 
-| grade | folder | committed views | manifest of run 50 |
-|---|---|---|---|
-| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest_1.3.tsv` |
-| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast_1.3.tsv` |
+| grade | folder | committed views (revision B) | manifest of revision B (run 58) | manifest of release 1.3 (run 50) |
+|---|---|---|---|---|
+| standard, 1,105.92 MHz | `build/handoff/` | `views/vdsp_tile/`, `views/vdsp_cluster/` | `runs/reports/handoff_manifest_revb.tsv` | `runs/reports/handoff_manifest_1.3.tsv` |
+| fast, 1,228.8 MHz | `build/handoff_fast/` | `views/vdsp_tile_fast/`, `views/vdsp_cluster_fast/` | `runs/reports/handoff_manifest_fast_revb.tsv` | `runs/reports/handoff_manifest_fast_1.3.tsv` |
 
-Release 1.2's sets built in the same run hold the same files, byte for
-byte, as run 43's manifests (`runs/reports/handoff_manifest.tsv`
-and `handoff_manifest_fast.tsv`).
+Release 1.2's sets built in run 50 hold the same files, byte for byte, as
+run 43's manifests (`runs/reports/handoff_manifest.tsv` and
+`handoff_manifest_fast.tsv`). Revision B's LEF abstracts of both levels
+and both grades are release 1.3's byte for byte (run 58); its Liberty
+views carry setup and hold on `scan_en`.
 
 Each Liberty view carries its level's leakage at its own corner (SS at
 100 C, TT, FF at 0 C) from its grade's leakage report with no switching,
@@ -263,37 +273,44 @@ generated by `make views-update` (with `GRADE=fast` for the fast grade),
 and the recovered levels' sign-off compares them with the rebuilt ones.
 The LEF abstracts of the two grades are the same files byte for byte at
 both levels, so a chip floorplan takes either grade with one abstract; the
-Liberty views differ in timing and leakage. The 1.3 top's Liberty views
-are written from its own extraction and differ from 1.2's in small
-amounts throughout.
+Liberty views differ in timing and leakage.
 
 The Iwakiite-VDSP integration notes in `doc/` say how to place, supply,
 clock and connect one cluster, and what differs in the fast grade.
 
 ## Open items
 
-Revision B (release 1.4, not yet released; record r19):
+Revision B (release 1.4, not yet released; records r19 and r20):
 
-- The fast grade's hot-idle leakage is 2.1041 mW against at most
-  2.0728 mW. Its frozen tile came out with 6,276 recovery candidates and
-  15.4 ps of setup, against 5,452 and 19.1 ps in release 1.3, and its
-  recovered tile leaks 0.0629 mW against 0.0599 mW (run 53).
-- The frozen fast tile fails sign-off on clock slew at TT: 65.5 ps against
-  60 ps on the 32 registers of one result-buffer slot, whose gated net the
-  tree builder left to a single BUFx4 (run 53). The fast top and both fast
-  recoveries were therefore not signed off. Giving such buffers the next
-  size passed the fast tile's clock and slack checks in a trial (record
-  r19) and is not yet in the flow.
+- The fast grade's hot-idle leakage is 2.0816 mW against at most
+  2.0728 mW (run 57). Its recovered tile leaks 0.0619 mW (standard
+  0.0590, release 1.3's fast tile 0.0599): from the same frozen leakage
+  (0.0804 mW) the fast tile's recovery keeps 15 ps of setup and 8 ps of
+  hold, against 13 and 5 in the standard grade.
+- The fast top's setup at SS is +8.8 ps, frozen and recovered, on
+  `s_axis_tvalid` into the input buffer's ready register, which is
+  clocked ahead of the top's mean; below the 20 ps floor, its recovery
+  leaves that path alone. The fast pair's flat setup is +7.0 ps frozen and
+  +8.9 ps recovered, against at least 5 ps.
+- The standard top is a new draw since the tiles' views changed (its
+  frozen setup +26.8 ps against +77.5 ps in run 53). Hold repair at the
+  top now keeps 20 ps of setup; without that rule the same layout flow
+  read -16.0 ps (record r20).
+- `make readiness`, part of `make signoff`, still trials release 1.3's
+  metal-only change and reads NOT READY at SS and FF on revision B (run
+  57): the output data registers keep 7.9 to 28.3 ps of setup at SS since
+  the 170 ps reserve left main, against a trial cost of 42 to 95 ps, and
+  part 1 has no NOR3 within 15 um. Revision B carries that function in
+  the RTL and plans no metal-only change; its spare groups stand by count,
+  mix and place.
 - Downsizing by slack is not in the flow: it saved 0.4% of a tile and took
   the room that the leakage recovery needs, and at the top it left negative
   slack on the extraction that the recovery reads.
-- The standard pair's flat hold at FF is +1.5 ps, on the input
-  `s_axis_tdata[0]` (release 1.3: +5.7 ps); the standard top's own hold at
-  FF is +2.5 ps (release 1.3: +5.6 ps).
 - The tile's new clock gate is `ICGx8DC` in LVT; the recovery leaves clock
   cells in their flavour.
-- The release run of `make signoff` from an empty build at a release commit
-  has not been made.
+- `make signoff` at `5d8c524` (run 58) exits 2 on the two items above
+  that are not met (the fast grade's leakage and the readiness trial);
+  every sign-off run in it passed.
 
 Release 1.3:
 
@@ -385,11 +402,12 @@ runs the self-tests of the power profile and the leakage bar, the testbench with
 coverage and mutants on the RTL, beside the tile's bench, the tile's flow
 through placement and scan stitching with its checks, the equivalence
 proof of that netlist (guided by synthesis's inner stages), the self-tests
-of the floorplan check and the views' leakage writer, and the early
+of the flow check (one unconstrained endpoint), the view pin check, the
+floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took 8 min 41 s in a clean clone at
-`0590d68` with an empty home (12 min 43 s at `a698be3` beside a top-level
-sign-off run and power runs). The cluster's
+routed to its hand-off views. It took CI_TIME in a clean clone at
+`7d0645b` with an empty home (21 min 26 s at `1c9f03f` beside two
+top-level sign-off runs and the own checks). The cluster's
 mutants are its longest
 part. The floorplan check's self-test includes a tile without spare cells
 and one with a group missing.
@@ -399,16 +417,18 @@ and views, `make vdsp_tile-eco` and `make vdsp_cluster-eco` run the leakage
 recovery on a frozen layout. `make handoff` builds the hand-off set,
 `make leakage-report` the leakage of each level before and after its
 recovery, `make sram-paths` the SRAM paths on sign-off's extraction, `make
-readiness` the spare cells' readiness on the recovered top, and `make
+readiness` the spare cells' readiness on the recovered top, `make
 clock-report` the frozen top's clock buffers, insertion delay and clock
-power. `make leakage-check` holds the recovered cluster's hot-idle leakage
+power, and `make check-views` requires setup and hold on every data input
+of both levels' timing views, `scan_en` included. `make leakage-check` holds the recovered cluster's hot-idle leakage
 to its bar against release 1.3, `make power-report` gives the logic's power
 with tile 8's run, the Gram part and the tail beside the recovered levels'
 sign-off runs and requires 10% below release 1.3 (`runs/reports/power/`),
 and `make power-baseline` measures release 1.3 again from its commit.
 `make signoff` does all of it but the power baseline from a clean
 build, both grades side by side with at most two whole sign-off runs at a
-time (131 minutes for release 1.3's ten runs in run 50), with every
+time (140 minutes for revision B's eight runs in run 58, 131 minutes for
+release 1.3's ten in run 50), with every
 sign-off run and the project's own checks
 (outside CI); `make signoff-grade GRADE=standard` does one grade. Every
 target takes `GRADE=fast` for the fast grade. `make path-classes` groups a
