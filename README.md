@@ -310,7 +310,7 @@ Revision B (release 1.4, not yet released; records r19 and r20):
   cells in their flavour.
 - `make signoff` at `5d8c524` (run 58) exits 2 on the two items above
   that are not met (the fast grade's leakage and the readiness trial);
-  every sign-off run in it passed.
+  every sign-off run in it passed. Both stand in `signoff/pending`.
 
 Release 1.3:
 
@@ -405,7 +405,7 @@ proof of that netlist (guided by synthesis's inner stages), the self-tests
 of the flow check (one unconstrained endpoint), the view pin check, the
 floorplan check and the views' leakage writer, and the early
 sign-off of both levels of both grades, for which each grade's tile is
-routed to its hand-off views. It took CI_TIME in a clean clone at
+routed to its hand-off views. It took 8 min 39 s in a clean clone at
 `7d0645b` with an empty home (21 min 26 s at `1c9f03f` beside two
 top-level sign-off runs and the own checks). The cluster's
 mutants are its longest
